@@ -1,0 +1,404 @@
+Harebell-TRK interface
+======================
+
+Harebell-TRK tracks 32 GPS channels from 2-bit L1 and L2 samples. The host
+configures it with command packets on a 32-bit stream and receives correlation
+results and register reads as records on a 64-bit measurement stream. This
+page specifies what is seen at the ports of the block (`harebell_trk`) and of
+its channel-group partition (`trk_group`), the registers, the channel words,
+the arithmetic of the channel engine and the loop filter, and the outcome
+wherever two requests meet on one address or resource. The reference model
+(``model/``) implements this page and the testbench compares against it.
+
+Block ports
+-----------
+
+============== ===== ====== ===== =====================================================
+port           dir   width  clock description
+============== ===== ====== ===== =====================================================
+cclk           in    1            main clock, 120 MHz
+rst_n          in    1            reset, asynchronous assertion, active low
+sclk           in    1            sample clock, 40.92 MHz, asynchronous to cclk
+smp_data       in    8      sclk  one sample (format below)
+smp_valid      in    1      sclk  smp_data holds a sample in this cycle
+cmd_data       in    32     cclk  command word
+cmd_valid      in    1      cclk  cmd_data is valid
+cmd_ready      out   1      cclk  the block accepts cmd_data in this cycle
+meas_data      out   64     cclk  measurement word
+meas_valid     out   1      cclk  meas_data is valid
+meas_ready     in    1      cclk  the host accepts meas_data in this cycle
+tclk           in    1            scan shift clock, 25 MHz
+test_mode      in    1            1 in scan shift, 0 in functional mode
+scan_en        in    1            scan enable
+scan_in        in    8      tclk  scan chain inputs
+scan_out       out   8      tclk  scan chain outputs
+============== ===== ====== ===== =====================================================
+
+Both streams transfer a word in every cclk cycle in which valid and ready are
+both high. A source never withdraws a valid word, and ready may depend on
+valid. In functional mode `test_mode` and `scan_en` are 0.
+
+Samples
+~~~~~~~
+
+A sample is taken at every rising edge of sclk at which `smp_valid` is 1.
+Each 2-bit field is sign and magnitude, with the sign in the upper bit: the
+codes 0, 1, 2 and 3 stand for +1, +3, -1 and -3.
+
+====== ===========
+bits   field
+====== ===========
+[1:0]  L1 I
+[3:2]  L1 Q
+[5:4]  L2 I
+[7:6]  L2 Q
+====== ===========
+
+Four consecutive samples form a ring word, the first in bits [7:0]. Sixty-four
+words (256 samples) form a block. The ring holds eight blocks. Samples are
+counted from the end of the sclk-domain reset, so the first sample after it
+starts a block.
+
+Command packets
+~~~~~~~~~~~~~~~
+
+A packet starts with a header word. The opcode is in bits [31:28].
+
+====== ============= ======= ==================================================================
+opcode name          words   header fields and action
+====== ============= ======= ==================================================================
+1      REG_WRITE     2       [7:0] register index; the second word is written to the register
+2      REG_READ      1       [7:0] register index; a register record is sent (Measurement records)
+3      CHAN_WRITE    2       [12:8] channel 0 to 31, [4:0] word index; the second word is
+                             written to that channel word
+4      CAPTURE_RESET 1       resets the sclk domain (Resets)
+other  (none)        1       the word is discarded and ERROR_COUNT counts it
+====== ============= ======= ==================================================================
+
+Header bits not listed are ignored. The block may hold `cmd_ready` low between
+any two words of the stream. It does so while a disable is pending (Channel
+enable and generation) and while the configuration port is busy.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide and reset to the value given. A write to a
+read-only or unused index is ignored, and a read of an unused index returns 0.
+
+===== ==================== ==== ========== ============================================================
+index name                 acc  reset      contents
+===== ==================== ==== ========== ============================================================
+0     ID                   RO   0x48425401 identification
+1     STATUS               RO   0          [0] capture in reset, [1] sclk active, [2] a disable is pending
+2     CHAN_ENABLE          RW   0          one bit per channel, channel 8g+k in bit 8g+k
+3     LOOP_ENABLE          RW   0          one bit per channel: loop filter writes back for this channel
+4     LOOP_GAINS           RW   0          shifts: [4:0] KP1, [9:5] KI1, [14:10] KC, [19:15] K2, [24:20] K3
+5     BLOCK_COUNT          RO   0          blocks replayed since reset, wrapping
+6     OVERRUN_COUNT        RO   0          blocks discarded by the capture since reset
+7     DROP_COUNT           RO   0          measurement records dropped since reset
+8     ERROR_COUNT          RO   0          discarded command words since reset
+9     BUSY_CYCLES          RO   0          cclk cycles in which the sample bus carried samples
+10    MAX_SWAP_GAP         RO   0          longest gap within a block between two slots, in cycles
+11    CYCLE_COUNT          RO   0          cclk cycles since reset, wrapping
+===== ==================== ==== ========== ============================================================
+
+STATUS bit 1 is 1 when sclk has had a rising edge within the last 64 cclk
+cycles, give or take the synchronizer's delay. Counters wrap at 2^32.
+
+Measurement records
+~~~~~~~~~~~~~~~~~~~
+
+Records are sent whole, in the order in which the dump buffer admits them.
+The record type is in bits [63:60] of the first word.
+
+A register record is one word: [63:60] = 2, [39:32] the register index,
+[31:0] the value, other bits 0. The value is sampled when the REG_READ header
+is accepted.
+
+A result record is eight words. Word k holds result words 2k+1 in [63:32] and
+2k in [31:0] (Result words below). Result word 0, the header, has [31:28] = 1,
+[27:24] generation, [23] overrun, [20:16] channel (partition in [20:19],
+channel in the partition in [18:16]), and 0 elsewhere.
+
+Whether a record fits in the dump buffer (512 words) is decided when its first
+word arrives: a record is written whole or dropped whole, and DROP_COUNT
+counts each dropped record. A register record that is dropped is not sent
+again.
+
+Channel words
+-------------
+
+Each channel has 32 words of state, which CHAN_WRITE writes and which the
+block never returns to the host except inside result records. The host writes
+every word of a channel before it enables the channel, because reset leaves
+them undefined. "Engine" words are advanced by the block as it runs. Words
+19 to 31 are stored and not used.
+
+==== =========== ============================================================================
+word name        contents
+==== =========== ============================================================================
+0    L1_PHASE    L1 carrier phase, 2^32 per cycle (engine)
+1    L1_RATE     L1 carrier phase step per sample
+2    L1_BASE     L1 carrier step without Doppler (the L1 intermediate frequency)
+3    L1_INTEG    L1 carrier loop integrator
+4    L2_PHASE    L2 carrier phase (engine)
+5    L2_BASE     L2 carrier step without Doppler
+6    L2_RESID    L2 carrier residual step
+7    CODE_FRAC   L1 code phase, fraction of a P chip, 2^32 per chip (engine)
+8    CODE_RATE   code step per sample in P chips, 2^32 per chip, below 2^30
+9    CA_STATE    [9:0] G1 (bit 0 is stage 1), [19:10] G2, [23:20] P chips into the C/A chip
+                 (0 to 9), [24] previous C/A chip (engine)
+10   CA_COUNT    [9:0] C/A chip index 0 to 1022 (engine)
+11   P_FRAC      L2 code phase, fraction of a P chip (engine)
+12   P_RESID     L2 code step residual; L2 code step is CODE_RATE + P_RESID, below 2^30
+13   P_X1        [11:0] X1A (bit 0 is stage 1), [23:12] X1B, [24] previous P chip (engine)
+14   P_X2        [11:0] X2A, [23:12] X2B (engine)
+15   P_COUNT1    [11:0] X1A chip count, [23:12] X1B chip count (engine)
+16   P_COUNT2    [11:0] X2A chip count, [23:12] X2B chip count (engine)
+17   INT_CONFIG  [15:0] integration length N (0 counts as 1), [16] 0 = N blocks, 1 = N C/A
+                 epochs, [31:24] window W in P chips (0 and 1 count as 2)
+18   INT_STATE   [15:0] blocks or epochs counted in the integration, [23:16] P chips counted
+                 in the open window (engine)
+==== =========== ============================================================================
+
+Bits of a word that the table leaves out are stored and ignored.
+
+Channel engine arithmetic
+-------------------------
+
+Each enabled channel processes every block, sample by sample in order. All
+sums wrap modulo 2^32 unless a narrower width is given, and shifts of signed
+values are arithmetic. Before the first sample of a block the L2 carrier step
+is formed from the channel words as the slot starts::
+
+    rate2 = L2_BASE + (((L1_RATE - L1_BASE) * 51067) >>> 16) + L2_RESID
+
+with the difference a signed 32-bit value and the product exact. 51067 is
+60/77 of 2^16, rounded.
+
+For each sample, first the replicas and products from the current state:
+
+1. Carrier. p = L1_PHASE[31:29] (L2_PHASE[31:29] for L2). cos = (2, 1, -1, -2,
+   -2, -1, 1, 2)[p], sin = (1, 2, 2, 1, -1, -2, -2, -1)[p]. With the sample
+   I and Q: i = I*cos + Q*sin, q = Q*cos - I*sin.
+2. C/A chips. cur = G1[9] ^ G2[9], next = G1[8] ^ G2[8], prev = CA_STATE[24],
+   s = CA_STATE[23:20]. Prompt = cur. Early = next if s >= 5, else cur.
+   Late = cur if s >= 5, else prev.
+3. P chips. For each register R of X1A, X1B, X2A, X2B with period T and start
+   value S: its output is R[11], and its next output is S[11] if its count is
+   T-1, else R[10]. cur and next are the XOR of the four. prev = P_X1[24].
+   Prompt = cur. Early = next if P_FRAC[31] = 1, else cur. Late = cur if
+   P_FRAC[31] = 1, else prev.
+4. A chip c gives the replica +1 for c = 0 and -1 for c = 1. The L1 sums
+   IE, QE, IP, QP, IL, QL add i and q of L1 times the early, prompt and late
+   C/A replicas. The L2 window sums WIE, WQE, WIP, WQP, WIL, WQL add i and q of
+   L2 times the P replicas, and wrap at 16 bits.
+
+Then the state advances:
+
+5. L1_PHASE += L1_RATE. L2_PHASE += rate2.
+6. L1 code. {carry, CODE_FRAC} = CODE_FRAC + CODE_RATE. On a carry s is
+   incremented. When it reaches 10 it becomes 0, prev becomes cur, G1 and G2
+   shift once and the chip index is incremented. When the index reaches 1023
+   it becomes 0, which is a C/A epoch.
+7. L2 code. {carry, P_FRAC} = P_FRAC + CODE_RATE + P_RESID. On a carry prev
+   becomes cur, each register shifts (or, if its count is T-1, takes its start
+   value and its count becomes 0, else its count is incremented), and the
+   window count is incremented.
+8. When the window count reaches W after step 7, the window closes. With the
+   window sums read as signed 16-bit values::
+
+       RE += WIP*WIP - WQP*WQP
+       IM += 2*WIP*WQP
+       EP += WIE*WIE + WQE*WQE
+       LP += WIL*WIL + WQL*WQL
+
+   and the window sums and count return to 0.
+
+A register shifts by moving stage n to stage n+1 and loading stage 1 with the
+XOR of its feedback stages:
+
+======== ====== ================================ ================== =========
+register period feedback stages                  start (stage 1..)  state bits
+======== ====== ================================ ================== =========
+G1       1023   3, 10                            host-written       10
+G2       1023   2, 3, 6, 8, 9, 10                host-written       10
+X1A      4092   6, 8, 11, 12                     001001001000       12
+X1B      4093   1, 2, 5, 8, 9, 10, 11, 12        010101010100       12
+X2A      4092   1, 3, 4, 5, 7, 8, 9, 10, 11, 12  100100100101       12
+X2B      4093   2, 3, 4, 8, 9, 12                010101010100       12
+======== ====== ================================ ================== =========
+
+The host selects the satellite through the G1, G2, X1 and X2 states that it
+writes. The hold of X1B and X2 at the end of a 1.5 s X1 epoch is not
+implemented, so the P replica departs from the broadcast code after 1.5 s.
+
+Integrations
+~~~~~~~~~~~~
+
+After the last sample of each block the integration count advances: by one in
+block mode, by the number of C/A epochs in the block in epoch mode. When it
+reaches N the integration closes: the L1 sums, RE, IM, EP, LP and the channel
+words named in the result become the channel's result, the L1 sums and RE, IM,
+EP, LP return to 0, and the count returns to 0. The open L2 window carries on.
+
+When a channel is enabled, its L1 sums, window sums and RE, IM, EP, LP start
+from 0 and its words from what the host wrote.
+
+Result words
+~~~~~~~~~~~~
+
+==== ==========================================
+word contents
+==== ==========================================
+0    header (Measurement records)
+1-6  IE, QE, IP, QP, IL, QL
+7-10 RE, IM, EP, LP
+11   L1_INTEG
+12   L1_BASE
+13   CODE_RATE
+14   L2_RESID
+15   P_RESID
+==== ==========================================
+
+The overrun bit is 1 when the channel's previous result had not been sent in
+full when this one closed. The previous result is then lost. The generation
+is the channel's generation when the integration closed.
+
+Loop filter
+-----------
+
+Every result goes to the measurement stream. For a channel whose LOOP_ENABLE
+bit is 1, the loop filter also writes five channel words, in this order, with
+the result's generation attached::
+
+    d1  = IP >= 0 ? QP : -QP
+    L1_INTEG  = L1_INTEG + (d1 >>> KI1)
+    L1_RATE   = L1_BASE + L1_INTEG(new) + (d1 >>> KP1)
+    dc  = (|IE| + |QE|) - (|IL| + |QL|)
+    CODE_RATE = CODE_RATE + (dc >>> KC)
+    d2  = RE >= 0 ? IM : -IM
+    L2_RESID  = L2_RESID + (d2 >>> K2)
+    dl  = EP - LP
+    P_RESID   = P_RESID + (dl >>> K3)
+
+The operands are the result's words, read as signed 32-bit values, and all
+arithmetic wraps at 32 bits (the magnitude of -2^31 is -2^31).
+
+Channel enable and generation
+-----------------------------
+
+CHAN_ENABLE takes effect at block boundaries. A partition receives the mask
+for its eight channels only while no block is being replayed, so a change
+made during a block reaches it when that block ends, and a change made
+between blocks reaches it at once.
+
+Each channel has a 4-bit generation, 0 after reset, which advances when the
+partition sees its enable bit go from 1 to 0. From the acceptance of a
+CHAN_ENABLE write that clears a bit until the partition has that mask, the
+disable is pending (STATUS bit 2). While a disable is pending, the block holds
+any further REG_WRITE to CHAN_ENABLE and any CHAN_WRITE. A channel that is
+disabled and enabled again therefore always advances its generation, and the
+host's new words are written after it has.
+
+A loop filter write whose generation differs from the channel's current one is
+dropped. A result carries the generation stored when its integration closed,
+so a result of the previous satellite can never steer the new one.
+
+Outcomes of requests that meet
+------------------------------
+
+========================================== ==========================================================================
+requests                                   outcome
+========================================== ==========================================================================
+CHAN_WRITE or loop write to a channel that The written value is used from the first slot of that channel that starts
+is running, prefetched or being written    after the write is accepted, and is never lost to the write-back, whatever
+back                                       the cycle of the write.
+one channel alone is enabled               It continues from its state at the end of each block, never from an older
+                                           copy.
+loop filter write and CHAN_WRITE to one    Both are applied, in the order that the configuration port accepts them;
+word                                       the later one stands. Which comes first is free.
+loop filter write with a stale generation  Dropped. The port still accepts it.
+disable pending and a later CHAN_WRITE or  The later packet is held, not dropped, until the mask reaches the
+CHAN_ENABLE write                          partitions.
+result closes before the previous one of   The previous result is lost and the new one has its overrun bit set.
+the same channel was sent
+dump buffer write and read in one cycle    The write goes first. The read follows in a later cycle.
+record does not fit in the dump buffer     Dropped whole. DROP_COUNT advances.
+capture reaches a block that has not been  That whole block of 256 samples is discarded and OVERRUN_COUNT advances.
+replayed (ring full)                       The next block is captured normally.
+CAPTURE_RESET while a block is replayed    The replay of that block ends normally, then the sclk domain is reset.
+REG_READ record and a result record        Sent in the order in which the dump buffer admits them.
+========================================== ==========================================================================
+
+Resets
+------
+
+`rst_n` resets both clock domains. While cclk logic is in reset `cmd_ready`
+and `meas_valid` are 0, and a packet in flight is lost. Registers take their
+reset values. Channel words and the dump buffer are undefined. The block
+accepts a command word in the first cycle in which `cmd_ready` is 1 after
+reset.
+
+CAPTURE_RESET resets the sclk domain alone. From the acceptance of the packet
+until the sclk domain has acknowledged the reset, STATUS bit 0 is 1 and
+samples are discarded. The replay of a block in progress ends first. Afterwards
+the ring is empty and the first sample starts a block. With sclk stopped the
+reset stays pending and STATUS bit 0 stays 1, while the command and
+measurement streams go on working. Channel state, results and records are not
+affected.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan shift
+----------
+
+With `test_mode` = 1 and `scan_en` = 1, tclk clocks every flip-flop, reset is
+held inactive, and chain n shifts from `scan_in[n]` to `scan_out[n]`. Chains
+2g and 2g+1 pass through partition g.
+
+Partition ports
+---------------
+
+All ports of `trk_group` are synchronous to its `cclk`, which is the block's
+cclk through the partition's regional clock gate. P is SAMPLES_PER_CYCLE.
+
+================= ===== ====== ====================================================================
+port              dir   width  description
+================= ===== ====== ====================================================================
+cclk              in    1      gated clock
+rst_n             in    1      asynchronous assertion, release synchronous to cclk
+sbus_data         in    8P     P samples, the first in bits [7:0]
+sbus_valid        in    1      a beat of the sample bus
+sbus_first        in    1      first beat of a slot
+sbus_last         in    1      last beat of a slot
+sbus_slot         in    3      slot number k: the slot serves channel k
+grp_enable_mask   in    8      enabled channels; changes only between blocks
+grp_idle          out   1      ready for a block and nothing in flight (below)
+cfg_valid         in    1      configuration write
+cfg_addr          in    8      [7:5] channel, [4:0] word
+cfg_data          in    32     value
+cfg_gen           in    4      generation of a loop filter write
+cfg_gen_check     in    1      1 for a loop filter write: drop if the generation is stale
+cfg_ready         out   1      the write is accepted in this cycle
+res_valid         out   1      a result word
+res_data          out   32     result word
+res_tag           out   4      result word index 0 to 15; 15 ends the result
+res_ready         in    1      the word is accepted in this cycle
+scan_en           in    1      scan enable
+scan_in           in    2      scan chain inputs
+scan_out          out   2      scan chain outputs
+================= ===== ====== ====================================================================
+
+A slot is ceil(256/P) consecutive beats, each with `sbus_valid`. In the last
+beat of a slot only the lanes up to sample 256 count. The partition serves the
+slot if its channel is enabled in `grp_enable_mask` and ignores it otherwise.
+Between two slots of a block there are at most four cycles.
+
+`grp_idle` is 1 when every write-back is done, no configuration write is in
+progress and the shadow set holds the first enabled channel of the next block.
+It falls no later than the second cycle after `grp_enable_mask` changes, and
+the top ignores it for four cycles after each change. The top starts a block
+only when every partition reports idle, and keeps a partition's clock running
+while it is not idle, while `res_valid` or `cfg_valid` is 1, for four cycles
+after each mask change, and during the partition reset and four cycles after.
