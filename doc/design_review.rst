@@ -1,0 +1,176 @@
+Harebell-TRK design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and were given only the requirements and the plan. They worked
+concrete cases through it step by step (area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards), recomputed its budgets, and
+reported only faults that they could show with a failing case. Each fault
+was confirmed against the plan, and the plan was fixed (R1 to R11). A second
+review of the fixed plan added five cases that it still allowed (S1 to S5).
+Each of them is settled in Harebell-TRK interface.
+
+The budgets that the reviewers recomputed and found to close are the SRAM
+read paths, the cclk insertion, the regional enable path, the sample inputs
+at the pins, the pin counts, the IR-drop split, the share of gated flops and
+the cell counts. Their figures stand in Harebell-TRK plan.
+
+Runs named ``+test=NAME`` are runs of the top-level testbench, checked
+against the reference model. Work that later changes the architecture is
+reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A configuration write to an engine word of a channel that is running
+       or waiting for write-back reaches the SRAM and is then overwritten by
+       the write-back. About one write in five is lost, and one in two for
+       channel 0.
+     - high
+     - Written marks in both register sets make the write-back skip a
+       written word. A write to the prefetched channel also updates its
+       shadow register, and a read of the written address in the same cycle
+       takes the written value.
+     - ``+test=cfg_offsets``, one engine word written at every cycle offset
+       across a channel's slot and the next, at P = 3 and 4
+   * - R2
+     - After a reassignment, a loop filter write computed for the previous
+       satellite arrives after the host's new rates and replaces them.
+     - high
+     - Each channel has a generation, advanced by each disable, which
+       results carry and loop filter writes return. The partition drops a
+       write with a stale generation.
+     - ``+test=reassign``, with a loop filter write in flight at the disable
+   * - R3
+     - With only channels 0 and 3 enabled, the partition's clock is stopped
+       through slot 2, so channel 3 is never prefetched and runs on stale
+       state.
+     - high
+     - A partition's clock runs for whole blocks. It reports idle only after
+       its write-back and after prefetching the next block's first enabled
+       channel, and masks change only between blocks.
+     - ``+test=sparse_masks``, masks such as {0, 3} and {5} with enable
+       changes at random cycles, all state compared after each block
+   * - R4
+     - When all four partitions close an integration in the same slot, four
+       results must reach the one loop filter within a 68-cycle slot that
+       cannot stall, and results are lost.
+     - medium
+     - Closed integrations wait in a result area of the accumulator SRAM and
+       leave through a result reader in spare cycles, at the stream's pace.
+       A late result sets an overrun bit.
+     - ``+test=coincident``, the same slot's integration end forced in all
+       four partitions, and ``+test=workload`` with random epochs
+   * - R5
+     - A partition with a synchronous reset, whose regional gate is off
+       during ``rst_n``, is never reset, and ``grp_idle`` and ``res_valid``
+       are unknown afterwards.
+     - medium
+     - Partition flops are reset asynchronously, and all regional gates are
+       on during the partition reset and for four cycles after.
+     - ``reset_x_tb``, the four-state reset simulation, and
+       ``+test=rst_midtraffic``, with an access in the first cycle after
+       release
+   * - R6
+     - The swap figure as first defined takes in the wait between blocks,
+       about 207 cycles at P = 4, so all runs fail it.
+     - medium
+     - The figure counts only the gaps between slots of one block, and the
+       wait between blocks is reported apart.
+     - ``+test=workload``, which prints both figures
+   * - R7
+     - The command port waits on the sclk side. With sclk stopped, a
+       capture reset or ``rst_n`` leaves ``cmd_ready`` low for good, and
+       ``meas_valid`` can drop a word before it is taken.
+     - high
+     - The command and measurement ports depend on the cclk reset only.
+       STATUS shows whether capture is in reset and whether sclk is active.
+     - ``+test=capture_reset``, with sclk stopped and a STATUS read in the
+       next cycle, and ``+test=regs``
+   * - R8
+     - A capture reset in mid-slot stops the replay before ``sbus_last``,
+       so the partitions hang or run channel 0 on another channel's
+       prefetched state.
+     - medium
+     - The ring reader finishes the block it is replaying before it passes
+       the reset to the sclk domain.
+     - ``+test=capture_reset``, resets at the first, middle and last cycle
+       of slots and swaps, at P = 3 and 4
+   * - R9
+     - With the dump buffer full, single words of a record are dropped and
+       the measurement stream loses its framing.
+     - medium
+     - A record is admitted or dropped whole at its first word, and dropped
+       records are counted.
+     - ``+test=dump_full``, ``meas_ready`` held low past full and then
+       released at random
+   * - R10
+     - The first partition outline (1,750 x 430 um) cannot hold the
+       register-buffered channel state at 52 %. It needs at least 57 %, and
+       likely 69 % after layout.
+     - high
+     - Channel state is double- rather than triple-buffered. The outline is
+       sized from the first synthesis with scan flops plus layout growth,
+       and utilization is cell area over core area less macro area.
+     - The first synthesis and placement of ``trk_group`` (runs/), with the
+       floorplan check (flow/check) reporting utilization
+   * - R11
+     - The top column as first planned is 155 um short, and R90 turns the
+       dump buffer's pins east, away from its logic.
+     - medium
+     - Both top SRAMs stand along the east edge in R270 below the keep-out,
+       pins west, with the logic in the strip beside them. The sample-bus
+       reach is restated as about 1,200 um.
+     - The floorplan check (flow/check) for overlaps, keep-out, orientation
+       and pin sides, and the top's global placement (runs/)
+   * - S1
+     - With one channel enabled in a partition, the prefetch loads that
+       channel's old state, so its carrier and code phases go back a block.
+       Its write-back and refill can also meet on one address.
+     - high
+     - The channel continues from its own end-of-block state and is not
+       read back from the SRAM.
+     - ``+test=single_channel``
+   * - S2
+     - After a disable and re-enable, a result of the old satellite waiting
+       in the result area is sent with the new generation, and its loop
+       filter write replaces the new satellite's rates.
+     - high
+     - The generation is stored when the integration closes and is sent
+       with the result.
+     - ``+test=reassign``, with a result waiting at the disable
+   * - S3
+     - A disable followed by an enable within one block never reaches the
+       partition, so the generation does not advance.
+     - high
+     - After a disable, later CHAN_WRITE and CHAN_ENABLE writes are held
+       until the mask has reached the partitions, where the generation
+       advances.
+     - ``+test=reassign``, with both writes in one block, and
+       ``+test=regs`` for the pending bit
+   * - S4
+     - A configuration write one cycle after the prefetch read of the same
+       word is lost, because the read is still between the SRAM and the
+       shadow register.
+     - high
+     - Each write is compared with every prefetch read in flight, and the
+       written value replaces the word at the stage that holds it.
+     - ``+test=cfg_offsets``, whose offsets cover the cycles between a
+       prefetch read and its shadow register
+   * - S5
+     - After a mask change between blocks the wrong channel is prefetched,
+       because ``grp_idle`` still shows the old mask's state and the clock
+       is turned on too late.
+     - high
+     - ``grp_idle`` falls within two cycles of a mask change. The top
+       ignores it for four cycles, keeps the clock on while the partition is
+       not idle, and starts a block only when all partitions report idle.
+     - ``+test=sparse_masks``, with masks changed between blocks

@@ -1,0 +1,728 @@
+Harebell-TRK plan
+=================
+
+Harebell-TRK is built in two levels. The channel-group partition
+``trk_group`` is hardened once and placed four times, as ``u_group0`` to
+``u_group3``, and each copy serves eight of the 32 channels. The top level
+``harebell_trk`` holds the sample capture and ring, the slot sequencer, the
+loop filter, the command parser and the dump buffer, and places the four
+partitions around a planned cclk trunk with one regional clock gate for each.
+The block runs at 120 MHz in IHP SG13G2. What is seen at its ports and
+registers is specified in Harebell-TRK interface. Figures marked (est.) are
+planning estimates, which measured figures replace as synthesis and layout
+produce them.
+
+Levels and units
+----------------
+
+=========== ============== ====================== ============= =====
+level       module         instances              cells (est.)  SRAMs
+=========== ============== ====================== ============= =====
+partition   trk_group      u_group0 to u_group3   15,000 each   2 each
+top         harebell_trk   one                    13,000        2
+block                                             73,000        10
+=========== ============== ====================== ============= =====
+
+Each module has a file in ``rtl/`` and a prefix by level, ``grp_`` in
+the partition and ``trk_`` at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - unit
+     - level
+     - clock
+     - function
+   * - ``trk_capture``
+     - top
+     - sclk
+     - registers the samples, packs four into a ring word, writes ring port A
+       and keeps the Gray write pointer
+   * - ``trk_ring_reader``
+     - top
+     - cclk
+     - waits for a complete block and replays it once for each slot on the
+       sample bus
+   * - ``trk_sequencer``
+     - top
+     - cclk
+     - slot schedule and swap gaps, regional gate enables, channel masks
+   * - ``trk_loop_filter``
+     - top
+     - cclk
+     - discriminators and loop updates for all 32 channels, whose integrators
+       are channel words
+   * - ``trk_cmd``
+     - top
+     - cclk
+     - packet parser, registers and the configuration port arbiter
+   * - ``trk_dump``
+     - top
+     - cclk
+     - dump buffer and the measurement stream
+   * - ``trk_reset``
+     - top
+     - both
+     - reset synchronizers and the capture reset handshake
+   * - ``grp_slot_ctrl``
+     - partition
+     - cclk
+     - channel swap, write-back and prefetch of channel state, configuration
+       writes, result reader
+   * - ``grp_carrier_nco``
+     - partition
+     - cclk
+     - L1 and L2 carrier NCOs, with the L2 rate aided from L1
+   * - ``grp_ca_gen``, ``grp_p_gen``
+     - partition
+     - cclk
+     - C/A and P code generators with early, prompt and late taps
+   * - ``grp_correlator``
+     - partition
+     - cclk
+     - carrier and code wipe-off, L1 sums and L2 window sums, P samples a
+       cycle
+   * - ``grp_window_square``
+     - partition
+     - cclk
+     - squares the L2 prompt window sum and forms the early and late powers
+   * - ``grp_accum``
+     - partition
+     - cclk
+     - long integrations and the result area in the accumulator SRAM
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``trk_sram_2p_512x32``, ``trk_sram_1p_512x64``,
+``trk_sram_2p_256x32``, ``trk_clock_gate`` (sg13g2_slgcp_1),
+``trk_clock_mux`` (sg13g2_mux2_2) and ``trk_sync`` (two flops), which both
+levels share.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 22 22
+
+   * - instance
+     - macro
+     - level
+     - ports
+     - contents
+   * - ring
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - top
+     - A writes on sclk, B reads on cclk
+     - eight blocks of 64 words, four samples a word
+   * - dump buffer
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - top
+     - one port on cclk
+     - measurement records
+   * - state, one in each partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - A reads, B writes, both on the gated cclk
+     - channel words, 32 for each channel
+   * - accumulators, one in each partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - A reads, B writes
+     - open window sums, long integrations and the result area
+
+The kit's slow-corner views (1.08 V, 125 C) give the clock-to-output below at
+the smallest load. It grows by up to 0.3 ns across the load table, so each
+read port is captured by a register placed beside its pins, with no logic and
+no other load between them. The capture register hangs on the same leaf
+buffer as the macro's clock pin, so that clock skew does not eat into the
+margin. Any selection or forwarding of read data comes after the capture
+register. The slack is the cclk period less the setup uncertainty, the
+clock-to-output with 5 % OCV, and the setup of a scan flop (sg13g2_sdfrbp_1,
+0.32 to 0.47 ns across its input slews in the kit, taken as 0.40 ns).
+
+============ ================ ======== ======== ============
+macro        clock-to-output  OCV      setup    slack (est.)
+============ ================ ======== ======== ============
+ring         6.56 ns          0.33 ns  0.40 ns  0.8 ns
+dump buffer  6.42 ns          0.32 ns  0.40 ns  0.9 ns
+256x32       5.25 ns          0.26 ns  0.40 ns  2.2 ns
+============ ================ ======== ======== ============
+
+The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1 as the
+datasheet requires, and the write port's bit mask is all ones. The two ports
+of a 2P macro have no collision handling, so a read and a write of one
+address never reach the macro in one cycle (see Hazards).
+
+Channel slot and throughput
+---------------------------
+
+A block is 256 samples, which at 40.92 MHz last 6.256 us, or 750.7 cclk
+cycles. Once a block is complete in the ring, the sequencer runs eight
+slots, and in slot k all four partitions serve their channel k in lockstep
+while the ring reader sends the block on the sample bus at P samples a cycle.
+P is the parameter ``SAMPLES_PER_CYCLE``, planned 4. A slot takes ceil(256/P)
+beats and a swap of at most 4 cycles.
+
+=== ============ ============== =========== ============== ================
+P   beats a slot slot and swap  eight slots share of block measured
+=== ============ ============== =========== ============== ================
+4   64           68             544         72.5 %         not yet measured
+3   86           90             720         95.9 %         not yet measured
+=== ============ ============== =========== ============== ================
+
+The ring delivers one word of four samples a cycle, so P cannot exceed 4, and
+at P = 2 eight slots take 1,056 cycles, more than a block. P is therefore 3
+or 4. At P = 4 about 207 cycles of each block are left between blocks, in
+which the partitions finish their write-back and prefetch and their clocks
+can stop. The measured share comes from the sustained workload run.
+
+A 4-cycle swap cannot load a channel's state through a 32-bit port, so the
+state is double-buffered in registers, as a running set and one shadow set.
+At the swap the running set becomes the shadow set and the prefetched set
+starts to run. During the slot the shadow set is emptied and refilled word by
+word. Each engine word of the previous channel is written back through port
+B, and the same register then takes the next enabled channel's word, read
+through port A. The accumulator SRAM is handled alike through its ports.
+The 19 words in use take 19 reads on port A and the 11 engine words take 11
+writes on port B, so most cycles of a slot are left for configuration writes
+and result reads.
+
+The correlator adds the P products of a cycle into each L2 window sum in one
+cycle, since the sum feeds back every cycle. A window can end between two
+samples of one cycle, and that cycle's products are then split between the
+closing and the opening window. At each window end the prompt sum is squared
+and the early and late powers are formed, and these accumulate for each
+channel over the integration. When an integration closes, its sums and the
+channel's generation are copied to a result area of the channel's
+accumulator words, where they stay until a result reader in the partition
+has sent them on the result stream, in spare port A cycles and at the
+stream's pace. The slot schedule therefore never waits for the loop
+filter.
+
+Clocks, modes and resets
+------------------------
+
+Clocks
+~~~~~~
+
+===== ========================= =========== ================= ================
+clock source                    period      setup uncertainty hold uncertainty
+===== ========================= =========== ================= ================
+cclk  pin ``cclk``              8.333 ns    0.25 ns           0.05 ns
+sclk  pin ``sclk``              24.437 ns   0.7 ns            0.05 ns
+tclk  pin ``tclk``              40 ns       0.25 ns           0.05 ns
+===== ========================= =========== ================= ================
+
+cclk clocks everything except capture. sclk, forwarded by the RF front end
+with the samples and asynchronous to cclk, clocks the capture, the packing
+and ring port A. tclk clocks all flops in scan shift and nothing else.
+Setup is checked at the slow corner and hold at the slow and fast corners,
+with 5 % OCV.
+
+The only crossings are the ring (the data is held in the SRAM and the
+pointers cross in Gray code through ``trk_sync``), the capture reset
+handshake, the sclk activity bit and a few static configuration bits, which
+are synchronized.
+
+Modes
+~~~~~
+
+====== ========= ======= ==============
+mode   test_mode scan_en clocks timed
+====== ========= ======= ==============
+func   0         0       cclk, sclk
+shift  1         1       tclk
+====== ========= ======= ==============
+
+A ``trk_clock_mux`` at the root of cclk, beside the cclk pin, and another at
+the root of sclk, beside the sclk pin, select tclk when ``test_mode`` is 1.
+In shift mode tclk therefore drives both trees, and each partition sees tclk
+on its cclk pin. The mode is set in the constraints by case analysis on
+``test_mode`` and ``scan_en``.
+
+Trunk
+~~~~~
+
+The cclk trunk is a balanced binary tree from the root mux to the four
+regional gates, which stand at the partitions' clock pins on the west side
+of the top's logic strip. It runs north from the cclk pin through the strip
+to the point midway between the gates of ``u_group1`` and ``u_group2``,
+splits there towards the points midway between ``u_group0`` and
+``u_group1`` and between ``u_group2`` and ``u_group3``, and splits again to
+the gates, about 260 um each way. The branches of each level have the same
+buffers at the same spacing on the same layers, so that the four arrivals
+match at both corners by construction. Delay padding with unlike cells would
+match them at one corner only. The trunk buffers are placed by the clock
+script at points found from the gates' locations and are fixed before the
+tree synthesis of the top's leaves. The trunk also feeds the top's leaf
+trees, ring port B and the dump buffer, from its root.
+
+The trunk's latency at each regional gate, at both corners, is
+not yet measured.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Each regional gate is a ``trk_clock_gate`` whose test enable is ``scan_en``,
+so all gates are open in shift mode. Its enable comes from a flop placed
+beside the gate, with no logic between them. That flop is an ordinary top
+leaf on the ungated cclk, so its clock arrives about one gate-to-leaf latency
+after the gate's, and the sequencer computes each enable one cycle
+ahead. The flop is set to 1 while the cclk reset is asserted.
+
+A partition's clock runs for whole blocks. The sequencer turns it on before
+slot 0 of each block in which the partition has an enabled channel and for
+each configuration write to it, keeps it on as listed in Harebell-TRK
+interface, Partition ports, and turns it off only when the partition reports
+``grp_idle``. All four gates are on while the partition reset is asserted
+and for four cycles after its release.
+
+Synthesis adds local clock gates (sg13g2_slgcp_1, test enable from
+``scan_en``) in both levels, so that at least 85 % of all flops sit behind
+some gate. With all partition flops behind their regional gates, about 2,800
+in each partition (est.), the top needs only a modest share of its flops
+gated. The share of gated flops is not yet measured.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a ``trk_sync`` in
+each domain. The cclk reset reaches each partition through a register beside
+it, which is cleared asynchronously and released on cclk, and all
+partition flops have an asynchronous reset. A partition is therefore reset
+even while its clock is stopped. A capture reset command resets the sclk domain
+alone. The ring reader first finishes the block it is replaying, then passes
+the reset to sclk, waits for the acknowledgement, clears its pointers and
+restarts with the next complete block. The command and measurement ports
+depend on the cclk reset only, so a capture reset or a stopped sclk never
+blocks them. In shift mode ``test_mode`` holds all resets inactive and
+bypasses the reset synchronizers.
+
+Clock budget
+------------
+
+The budget below is for the slow corner. Insertion is counted from the block
+pin to any flop or SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 20 22
+
+   * - figure
+     - limit
+     - planned (est.)
+     - measured
+   * - cclk root mux
+     -
+     - 0.35 ns
+     -
+   * - cclk trunk, about 1,800 um to each gate
+     -
+     - 1.2 ns
+     -
+   * - regional gate
+     -
+     - 0.35 ns
+     -
+   * - partition tree
+     -
+     - 2.2 ns
+     -
+   * - cclk insertion
+     - 5.1 ns
+     - 4.1 ns
+     - not yet measured
+   * - cclk skew within a partition
+     - 0.6 ns
+     - 0.6 ns target
+     - not yet measured
+   * - cclk skew across the block
+     - 0.8 ns
+     - 0.75 ns
+     - not yet measured
+   * - spread of trunk arrivals at the four gates, slow corner
+     - 0.15 ns
+     - 0.15 ns target
+     - not yet measured
+   * - spread of trunk arrivals at the four gates, fast corner
+     - 0.15 ns
+     - 0.15 ns target
+     - not yet measured
+   * - sclk insertion
+     - 2.7 ns
+     - 2.1 ns
+     - not yet measured
+   * - sclk skew
+     - 0.5 ns
+     - 0.5 ns target
+     - not yet measured
+
+Skews are targets for tree synthesis at their limits, except the block's.
+The partitions' leaves spread over at most 0.6 ns behind gates whose arrivals
+differ by at most 0.15 ns, which is 0.75 ns across all partition leaves. The
+top's leaves, ring port B and the dump buffer are balanced to the middle of
+that window, which keeps the block within 0.8 ns. sclk is built from its root
+mux at the west pin, through the sample channel (about 2,200 um, 1.1 ns with
+repeaters, est.) to a local tree of about 0.6 ns (est.) at the capture logic.
+
+Regional enable path
+~~~~~~~~~~~~~~~~~~~~
+
+The enable flop is launched one gate-to-leaf latency (regional gate and
+partition tree) after the gate's clock edge and is captured by the gate at
+the next edge.
+
+================================================== ===========
+term                                               value
+================================================== ===========
+cclk period                                        8.333 ns
+setup uncertainty                                  -0.25 ns
+gate-to-leaf latency (est.)                        -2.55 ns
+flop clock-to-output (sg13g2_dfrbp_1, kit)         -0.70 ns
+enable setup at the gate (sg13g2_slgcp_1, kit)     -0.37 ns
+wire from the flop beside the gate (est.)          -0.05 ns
+OCV, 5 % of the launch branch and the data         -0.17 ns
+setup slack (est.)                                 4.2 ns
+================================================== ===========
+
+The setup slack after layout is not yet measured. For hold, the new enable
+reaches the gate a whole gate-to-leaf latency plus a clock-to-output after
+the gate's edge, while the gate's hold requirement is below zero, so hold is
+met at both corners with about that latency to spare.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is set from the first synthesis with scan flops, whose
+cell area A is not yet measured. Layout adds 15 to 20 % (the flow takes
+17.5 %), and the cells after layout must fill 52 % of the core less the two
+SRAMs (96,267 um2 each)::
+
+    core area = 1.175 A / 0.52 + 192,534 um2
+
+Utilization is the area of all placed standard cells, fill, decap and tap
+cells aside, over the core area less the macros' area. The aspect ratio is
+the free parameter that brings the die to 1.2:1, and it comes to about 4.2.
+At the planned 370,000 um2 of cells after layout (est.) the core is about
+904,000 um2, or 1,945 x 465 um, and the outline with margins of 4.8 um east
+and west and 7.56 um north and south is about 1,955 x 480 um.
+
+The two 256x32 SRAMs stand side by side in R0 along the north edge from the
+west end, with a 10 um halo, 20 um between them and a 20 um row cut below
+their pins, which face south towards the logic. They take 1,436 um of the
+width, so the east 510 um of the core are left to logic at full height,
+nearest the pins. All signal pins and the clock pin are on the east edge on
+Metal3, within 220 um centred on the edge, grouped by interface with cclk in
+the centre. There are 107 + 8P pins, 139 at P = 4.
+
+Arrangement
+~~~~~~~~~~~
+
+The partitions stand in a column along the west edge, ``u_group0`` in the
+south, in R0, MX, R0 and MX. MX keeps the pins on the east edge and within
+the same span. The SRAMs of ``u_group0`` and ``u_group1`` face each other
+across the first channel, those of ``u_group2`` and ``u_group3`` across the
+third, and the second channel lies between logic. The channels are 40 um
+wide, the most allowed, or ten cell rows. They carry no partition pins and
+hold only the top's repeaters. The third channel, beside the ring, carries
+the samples and sclk from the west edge. With 480 um outlines and 40 um
+channels the partitions' pin centres are 520 um apart, at about 250, 770,
+1,290 and 1,810 um from the south die edge (est.).
+
+Top column
+~~~~~~~~~~
+
+The top is the east column. The keep-out for the chip's process and
+temperature monitor takes its north-east corner, 250 x 250 um, and blocks
+placement and routing on Metal1 to TopMetal1. The top's TopMetal2 straps
+also stop at its edge, which leaves the area whole to the chip. Below the
+keep-out the ring and then the dump buffer stand against the east edge in
+R270, with their pins facing west, 10 um below the keep-out and 20 um apart.
+Counted from the north die edge the keep-out, halo, ring (685.5 um), gap and
+dump buffer (784.5 um) take 1,750 um, which leaves about 300 um above the
+south pins.
+
+The column is as wide as the ring in R270 (219.8 um), its 10 um halo and a
+250 um logic strip, about 480 um. The strip is 240 um wide beside the
+keep-out, 279 um beside the narrower dump buffer and the full 480 um south of
+it. The top's 13,000 cells at the partitions' average of about
+25 um2 (est.) need about 321,000 um2, and the column offers about
+600,000 um2 outside the macros and the keep-out, so the top is about 54 %
+used (est.). The capture and the ring reader sit beside the ring's ports in
+the middle of its west side, the sequencer and loop filter in the middle of
+the strip, the dump control beside the dump buffer, and the command parser
+above the south pins. Each partition's regional gate and enable flop, its
+reset register and its sample-bus register stand at its pins.
+
+Die
+~~~
+
+The die is as wide as a partition, the top column and two 10 um margins, and
+as high as four partitions, three channels and two margins. At the estimates
+above it is about 2,455 x 2,060 um (1.19:1). The outline is fixed at RTL
+freeze. The floorplan check of the flow holds each placed level to this
+section (utilization, keep-out, pin sides, macro orientation, scan chains and
+routing layers).
+
+============= ================================================ ======= =========
+edge          ports                                            pins    layer
+============= ================================================ ======= =========
+west          sclk, smp_data, smp_valid, at the third channel  10      Metal3
+south         cmd, meas, cclk, rst_n and scan, under the top   121     Metal2
+              column
+============= ================================================ ======= =========
+
+The cclk pin lies under the logic strip, where the trunk starts.
+
+Sample paths
+~~~~~~~~~~~~
+
+``smp_data``, ``smp_valid`` and sclk run east through the third channel side
+by side with the same repeater spacing, so that their delays track, and reach
+the capture logic about 100 um north of the ring's port pins. The sample bus
+leaves the ring reader through one register near the south end of the ring,
+and then through one register for each partition placed at that partition's
+pins and kept apart in synthesis. The longest hop, to the register of
+``u_group0``, is about 1,200 um, which a repeated wire crosses in under
+1 ns (est.).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - level
+     - signals and clocks
+     - supply
+   * - trk_group
+     - Metal2 to Metal5 (Metal1 inside cells)
+     - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps as the
+       partition's supply pins
+   * - harebell_trk
+     - Metal2 to TopMetal1, with the trunk's long runs on TopMetal1
+     - Metal1 rails, TopMetal1 straps over the top column, TopMetal2 straps
+       across the die as the block's supply pins
+
+The partitions' abstracts block Metal1 to Metal5 whole, and the top routes
+no signal over a partition, only in the channels and its column.
+
+Power grid and IR drop
+----------------------
+
+In a partition, 0.44 um Metal1 rails meet 2.2 um TopMetal1 straps every
+75.6 um, which are the partition's supply pins. The SRAMs' supply pins run
+upright on Metal4 under those straps, so 2.2 um Metal5 straps every 20 um
+cross them and meet the TopMetal1 straps above. In the top, Metal1 rails meet
+TopMetal1 straps over the column, and TopMetal2 straps run across the whole
+die, joining the top's TopMetal1 straps and the partitions' TopMetal1 pins.
+In R270 the top SRAMs' Metal4 supply pins run east to west, so the top's
+TopMetal1 straps cross them and connect through stacked vias.
+
+A partition cell sees the drop of the top's grid up to the partition's pins
+plus the drop of the partition's own grid, so the block's 3 % is divided
+between the levels. The partition takes the larger share because its current
+leaves through Metal1 rails and via stacks, while the top's paths are on the
+thick top metals (0.021 and 0.0145 ohm/sq for TopMetal1 and TopMetal2
+against 0.135 for Metal1).
+
+============= ====== ====================== ================
+level         share  at the 1.2 V supply    measured
+============= ====== ====================== ================
+trk_group     2.0 %  24 mV                  not yet measured
+harebell_trk  1.0 %  12 mV                  not yet measured
+============= ====== ====================== ================
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - path
+     - budget at the slow corner
+   * - SRAM read port to its capture register
+     - the slack given under Memories
+   * - ring reader register to a partition's sample-bus register
+     - one cycle, over at most about 1,200 um
+   * - regional enable flop to its gate
+     - the slack given under Regional enable path
+   * - four-sample add into each L2 window sum
+     - one cycle, since the sum feeds back every cycle
+   * - channel swap
+     - at most 4 cycles from one slot's ``sbus_last`` to the next slot's
+       ``sbus_first``
+   * - ``smp_*`` inputs
+     - 11.0 ns max and 1.0 ns min after sclk at the pin
+   * - ``cmd_*`` and ``meas_ready`` inputs
+     - input delay 3.8 ns, from the mean cclk arrival
+   * - ``meas_*`` and ``cmd_ready`` outputs
+     - output delay 4.2 ns, from the mean cclk arrival
+   * - ``scan_*`` ports
+     - 10 ns each way on tclk
+   * - crossings between cclk and sclk
+     - at most one cclk period, clock latency ignored, no hold check
+   * - ``rst_n``
+     - asynchronous, released through the synchronizers
+
+An input on the command stream has 8.333 - 3.8 - 0.25 = 4.28 ns less setup
+to reach its register, and an output 3.88 ns from its register, so the
+stream registers stand beside the south pins. The one-period bound on the
+crossings keeps the bits of a Gray count within one count of each other.
+For ``smp_*``, hold requires the data path from the pins to exceed the sclk
+insertion at the capture registers less 1.0 ns, and the delay cells that
+this takes are not yet measured. Each timing exception in the constraints
+has its reason written beside it.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed alone against the mean cclk arrival at its
+registers, and its ports take what the top leaves. The top's share of a
+boundary path is the skew allowance between the top's leaves and the
+partition's mean arrival (0.4 ns, half the block skew), a register's
+clock-to-output (0.70 ns) or setup (0.40 ns), the wire (about 0.1 ns at the
+partition's pins, under 1 ns for 1,200 um, est.) and the top's logic on its
+side, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 40 11 11
+
+   * - ports
+     - top side
+     - input
+     - output
+   * - ``sbus_*``, ``rst_n``
+     - register at the partition's pins
+     - 1.5 ns
+     -
+   * - ``grp_enable_mask``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``,
+       ``cfg_gen``, ``cfg_gen_check``
+     - sequencer and arbiter registers, up to about 1,200 um away
+     - 3.0 ns
+     -
+   * - ``res_ready``
+     - formed from the loop filter's and dump unit's state
+     - 3.5 ns
+     -
+   * - ``res_valid``, ``res_data``, ``res_tag``, ``cfg_ready``
+     - registers behind the selection among the four partitions
+     -
+     - 3.5 ns
+   * - ``grp_idle``
+     - joined with the other partitions' before the sequencer's register
+     -
+     - 4.0 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``, shift mode
+     - the top's scan budget on tclk
+     - 10 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_out``, func mode
+     - as the results
+     - 3.5 ns
+     - 3.5 ns
+
+All minimum delays are 0. The top repairs hold on the boundary against the
+partition's timing model, and a flat timing run across both levels checks
+that the two sides add up.
+
+Scan
+----
+
+The block has eight scan chains. Chains 2g and 2g+1 pass through
+partition g, which carries them on its two chains, stitched by
+location after the partition's first global placement. The top stitches its
+flops after its first global placement and appends an equal share to
+each of the eight chains. In shift mode the partitions' flops, the top's
+cclk flops and the sclk-domain flops all take tclk, but through different
+trees, so a lockup latch (sg13g2_dllrq_1) sits wherever a chain leaves a
+partition or the sclk domain. The scan ports stand in the RTL with their
+outputs tied low until stitching. A partition chain holds about 1,400 flops
+(est.). Clock gates are opened by ``scan_en`` and resets are held inactive
+by ``test_mode``, and a shift simulation passes a pattern through each
+chain.
+
+Hazards
+-------
+
+The outcome at the ports of each case below is specified in Harebell-TRK
+interface, Outcomes of requests that meet. This section says how the design
+reaches it. The codes refer to Harebell-TRK design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - hazard
+     - handling
+     - review
+   * - configuration write to a channel word held in a register set
+     - Both register sets carry a written mark for each word, and the
+       write-back skips a marked word. A write to the prefetched channel
+       also updates its shadow register.
+     - R1
+   * - configuration write while a prefetch read of that word is in flight
+     - The slot controller keeps the address of each prefetch read from the
+       cycle it starts until the word reaches the shadow register. Each
+       accepted write is compared with all of them, and the written value
+       replaces the word at the stage that holds it. When the write falls in
+       the read's cycle, the read is not sent to the macro, so the two ports
+       never meet on one address.
+     - R1, S4
+   * - one channel alone enabled in a partition
+     - The next enabled channel is the one that just ran, so it keeps its
+       own end-of-block registers as its prefetched set and nothing of it is
+       read from the SRAM. Its write-back still runs, so the SRAM copy is
+       current when the mask changes.
+     - S1
+   * - loop filter write for a reassigned channel
+     - Each channel's generation lives in the partition and advances when
+       the partition sees its enable bit fall. It is stored in the result
+       area when an integration closes and sent in the result header, and
+       the loop filter returns it on ``cfg_gen``. The partition drops a
+       write whose generation differs.
+     - R2, S2
+   * - disable and enable within one block
+     - After a disable, ``trk_cmd`` holds later CHAN_WRITE and CHAN_ENABLE
+       writes until the new mask has reached the partitions, so the
+       partition sees each disable.
+     - S3
+   * - stopped clock and prefetch
+     - Clocks run for whole blocks, and ``grp_idle`` requires the first
+       enabled channel of the next block in the shadow set. ``grp_idle``
+       falls within two cycles of a mask change, the sequencer ignores it
+       for four cycles and keeps the clock on while the partition is not
+       idle, and a block starts only when all four partitions report idle.
+     - R3, S5
+   * - results of four partitions closing together
+     - Results wait in the result area and leave through the result reader
+       at the stream's pace. A result still unsent when the next one closes
+       is replaced and its overrun bit is set.
+     - R4
+   * - loop filter and commands on one configuration port
+     - The arbiter in ``trk_cmd`` serializes them.
+     -
+   * - dump buffer read and write in one cycle, buffer full
+     - The write goes first. A record is admitted or dropped whole at its
+       first word, and dropped records are counted.
+     - R9
+   * - ring full, block incomplete
+     - The reader starts a block only when the synchronized write pointer
+       shows it complete. Capture discards a whole block when the ring is
+       full and counts it.
+     -
+   * - capture reset during a replay
+     - The ring reader finishes the block before it passes the reset to the
+       sclk domain.
+     - R8
+   * - reset with stopped clocks
+     - Partition flops reset asynchronously with the gates forced on, and
+       the command and measurement ports depend on the cclk reset only.
+     - R5, R7
