@@ -1,0 +1,27 @@
+# Every command line of the team's tools stands here; the Makefile and the flow's
+# scripts name steps, never tools.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version)
+
+# $(call synthesize,TOP,SAMPLES_PER_CYCLE,OUT,SDC,RTL FILES,LOG)
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT) -exit -no_init -no_splash $(1) > $(2) 2>&1
+
+# equivalence of a netlist with the RTL, its job in the real build folder because
+# the checker refuses paths through links; a stitched netlist is compared without
+# its scan outputs and with scan_en low
+# $(call equivalence_job,TOP,SAMPLES_PER_CYCLE,FOLDER,NETLIST,HINTS,RTL FILES,LIBS,CLOCKS,synth|scan,LOG)
+equivalence_job = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(7),--lib $(lib)) -G SAMPLES_PER_CYCLE=$(2) \
+	$(if $(filter scan,$(9)),--remove-port scan_out) --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(6) > $(10) 2>&1 && \
+	python3 tools/eqcheck/prepare.py --top $(1) --netlist $(4) --hints $(5) --out $(3) \
+	$(foreach lib,$(7),--lib $(lib)) $(foreach clock,$(8),--clock $(clock)) $(if $(filter scan,$(9)),--scan) >> $(10) 2>&1
+
+# $(call prove,FOLDER,LOG)
+prove = cd $(1) && $(EQUIVALENCE) --config job.yaml > $(2) 2>&1
