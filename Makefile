@@ -1,0 +1,160 @@
+include tools/tools.mk
+
+DESIGN ?= trk_group
+SAMPLES_PER_CYCLE ?= 4
+BUILD := build/$(DESIGN)$(if $(filter-out 4,$(SAMPLES_PER_CYCLE)),/p$(SAMPLES_PER_CYCLE))
+LOGS := $(BUILD)/logs
+
+design_key = $(shell python3 -c 'import json, sys; print(" ".join($(1)))' designs/$(DESIGN).json)
+RTL_FILES ?= $(call design_key,json.load(open(sys.argv[1]))["files"])
+MACROS := $(call design_key,json.load(open(sys.argv[1]))["macros"])
+CLOCKS := $(call design_key,[clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]])
+LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SDC := constraints/$(DESIGN)/func.sdc
+SDC_FILES := $(wildcard constraints/$(DESIGN)/*.sdc)
+FLOW_COMMON := flow/common/setup.tcl flow/$(DESIGN)/settings.tcl
+
+export DESIGN
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan scan pdn place stitch timed-place check early ci-flow picture \
+	equiv equiv-placed check-bad-case clean-build FORCE
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# A stage is redone when the content of its inputs changes, not their dates: each
+# stage has a key file holding the hashes of its inputs and settings, rewritten
+# only when they differ.
+define stamp
+@mkdir -p $(dir $(1)) $(LOGS)
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# run a stage and show the end of its log when it fails
+define run
+@echo "$(DESIGN): $(2)"
+@$(1) || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# synthesis
+$(BUILD)/synth.key: FORCE
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(DESIGN) $(SAMPLES_PER_CYCLE) $(RTL_FILES) $(TOOL_VERSIONS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	$(call run,$(call synthesize,$(DESIGN),$(SAMPLES_PER_CYCLE),$(BUILD),$(SDC),$(RTL_FILES),$(LOGS)/synth.log),synth)
+	@grep -E '^(cells|registers|area|worst slack) ' $(LOGS)/synth.log
+
+# floorplan with macros and pins
+$(BUILD)/1_floorplan.key: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/$(DESIGN)/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.key
+	$(call run,$(call layout,flow/$(DESIGN)/floorplan.tcl,$(LOGS)/1_floorplan.log),1_floorplan)
+
+# flops to scan flops
+$(BUILD)/2_scan.key: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/common/scan_swap.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.key
+	$(call run,$(call layout,flow/common/scan_swap.tcl,$(LOGS)/2_scan.log),2_scan)
+
+# power grid
+$(BUILD)/3_pdn.key: $(BUILD)/2_scan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/$(DESIGN)/pdn.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.key
+	$(call run,$(call layout,flow/$(DESIGN)/pdn.tcl,$(LOGS)/3_pdn.log),3_pdn)
+
+# first global placement, by wire length
+$(BUILD)/4_place.key: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/$(DESIGN)/place.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.key
+	$(call run,$(call layout,flow/$(DESIGN)/place.tcl,$(LOGS)/4_place.log),4_place)
+
+# scan chains by location
+$(BUILD)/5_stitch.key: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.key
+	$(call run,$(call layout,flow/common/scan_stitch.tcl,$(LOGS)/5_stitch.log),5_stitch)
+
+# timing-driven global placement, constraint checks, reports, DEF and netlist
+$(BUILD)/6_place.key: $(BUILD)/5_stitch.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/timed_place.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/6_place.odb: $(BUILD)/6_place.key
+	$(call run,$(call layout,flow/$(DESIGN)/timed_place.tcl,$(LOGS)/6_place.log),6_place)
+	@grep -E '^(wns|tns|worst slack)' $(LOGS)/6_place.log
+
+$(BUILD)/6_place.def: $(BUILD)/6_place.odb
+
+# floorplan and scan targets on the placed design
+$(BUILD)/check.key: $(BUILD)/6_place.def FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/check/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/check.ok: $(BUILD)/check.key
+	@echo "$(DESIGN): floorplan check"
+	@CHECK_DEF=$(BUILD)/6_place.def $(call layout,flow/check/floorplan.tcl,$(LOGS)/check.log); \
+		status=$$?; grep -E '^(PASS|FAIL)' $(LOGS)/check.log; exit $$status
+	@touch $@
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+stitch: $(BUILD)/5_stitch.odb
+timed-place: $(BUILD)/6_place.odb
+check: $(BUILD)/check.ok
+
+# constraints and taps of the placed design against the specification's limits
+early: $(BUILD)/6_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+ci-flow: check early equiv-placed
+
+# equivalence with the RTL, of the synthesized netlist and of the placed one with
+# its scan chains, in the build folder's real path
+EQUIV := $(shell realpath -m $(BUILD))/equiv
+
+define equivalence
+@echo "$(DESIGN): equivalence of $(2)"
+@rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
+@$(call equivalence_job,$(DESIGN),$(SAMPLES_PER_CYCLE),$(EQUIV)/$(1),$(2),$(BUILD)/hints,$(RTL_FILES),$(LIBS),$(CLOCKS),$(3),$(LOGS)/equiv_$(1)_job.log) \
+	|| { tail -n 20 $(LOGS)/equiv_$(1)_job.log; exit 1; }
+@$(call prove,$(EQUIV)/$(1),$(abspath $(LOGS))/equiv_$(1).log) || { tail -n 5 $(LOGS)/equiv_$(1).log; exit 1; }
+@grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(LOGS)/equiv_$(1).log
+endef
+
+$(BUILD)/equiv_synth.ok: $(BUILD)/synth.v
+	$(call equivalence,synth,$<,synth)
+	@touch $@
+
+$(BUILD)/equiv_placed.ok: $(BUILD)/6_place.odb
+	$(call equivalence,placed,$(BUILD)/6_place.v,scan)
+	@touch $@
+
+equiv: $(BUILD)/equiv_synth.ok
+equiv-placed: $(BUILD)/equiv_placed.ok
+
+# The check must reject a placement whose SRAM is turned away from the logic and
+# whose clock pin has left the east edge.
+check-bad-case: $(BUILD)/6_place.def
+	@mkdir -p $(BUILD)/bad
+	python3 flow/check/bad_case.py $< $(BUILD)/bad/6_place.def
+	@if CHECK_DEF=$(BUILD)/bad/6_place.def $(call layout,flow/check/floorplan.tcl,$(BUILD)/bad/check.log); then \
+		echo "the floorplan check passed a bad placement"; exit 1; fi
+	@grep -E '^FAIL' $(BUILD)/bad/check.log
+
+picture: $(BUILD)/6_place.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean-build:
+	rm -rf $(BUILD)
+
+# stages and checks of a level's own
+-include flow/$(DESIGN)/rules.mk

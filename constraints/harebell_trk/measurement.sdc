@@ -1,0 +1,5 @@
+set outside [at_mean_arrival $main_clock]
+set_output_delay {*}$outside -max 4.2 [get_ports {meas_data* meas_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {meas_data* meas_valid}]
+set_input_delay {*}$outside -max 3.8 [get_ports meas_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports meas_ready]

@@ -1,0 +1,15 @@
+# Shift takes 10 ns each way on tclk. In functional mode the chain ends reach only
+# scan data pins, which the low scan enable deselects, and the ports take the
+# budget of the command stream on cclk.
+set outside [at_mean_arrival $main_clock]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 10.0 [get_ports {scan_en scan_in*}]
+    set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
+    set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+} else {
+    set_input_delay {*}$outside -max 3.8 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+}

@@ -1,0 +1,100 @@
+{
+  "top": "harebell_trk",
+  "files": [
+    "rtl/trk_sync.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_clock_mux.sv",
+    "rtl/trk_sram_2p_256x32.sv",
+    "rtl/trk_sram_2p_512x32.sv",
+    "rtl/trk_sram_1p_512x64.sv",
+    "rtl/grp_accum.sv",
+    "rtl/grp_ca_gen.sv",
+    "rtl/grp_carrier_nco.sv",
+    "rtl/grp_chan_sets.sv",
+    "rtl/grp_correlator.sv",
+    "rtl/grp_p_gen.sv",
+    "rtl/grp_rate_derive.sv",
+    "rtl/grp_result_reader.sv",
+    "rtl/grp_slot_ctrl.sv",
+    "rtl/grp_window_square.sv",
+    "rtl/trk_group.sv",
+    "rtl/trk_capture.sv",
+    "rtl/trk_cmd.sv",
+    "rtl/trk_dump.sv",
+    "rtl/trk_gate_enable.sv",
+    "rtl/trk_loop_filter.sv",
+    "rtl/trk_reset.sv",
+    "rtl/trk_ring_reader.sv",
+    "rtl/trk_sequencer.sv",
+    "rtl/harebell_trk.sv"
+  ],
+  "clocks": [
+    {
+      "port": "cclk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "sclk",
+      "period_ns": 24.437,
+      "target_ns": 24.437
+    },
+    {
+      "port": "tclk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "bench": {
+    "top": "harebell_trk_tb",
+    "files": [
+      "tb/trk_model_pkg.sv",
+      "tb/harebell_trk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cfg_offsets",
+      "+test=reassign",
+      "+test=sparse_masks",
+      "+test=single_channel",
+      "+test=coincident",
+      "+test=rst_midtraffic",
+      "+test=capture_reset",
+      "+test=dump_full",
+      "+test=regs"
+    ]
+  },
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/harebell_trk/func.sdc",
+      "constraints/harebell_trk/shift.sdc"
+    ]
+  },
+  "inc": [],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/harebell_model.py",
+  "platform": "ihp-sg13g2",
+  "goal": {
+    "figure": "bench_busy_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,126 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/$design/settings.tcl
+
+# scan twin of each flop of the kit, pin for pin plus SCD and SCE
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+set clock_gate_cell sg13g2_slgcp_1
+set scan_out_buffer sg13g2_buf_2
+
+set_thread_count $thread_count
+
+# the cell views that sign-off reads: the flow platform's for the cells, the kit's
+# for the SRAMs
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+proc stop {message} {
+    puts "FLOW-ERROR: $message"
+    exit 1
+}
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+}
+
+# A name in the constraints that matches nothing is only a warning to the timer,
+# so the text of the read is searched for it.
+proc read_constraints {mode} {
+    utl::teeStringBegin
+    read_sdc constraints/$::design/$mode.sdc
+    set text [utl::teeStringEnd]
+    if {[regexp -line {^.*not found.*$} $text line]} {
+        stop "constraints/$::design/$mode.sdc names an object that is not in the design: $line"
+    }
+}
+
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose
+    set text [utl::teeStringEnd]
+    if {[string trim $text] ne ""} {
+        stop "check_setup is not clean"
+    }
+}
+
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+# every supply pin on its net
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        stop "[llength $open] supply pins are not connected, such as [lrange $open 0 4]"
+    }
+}
+
+# each supply one connected grid from its pins down to the rails and macro pins,
+# before the cells are placed
+proc check_grid {} {
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -floorplanning} message]} {
+            stop "the $net grid is not connected: $message"
+        }
+    }
+}
+
+# macros inside the core, on the placement grid, fixed and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set name [$macro getName]
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            stop "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stop "macro $name lies outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0} {
+            stop "macro $name is off the site grid"
+        }
+        foreach other $macros {
+            if {$other eq $macro} continue
+            set box2 [$other getBBox]
+            if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] &&
+                [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+                stop "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+}

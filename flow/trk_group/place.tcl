@@ -1,0 +1,11 @@
+source flow/common/setup.tcl
+load_stage 3_pdn
+read_constraints func
+set_parasitics
+set_routing_layers -signal $routing_layers
+set_thread_count $place_threads
+
+# A first placement by wire length gives the places by which the scan chains are
+# stitched; the timed placement follows on the stitched netlist.
+global_placement -density $place_density -random_seed $place_seed
+save_stage 4_place
