@@ -71,7 +71,8 @@
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "trk_group"
   ],
   "flow": {
     "config": "Makefile",
@@ -87,7 +88,7 @@
     "sync": false
   },
   "spec": "doc/interface.rst",
-  "model": "model/harebell_model.py",
+  "model": "model/engine.py",
   "platform": "ihp-sg13g2",
   "goal": {
     "figure": "bench_busy_pct",

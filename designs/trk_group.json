@@ -76,7 +76,7 @@
     "sync": false
   },
   "spec": "doc/interface.rst",
-  "model": "model/harebell_model.py",
+  "model": "model/engine.py",
   "platform": "ihp-sg13g2",
   "goal": {
     "figure": "bench_busy_pct",

@@ -109,10 +109,10 @@ Measurement records
 ~~~~~~~~~~~~~~~~~~~
 
 Records are sent whole, in the order in which the dump buffer admits them.
-The record type is in bits [63:60] of the first word.
+The record type is in bits [31:28] of the first word.
 
-A register record is one word: [63:60] = 2, [39:32] the register index,
-[31:0] the value, other bits 0. The value is sampled when the REG_READ header
+A register record is one word: [63:32] the value, [31:28] = 2, [7:0] the
+register index, other bits 0. The value is sampled when the REG_READ header
 is accepted.
 
 A result record is eight words. Word k holds result words 2k+1 in [63:32] and
@@ -265,6 +265,12 @@ The overrun bit is 1 when the channel's previous result had not been sent in
 full when this one closed. The previous result is then lost. The generation
 is the channel's generation when the integration closed.
 
+Results leave the partitions at the pace of the measurement stream and of the
+configuration port. While `meas_ready` stays high and every enabled channel
+integrates over two blocks or more, no result is overrun. With one-block
+integrations on many channels a result can be overrun, and its successor's
+overrun bit reports it.
+
 Loop filter
 -----------
 
@@ -389,6 +395,12 @@ scan_en           in    1      scan enable
 scan_in           in    2      scan chain inputs
 scan_out          out   2      scan chain outputs
 ================= ===== ====== ====================================================================
+
+A result is sent as words 0 to 15 in order. When the same channel closes a
+newer result before the last word of the older one has been accepted, the
+partition abandons the older one and starts the newer one at word 0. The top
+drops an abandoned result whole: it becomes no record and no loop filter
+write.
 
 A slot is ceil(256/P) consecutive beats, each with `sbus_valid`. In the last
 beat of a slot only the lanes up to sample 256 count. The partition serves the
