@@ -1,0 +1,243 @@
+include tools/checks.mk
+
+.PHONY: checks check-insertion check-skew check-trunk check-sclk check-enables check-gating \
+	check-utilization check-channels check-scan check-reset-x check-flat-timing \
+	checks-bad check-bad-clock check-bad-gating check-bad-utilization check-bad-channels \
+	check-bad-scan check-bad-reset-x check-bad-flat-timing
+
+CHECKS := build/checks
+CHECKS_LOGS := $(CHECKS)/logs
+CHECKS_BAD := $(CHECKS)/bad
+CHECKS_TOP_BUILD := build/harebell_trk
+CHECKS_PARTITION_BUILD := build/trk_group
+CHECKS_CORNERS := slow fast
+CHECKS_MODES := func shift
+
+# the partition's routed netlist and the parasitics that its views were written from
+CHECKS_PARTITION_NETLIST := $(CHECKS_PARTITION_BUILD)/9_route.v
+CHECKS_PARTITION_DEF := $(CHECKS_PARTITION_BUILD)/9_route.def
+checks_partition_spef = $(CHECKS_PARTITION_BUILD)/views/trk_group_$(1).spef
+
+# The top's routed netlist and the parasitics of each corner where they exist.
+# Before that its latest database stands in, with its netlist and estimated
+# wires written here and taken at both corners.
+CHECKS_TOP_DB := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.odb)))
+CHECKS_TOP_STAGE := $(basename $(notdir $(CHECKS_TOP_DB)))
+CHECKS_TOP_DEF := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.def)))
+CHECKS_TOP_ROUTED := $(wildcard $(CHECKS_TOP_BUILD)/9_route.spef)
+CHECKS_TOP_NETLIST := $(if $(CHECKS_TOP_ROUTED),$(CHECKS_TOP_BUILD)/9_route.v,$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).v)
+CHECKS_TOP_WRITTEN := $(if $(CHECKS_TOP_ROUTED),,$(CHECKS_TOP_NETLIST))
+checks_top_spef = $(if $(CHECKS_TOP_ROUTED),$(firstword $(wildcard $(CHECKS_TOP_BUILD)/9_route_$(1).spef) \
+	$(CHECKS_TOP_BUILD)/9_route.spef),$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).spef)
+checks_partition_view = $(CHECKS_TOP_BUILD)/abstract/trk_group_$(1).lib
+CHECKS_PARTITION_LEF := $(CHECKS_TOP_BUILD)/abstract/trk_group.lef
+
+# The flow's outputs are read, never made here: a missing one stops the check.
+.PHONY: check-inputs
+check-inputs:
+	@for file in $(CHECKS_PARTITION_NETLIST) $(CHECKS_PARTITION_DEF) $(call checks_partition_spef,slow) $(call checks_partition_spef,fast) \
+		$(CHECKS_TOP_DB) $(CHECKS_TOP_DEF) $(CHECKS_PARTITION_LEF) $(call checks_partition_view,slow) $(call checks_partition_view,fast); do \
+		test -f $$file || { echo "FAIL checks: $$file is missing, so the checks can't run"; exit 1; }; done
+	@mkdir -p $(CHECKS_LOGS) $(CHECKS_BAD)
+	@echo "checks: top from $(CHECKS_TOP_NETLIST), partition from $(CHECKS_PARTITION_NETLIST)"
+
+# $(call checks_layout,SCRIPT,LOG): a session of the layout tool, its log's end
+# shown when it fails
+checks_layout = BUILD_DIR=$(CHECKS_TOP_BUILD) $(call layout,$(1),$(2)) || { tail -n 20 $(2); exit 1; }
+
+# $(call checks_verdicts,SCRIPT,LOG): a session that judges, its verdicts shown
+checks_verdicts = BUILD_DIR=$(CHECKS_TOP_BUILD) $(call layout,$(1),$(2)); \
+	status=$$?; grep -E '^(PASS|FAIL)' $(2) || tail -n 20 $(2); exit $$status
+
+# flat sessions, each at one corner
+checks_flat_inputs = CHECK_CORNER=$(2) CHECK_TOP_NETLIST=$(1) CHECK_TOP_SPEF=$(call checks_top_spef,$(2)) \
+	CHECK_PARTITION_NETLIST=$(3) CHECK_PARTITION_SPEF=$(call checks_partition_spef,$(2))
+
+$(CHECKS)/harebell_trk_%.v: check-inputs
+	@CHECK_DB=$(CHECKS_TOP_BUILD)/$*.odb CHECK_NETLIST=$@ CHECK_SPEF=$(CHECKS)/harebell_trk_$*.spef $(call checks_layout,checks/write_netlist.tcl,$(CHECKS_LOGS)/netlist_$*.log)
+
+checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
+	check-utilization check-channels check-scan check-reset-x check-flat-timing
+
+checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-channels \
+	check-bad-scan check-bad-reset-x check-bad-flat-timing
+
+# clock trees: insertion, skew, trunk, sclk and regional enables
+CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)
+
+$(CHECKS)/clock_%.tsv: $(CHECKS_TOP_WRITTEN) check-inputs
+	@echo "checks: clock trees, $* corner"
+	@CHECK_OUT=$@ $(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),$*,$(CHECKS_PARTITION_NETLIST)) \
+		$(call checks_layout,checks/clock_tree.tcl,$(CHECKS_LOGS)/clock_$*.log)
+
+check-insertion: $(CHECKS_CLOCK_FIGURES)
+	@python3 checks/clock_report.py insertion $^
+
+check-skew: $(CHECKS_CLOCK_FIGURES)
+	@python3 checks/clock_report.py skew $^
+
+check-trunk: $(CHECKS_CLOCK_FIGURES)
+	@python3 checks/clock_report.py trunk $^ --table $(CHECKS)/trunk.rst
+	@cat $(CHECKS)/trunk.rst
+
+check-sclk: $(CHECKS_CLOCK_FIGURES)
+	@python3 checks/clock_report.py sclk $^
+
+check-enables: $(CHECKS_CLOCK_FIGURES)
+	@python3 checks/clock_report.py enables $^
+
+# clock gating
+check-gating: $(CHECKS_TOP_WRITTEN) check-inputs
+	@$(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),slow,$(CHECKS_PARTITION_NETLIST)) \
+		$(call checks_verdicts,checks/gating.tcl,$(CHECKS_LOGS)/gating.log)
+
+# floorplan figures
+check-utilization: check-inputs
+	@CHECK_DEF=$(CHECKS_PARTITION_DEF) $(call checks_verdicts,checks/utilization.tcl,$(CHECKS_LOGS)/utilization.log)
+
+check-channels: check-inputs
+	@CHECK_DEF=$(CHECKS_TOP_DEF) CHECK_PARTITION_LEF=$(CHECKS_PARTITION_LEF) \
+		$(call checks_verdicts,checks/channels.tcl,$(CHECKS_LOGS)/channels.log)
+
+# scan shift through every chain of each level's netlist
+CHECKS_MODELS := $(CHECKS)/models/models.f
+
+$(CHECKS_MODELS): checks/sim_files.py
+	@python3 checks/sim_files.py models --out $(dir $@)
+
+# $(call checks_scan_prepare,LEVEL,TOP MODULE,NETLISTS,FOLDER,DEFINES): the chains'
+# lengths by structure, and the file list
+define checks_scan_prepare
+@mkdir -p $(4)
+@echo "checks: scan shift of $(1), $(3)"
+@python3 checks/scan/chains.py prepare --top $(2) --out $(4)/chains.f $(3) > $(4)/chains.log
+@printf '%s\n' "-f $(CHECKS_MODELS)" $(5) $(3) checks/scan/scan_shift_tb.sv "-f $(4)/chains.f" > $(4)/files.f
+endef
+
+# $(call checks_scan_run,LEVEL,FOLDER)
+checks_scan_run = $(call simulate_four_state,$(2)/files.f,scan_shift_tb,$(2)/sim.log); \
+	python3 checks/scan/chains.py judge --level $(1) --summary $(2)/chains.f.total --log $(2)/sim.log
+
+check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
+	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_PARTITION_NETLIST),$(CHECKS)/scan_trk_group,)
+	@$(call checks_scan_run,trk_group,$(CHECKS)/scan_trk_group)
+	$(call checks_scan_prepare,harebell_trk,harebell_trk,$(CHECKS_PARTITION_NETLIST) $(CHECKS_TOP_NETLIST),$(CHECKS)/scan_harebell_trk,+define+SCAN_TOP)
+	@$(call checks_scan_run,harebell_trk,$(CHECKS)/scan_harebell_trk)
+
+# four-state reset on the RTL, with the partition's netlist in the top's RTL, and
+# on both netlists
+# $(call checks_reset_x,LEVEL,FILE LIST ARGUMENTS)
+define checks_reset_x
+@mkdir -p $(CHECKS)/reset_x
+@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(2) --out $(CHECKS)/reset_x/$(1).f
+@$(call checks_reset_x_run,$(1),$(CHECKS)/reset_x/$(1).f,$(CHECKS)/reset_x/$(1).log)
+endef
+
+# $(call checks_reset_x_run,LEVEL,FILE LIST,LOG): the bench ends with exit 0 whatever
+# it finds, so its PASS line is needed as well
+checks_reset_x_run = $(call simulate_four_state,$(2),reset_x_tb,$(3)); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(3); then \
+		echo "PASS reset_x $(1): no control output unknown in or after reset"; \
+	else \
+		echo "FAIL reset_x $(1): exit $$status, $$(grep -cE ' is |must be' $(3)) outputs unknown or wrong"; \
+		grep -m 5 -E ' is |must be|rror' $(3); exit 1; \
+	fi
+
+check-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
+	$(call checks_reset_x,rtl,)
+	$(call checks_reset_x,partition,--partition-netlist $(CHECKS_PARTITION_NETLIST))
+	$(call checks_reset_x,top,--partition-netlist $(CHECKS_PARTITION_NETLIST) --top-netlist $(CHECKS_TOP_NETLIST))
+
+# flat timing against the top's timing through the partitions' views
+CHECKS_TIMING_RUNS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode)_$(corner)))
+
+$(CHECKS)/timing/flat_%.tsv: $(CHECKS_TOP_WRITTEN) check-inputs
+	@echo "checks: flat timing, $(subst _, mode ,$*) corner"
+	@mkdir -p $(dir $@)
+	@CHECK_SIDE=flat CHECK_MODE=$(firstword $(subst _, ,$*)) CHECK_OUT=$@ CHECK_REPORTS=$(dir $@) \
+		$(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),$(lastword $(subst _, ,$*)),$(CHECKS_PARTITION_NETLIST)) \
+		$(call checks_layout,checks/timing.tcl,$(CHECKS_LOGS)/timing_flat_$*.log)
+
+$(CHECKS)/timing/views_%.tsv: $(CHECKS_TOP_WRITTEN) check-inputs
+	@echo "checks: timing on the views, $(subst _, mode ,$*) corner"
+	@mkdir -p $(dir $@)
+	@CHECK_SIDE=views CHECK_MODE=$(firstword $(subst _, ,$*)) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+		CHECK_OUT=$@ CHECK_REPORTS=$(dir $@) CHECK_TOP_DB=$(CHECKS_TOP_DB) \
+		CHECK_TOP_SPEF=$(call checks_top_spef,$(lastword $(subst _, ,$*))) \
+		CHECK_PARTITION_VIEW=$(call checks_partition_view,$(lastword $(subst _, ,$*))) \
+		$(call checks_layout,checks/timing.tcl,$(CHECKS_LOGS)/timing_views_$*.log)
+
+check-flat-timing: $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS)/timing/flat_$(run).tsv $(CHECKS)/timing/views_$(run).tsv)
+	@python3 checks/timing_report.py $^
+	@echo "worst paths: $(CHECKS)/timing/flat_*_setup.rpt and flat_*_hold.rpt"
+
+# broken copies of the inputs, each of which its check must fail on
+CHECKS_BAD_INPUTS := python3 tests/cases/checks/bad_inputs.py
+
+# $(call checks_expect_failure,COMMAND,LOG): the command must fail, and its FAIL lines
+# are shown
+define checks_expect_failure
+@if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "the check passed a broken input"; exit 1; fi
+@grep -E '^FAIL' $(2) || { tail -n 20 $(2); echo "the check failed without a verdict"; exit 1; }
+endef
+
+$(CHECKS_BAD)/top_clock.v $(CHECKS_BAD)/top_gating.v: $(CHECKS_BAD)/top_%.v: $(CHECKS_TOP_WRITTEN) check-inputs
+	@$(CHECKS_BAD_INPUTS) $(if $(filter clock,$*),top-clock,gating) --top $(CHECKS_TOP_NETLIST) --partition $(CHECKS_PARTITION_NETLIST) --out $@
+
+$(CHECKS_BAD)/partition_clock.v: check-inputs
+	@$(CHECKS_BAD_INPUTS) partition-clock --partition $(CHECKS_PARTITION_NETLIST) --out $@
+
+$(CHECKS_BAD)/partition_scan.v: check-inputs
+	@$(CHECKS_BAD_INPUTS) scan --partition $(CHECKS_PARTITION_NETLIST) --out $@
+
+$(CHECKS_BAD)/clock_%.tsv: $(CHECKS_BAD)/top_clock.v $(CHECKS_BAD)/partition_clock.v
+	@echo "checks: clock trees of the broken netlists, $* corner"
+	@CHECK_OUT=$@ $(call checks_flat_inputs,$(CHECKS_BAD)/top_clock.v,$*,$(CHECKS_BAD)/partition_clock.v) \
+		$(call checks_layout,checks/clock_tree.tcl,$(CHECKS_LOGS)/bad_clock_$*.log)
+
+check-bad-clock: $(CHECKS_BAD)/clock_slow.tsv $(CHECKS_BAD)/clock_fast.tsv
+	$(call checks_expect_failure,python3 checks/clock_report.py insertion $^,$(CHECKS_BAD)/insertion.log)
+	$(call checks_expect_failure,python3 checks/clock_report.py skew $^,$(CHECKS_BAD)/skew.log)
+	$(call checks_expect_failure,python3 checks/clock_report.py trunk $^,$(CHECKS_BAD)/trunk.log)
+	$(call checks_expect_failure,python3 checks/clock_report.py sclk $^,$(CHECKS_BAD)/sclk.log)
+	$(call checks_expect_failure,python3 checks/clock_report.py enables $^,$(CHECKS_BAD)/enables.log)
+
+check-bad-gating: $(CHECKS_BAD)/top_gating.v
+	$(call checks_expect_failure,$(call checks_flat_inputs,$<,slow,$(CHECKS_PARTITION_NETLIST)) \
+		BUILD_DIR=$(CHECKS_TOP_BUILD) $(call layout,checks/gating.tcl,$(CHECKS_BAD)/gating_session.log) || \
+		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/gating_session.log; exit 1; },$(CHECKS_BAD)/gating.log)
+
+check-bad-utilization: check-inputs
+	@$(CHECKS_BAD_INPUTS) utilization --partition-def $(CHECKS_PARTITION_DEF) --out $(CHECKS_BAD)/partition.def
+	$(call checks_expect_failure,CHECK_DEF=$(CHECKS_BAD)/partition.def BUILD_DIR=$(CHECKS_TOP_BUILD) \
+		$(call layout,checks/utilization.tcl,$(CHECKS_BAD)/utilization_session.log) || \
+		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/utilization_session.log; exit 1; },$(CHECKS_BAD)/utilization.log)
+
+check-bad-channels: check-inputs
+	@$(CHECKS_BAD_INPUTS) channels --top-def $(CHECKS_TOP_DEF) --out $(CHECKS_BAD)/top.def
+	$(call checks_expect_failure,CHECK_DEF=$(CHECKS_BAD)/top.def CHECK_PARTITION_LEF=$(CHECKS_PARTITION_LEF) BUILD_DIR=$(CHECKS_TOP_BUILD) \
+		$(call layout,checks/channels.tcl,$(CHECKS_BAD)/channels_session.log) || \
+		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/channels_session.log; exit 1; },$(CHECKS_BAD)/channels.log)
+
+check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v
+	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_BAD)/partition_scan.v,$(CHECKS_BAD)/scan_trk_group,)
+	$(call checks_expect_failure,$(call checks_scan_run,trk_group,$(CHECKS_BAD)/scan_trk_group),$(CHECKS_BAD)/scan.log)
+
+check-bad-reset-x: $(CHECKS_MODELS)
+	@mkdir -p $(CHECKS_BAD)
+	@python3 checks/sim_files.py reset --level rtl --models $(CHECKS_MODELS) --out $(CHECKS_BAD)/reset_rtl_good.f
+	@$(CHECKS_BAD_INPUTS) reset --rtl rtl/trk_dump.sv --list $(CHECKS_BAD)/reset_rtl_good.f --out-list $(CHECKS_BAD)/reset_rtl.f \
+		--out $(CHECKS_BAD)/trk_dump.sv
+	$(call checks_expect_failure,$(call checks_reset_x_run,rtl,$(CHECKS_BAD)/reset_rtl.f,$(CHECKS_BAD)/reset_rtl_sim.log),$(CHECKS_BAD)/reset_x.log)
+
+CHECKS_BAD_TIMING := $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS_BAD)/timing/flat_$(run).tsv)
+
+$(CHECKS_BAD)/timing/flat_%.tsv: $(CHECKS_BAD)/top_clock.v
+	@echo "checks: flat timing of the broken top, $(subst _, mode ,$*) corner"
+	@mkdir -p $(dir $@)
+	@CHECK_SIDE=flat CHECK_MODE=$(firstword $(subst _, ,$*)) CHECK_OUT=$@ CHECK_REPORTS=$(dir $@) \
+		$(call checks_flat_inputs,$(CHECKS_BAD)/top_clock.v,$(lastword $(subst _, ,$*)),$(CHECKS_PARTITION_NETLIST)) \
+		$(call checks_layout,checks/timing.tcl,$(CHECKS_LOGS)/bad_timing_flat_$*.log)
+
+check-bad-flat-timing: $(CHECKS_BAD_TIMING) $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS)/timing/views_$(run).tsv)
+	$(call checks_expect_failure,python3 checks/timing_report.py $^,$(CHECKS_BAD)/flat_timing.log)

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "checks", "scan"))
+from chains import BUFFER, INVERTER, SCAN_FLOP, parse  # noqa: E402
+
+DELAY_CELL = "sg13g2_dlygate4sd3_1"
+
+
+def reference(net):
+    return net + " " if net.startswith("\\") else net
+
+
+class Netlist:
+    def __init__(self, path, top, extra=()):
+        with open(path) as netlist:
+            self.text = netlist.read()
+        self.modules = parse([path, *extra])
+        self.module = self.modules[top]
+        self.added = []
+
+    def rewire(self, instance, pin, net):
+        name = re.escape(instance) + (r"\s+" if instance.startswith("\\") else r"\s*")
+        match = re.search(rf"^\s*\S+\s+{name}\((.*?)\);", self.text, re.M | re.S)
+        if not match:
+            sys.exit(f"instance {instance} not found")
+        statement = match.group(0)
+        changed, count = re.subn(rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({reference(net)})", statement, count=1)
+        if not count:
+            sys.exit(f"{instance} has no pin {pin}")
+        self.text = self.text[:match.start()] + changed + self.text[match.end():]
+
+    def delay(self, instance, pin, stages, label):
+        """Puts a chain of delay cells in front of one pin."""
+        source = self.module.instances[instance]["pins"][pin]
+        previous = source
+        for stage in range(stages):
+            net = f"{label}_{stage}"
+            self.added.append(f" wire {net};\n {DELAY_CELL} {label}_cell_{stage} (.A({reference(previous)}), .X({net}));\n")
+            previous = net
+        self.rewire(instance, pin, previous)
+
+    def driver_through_buffers(self, net):
+        while net in self.module.drivers:
+            instance, pin = self.module.drivers[net]
+            cell = self.module.instances[instance]["cell"]
+            if not (BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell)):
+                return instance
+            net = self.module.instances[instance]["pins"]["A"]
+        return None
+
+    def partitions(self):
+        return sorted(name for name, instance in self.module.instances.items()
+                      if instance["cell"] in self.modules)
+
+    def write(self, path):
+        end = self.text.index("endmodule", self.text.index(f"module {self.module.name}"))
+        text = self.text[:end] + "".join(self.added) + self.text[end:]
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as out:
+            out.write(text)
+
+
+def regional_gate(netlist, partition):
+    return netlist.driver_through_buffers(netlist.module.instances[partition]["pins"]["cclk"])
+
+
+def top_clock(args):
+    """The trunk to the third partition's gate made 6 delay cells longer, the
+    second gate's enable 12 longer, and one sclk flop's clock 6 longer."""
+    netlist = Netlist(args.top, "harebell_trk", [args.partition])
+    copies = netlist.partitions()
+    netlist.delay(regional_gate(netlist, copies[2]), "CLK", 6, "bad_trunk")
+    netlist.delay(regional_gate(netlist, copies[1]), "GATE", 12, "bad_enable")
+    for name, instance in sorted(netlist.module.instances.items()):
+        if not SCAN_FLOP.fullmatch(instance["cell"]) and not instance["cell"].startswith("sg13g2_df"):
+            continue
+        net = instance["pins"]["CLK"]
+        while net in netlist.module.drivers:
+            driver, _ = netlist.module.drivers[net]
+            pins = netlist.module.instances[driver]["pins"]
+            net = pins.get("A", pins.get("A0", ""))
+        if net == "sclk":
+            netlist.delay(name, "CLK", 6, "bad_sclk")
+            break
+    netlist.write(args.out)
+
+
+def partition_clock(args):
+    """One flop's clock 4 delay cells later than its neighbours'."""
+    netlist = Netlist(args.partition, "trk_group")
+    flop = next(name for name, instance in sorted(netlist.module.instances.items())
+                if SCAN_FLOP.fullmatch(instance["cell"]))
+    netlist.delay(flop, "CLK", 4, "bad_leaf")
+    netlist.write(args.out)
+
+
+def gating(args):
+    """The last partition clocked from its gate's input, so the gate is bypassed."""
+    netlist = Netlist(args.top, "harebell_trk", [args.partition])
+    copy = netlist.partitions()[-1]
+    gate = regional_gate(netlist, copy)
+    netlist.rewire(copy, "cclk", netlist.module.instances[gate]["pins"]["CLK"])
+    netlist.write(args.out)
+
+
+def scan(args):
+    """The scan input of the middle flop of chain 0 tied low."""
+    netlist = Netlist(args.partition, "trk_group")
+    net = "scan_in[0]"
+    chain = []
+    while True:
+        loads = [(instance, pin) for instance, pin in netlist.module.loads.get(net, [])
+                 if pin == "SCD" or BUFFER.fullmatch(netlist.module.instances[instance]["cell"])]
+        if not loads:
+            break
+        instance, pin = loads[0]
+        pins = netlist.module.instances[instance]["pins"]
+        if pin == "SCD":
+            chain.append(instance)
+            net = pins["Q"]
+        else:
+            net = pins["X"]
+    if len(chain) < 10:
+        sys.exit(f"chain 0 has {len(chain)} flops")
+    netlist.rewire(chain[len(chain) // 2], "SCD", "1'b0")
+    netlist.write(args.out)
+
+
+def utilization(args):
+    """Every single-strength buffer and inverter swapped for a far larger one."""
+    with open(args.partition_def) as source:
+        text = source.read()
+    text, count = re.subn(r"(^\s*- \S+ sg13g2_)(buf|inv)_1(\s)", r"\g<1>\g<2>_16\3", text, flags=re.M)
+    if not count:
+        sys.exit("no buffers or inverters found")
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write(text)
+
+
+def channels(args):
+    """The second partition from the south moved 20 um north."""
+    with open(args.top_def) as source:
+        text = source.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    placements = re.findall(r"^\s*- (\S+) trk_group \+ (?:FIXED|PLACED) \( \d+ (\d+) \)", text, re.M)
+    second = sorted(placements, key=lambda placement: int(placement[1]))[1][0]
+
+    def move(match):
+        return f"{match.group(1)}{int(match.group(2)) + 20 * units}{match.group(3)}"
+
+    text = re.sub(rf"(^\s*- {re.escape(second)} trk_group \+ \w+ \( \d+ )(\d+)( \))", move, text, flags=re.M)
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write(text)
+
+
+def reset(args):
+    """The measurement valid flag left out of the reset."""
+    with open(args.rtl) as source:
+        text = source.read()
+    text, count = re.subn(r"^\s*meas_valid\s*<=\s*1'b0;\n", "", text, count=1, flags=re.M)
+    if not count:
+        sys.exit("the reset of meas_valid was not found")
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write(text)
+    with open(args.list) as listing:
+        lines = [args.out if line.strip() == args.rtl else line.rstrip("\n") for line in listing]
+    with open(args.out_list, "w") as listing:
+        listing.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name, function, options in (
+            ("top-clock", top_clock, ["top", "partition"]),
+            ("partition-clock", partition_clock, ["partition"]),
+            ("gating", gating, ["top", "partition"]),
+            ("scan", scan, ["partition"]),
+            ("utilization", utilization, ["partition-def"]),
+            ("channels", channels, ["top-def"]),
+            ("reset", reset, ["rtl", "list", "out-list"])):
+        command = commands.add_parser(name)
+        command.set_defaults(function=function)
+        for option in options:
+            command.add_argument(f"--{option}", required=True)
+        command.add_argument("--out", required=True)
+    args = parser.parse_args()
+    args.function(args)
+
+
+if __name__ == "__main__":
+    main()
