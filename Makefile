@@ -19,7 +19,7 @@ export DESIGN
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan scan pdn place stitch timed-place check early ci-flow picture \
-	equiv equiv-placed check-bad-case clean-build FORCE
+	cts groute route final gds views layout picture-routed equiv equiv-placed check-bad-case clean-build FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -92,6 +92,67 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.key
 
 $(BUILD)/6_place.def: $(BUILD)/6_place.odb
 
+# clock tree, then setup and hold repair against the built tree
+$(BUILD)/7_cts.key: $(BUILD)/6_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/cts.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.key
+	$(call run,$(call layout,flow/$(DESIGN)/cts.tcl,$(LOGS)/7_cts.log),7_cts)
+	@grep -E '^(wns|tns|worst slack)' $(LOGS)/7_cts.log
+
+# input diodes, global route, repair on the routes and antenna repair
+$(BUILD)/8_groute.key: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/groute.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/8_groute.odb: $(BUILD)/8_groute.key
+	$(call run,$(call layout,flow/$(DESIGN)/groute.tcl,$(LOGS)/8_groute.log),8_groute)
+	@grep -E '^(wns|tns|worst slack)|GRT-9010|GRT-9011' $(LOGS)/8_groute.log | tail -n 6
+
+# detailed route and fill; the database, DEF and netlist are written before any
+# extraction
+$(BUILD)/9_route.key: $(BUILD)/8_groute.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/$(DESIGN)/route.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/9_route.odb: $(BUILD)/9_route.key
+	$(call run,$(call layout,flow/$(DESIGN)/route.tcl,$(LOGS)/9_route.log),9_route)
+
+$(BUILD)/9_route.def $(BUILD)/9_route.v: $(BUILD)/9_route.odb
+
+# timing on the extracted routes
+$(BUILD)/final.key: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/final.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/reports/final_setup.rpt: $(BUILD)/final.key
+	$(call run,$(call layout,flow/$(DESIGN)/final.tcl,$(LOGS)/final.log),final)
+	@grep -E '^(wns|tns|worst slack|cells)' $(LOGS)/final.log
+
+# GDS: the routed DEF with the drawn cells and SRAMs, streamed by KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(BUILD)/gds.key: $(BUILD)/9_route.def FORCE
+	$(call stamp,$@,$< flow/common/stream.py,$(MACROS))
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
+	@echo "$(DESIGN): gds"
+	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/9_route.def --top $(DESIGN) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
+		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
+		--out $@ > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+
+# views for the level above: abstract, netlist, and Liberty and SPEF for each
+# corner, each corner in a session of its own
+VIEW_CORNERS := slow typ fast
+$(BUILD)/views.key: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/views.tcl,$(VIEW_CORNERS) $(TOOL_VERSIONS))
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.key
+	@for corner in $(VIEW_CORNERS); do \
+		echo "$(DESIGN): views, $$corner corner"; \
+		VIEW_CORNER=$$corner $(call layout,flow/common/views.tcl,$(LOGS)/views_$$corner.log) \
+			|| { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
 # floorplan and scan targets on the placed design
 $(BUILD)/check.key: $(BUILD)/6_place.def FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/check/floorplan.tcl,$(TOOL_VERSIONS))
@@ -110,6 +171,13 @@ place: $(BUILD)/4_place.odb
 stitch: $(BUILD)/5_stitch.odb
 timed-place: $(BUILD)/6_place.odb
 check: $(BUILD)/check.ok
+cts: $(BUILD)/7_cts.odb
+groute: $(BUILD)/8_groute.odb
+route: $(BUILD)/9_route.odb
+final: $(BUILD)/reports/final_setup.rpt
+gds: $(BUILD)/$(DESIGN).gds
+views: $(BUILD)/views/$(DESIGN).lef
+layout: final gds views
 
 # constraints and taps of the placed design against the specification's limits
 early: $(BUILD)/6_place.def
@@ -153,8 +221,15 @@ check-bad-case: $(BUILD)/6_place.def
 picture: $(BUILD)/6_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1
 
+picture-routed: $(BUILD)/9_route.def
+	PICTURE_STAGE=9_route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
 clean-build:
 	rm -rf $(BUILD)
 
 # stages and checks of a level's own
 -include flow/$(DESIGN)/rules.mk
+
+# the checks of every landing
+include ci.mk
+include checks/checks.mk

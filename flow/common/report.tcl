@@ -34,3 +34,26 @@ proc report_units {file} {
             -fields {slew capacitance fanout} -digits 3 >> $file
     }
 }
+
+# paths, units and electrical limits of a stage, its clock at each corner and its
+# slack in the log
+proc report_stage {stage} {
+    set reports $::build/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
+    report_units $reports/${stage}_units.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+    set corners [expr {[info exists ::flow_corners] ? $::flow_corners : [lmap scene [sta::scenes] {$scene name}]}]
+    foreach corner $corners {
+        puts "corner $corner"
+        report_clock_latency -corner $corner -digits 3
+        report_clock_skew -corner $corner -digits 3
+        report_clock_skew -hold -corner $corner -digits 3
+    }
+    report_wns -digits 3
+    report_tns -digits 3
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}

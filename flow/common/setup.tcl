@@ -21,10 +21,23 @@ set_thread_count $thread_count
 # for the SRAMs
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+if {[info exists flow_corners]} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        lassign [dict get $corner_conditions $corner] cell_condition sram_condition
+        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
+        foreach macro $macros {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${corner}_$sram_condition.lib
+        }
+    }
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach macro $macros {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    }
 }
 
 proc stop {message} {
@@ -49,6 +62,14 @@ proc read_constraints {mode} {
     if {[regexp -line {^.*not found.*$} $text line]} {
         stop "constraints/$::design/$mode.sdc names an object that is not in the design: $line"
     }
+}
+
+# Sign-off holds scan_en by case analysis in every mode, so functional constraints
+# alone leave the shift paths, those from scan_en among them, without hold repair.
+# The repair steps free it and give it shift mode's least input delay.
+proc free_scan_enable {clock} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_en]
 }
 
 proc check_constraints {} {

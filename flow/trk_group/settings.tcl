@@ -1,5 +1,16 @@
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
 
+# corners: cell and SRAM conditions, and the capacitance against the nominal
+# extraction rules, which are the only ones the kit gives for this extractor
+set corner_conditions {
+    slow {1p08V_125C 1p08V_125C 1.12}
+    typ {1p20V_25C 1p20V_25C 1.0}
+    fast {1p32V_m40C 1p32V_m55C 0.88}
+}
+# setup binds at the slow corner and hold at the fast one, so the layout is timed
+# at both
+set flow_corners {slow fast}
+
 # threads, pinned: 4 in every step and 8 in the global placements
 set thread_count 4
 set place_threads 8
@@ -7,7 +18,7 @@ set place_threads 8
 # floorplan
 set utilization 0.52
 set layout_growth 0.175
-set aspect_ratio 4.0
+set aspect_ratio 4.2
 set macro_gap 20.0
 set macro_orient R0
 set macro_halo 10.0
@@ -31,3 +42,21 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.60
 set place_seed 1
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+# The farthest sinks lie 2,200 um from the clock pin. Buffers 250 um apart on
+# that run gave 0.6 ns less insertion than 160 um, at the same skew.
+set cts_buffer_distance 250.0
+set cts_max_skew 0.3
+set hold_margin 0.1
+
+# routing
+set route_threads 8
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# share of each layer's tracks held back from global routing, Metal2 most because
+# it carries most pin access
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -8,6 +8,14 @@ set_thread_count $place_threads
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
+# a buffer at every port that switches, so that the top sees one cell's pin there;
+# buffer_ports leaves out inputs under case analysis, so scan_en gets its own
+buffer_ports
+set box [[lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_2 -net scan_en -buffer_name scan_en_input -net_name scan_en_buffered \
+    -location [list [expr {[$box xMin] / double($dbu) - 5.0}] [expr {[$box yMin] / double($dbu)}]]
+
 # scan_en is held by case analysis, so its tree needs -case_ports
 repair_design -case_ports
 repair_tie_fanout

@@ -1,0 +1,141 @@
+Runs
+====
+
+Harebell-TRK is laid out as the partition ``trk_group``, placed four times,
+and the top ``harebell_trk``. This table has one row for each layout run that
+was judged, in the order of the runs, and the record named in the last column
+tells what the run decided.
+
+WNS and hold are the worst setup and hold slack in ns, positive where met.
+They are the sign-off run's where one ran, over every mode and corner with
+extracted wires. Otherwise they come from the flow's report on the extracted
+wires at nominal RC, or from the partition's timing views where the record
+says so. TNS is 0 wherever WNS is positive. Overflow is that of the last
+global route against the real track capacity, and DRC counts the router's
+violations after detailed routing, then the markers of the kit's decks where
+sign-off ran them. Area is the standard-cell area without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 22 8 6 8 8 10 9 12
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - trk_group
+     - views, slow corner timing only
+     - +0.186
+     - 0
+     - -0.007
+     - 0
+     - 0
+     - 465,871
+     - ``trk_group/fast_corner_hold.rst``
+   * - 2
+     - trk_group
+     - whole sign-off, FAIL
+     - +0.292
+     - 0
+     - +0.036
+     - 0
+     - 0, 0
+     - 466,669
+     - ``trk_group/port_buffers.rst``
+   * - 3
+     - trk_group
+     - sign-off of slack and electrical
+     - +0.790
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 468,115
+     - ``trk_group/port_buffers.rst``
+   * - 4
+     - trk_group
+     - whole sign-off, FAIL (gate-level simulation)
+     - +0.519
+     - 0
+     - +0.050
+     - 0
+     - 0, 0
+     - 467,718
+     - ``trk_group/signoff.rst``
+   * - 5
+     - trk_group
+     - final report, clock tree skew limit 0.4 ns
+     - +1.014
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 467,282
+     - ``trk_group/clock_tree.rst``
+   * - 6
+     - harebell_trk
+     - detailed route, stopped by the router's check
+     - not run
+     - not run
+     - not run
+     - 0
+     - 577
+     - not read
+     - ``harebell_trk/partition_rails.rst``
+   * - 7
+     - harebell_trk
+     - sign-off of timing, lockup latches on the gated clocks
+     - +0.285
+     - 0
+     - -1.699
+     - 0
+     - 0
+     - 218,755
+     - ``harebell_trk/shift_hold.rst``
+   * - 8
+     - harebell_trk
+     - sign-off of timing, logic and layout, trunk and tap balanced
+     - +0.454
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 217,919
+     - ``harebell_trk/clock_trunk.rst``
+   * - 6
+     - trk_group
+     - sign-off of timing, layout, logic and decks, after an RTL change
+     - +1.034
+     - 0
+     - +0.032
+     - 0
+     - 0, 0
+     - 468,990
+     - ``trk_group/scan_enable_hold.rst``
+   * - 7
+     - trk_group
+     - final report, tree buffers 250 um apart, two repair rounds on the global routes
+     - +0.723
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - not read
+     - ``trk_group/clock_tree.rst``
+   * - 8
+     - trk_group
+     - whole sign-off, scan_en timed in the flow, FAIL (testbench on the RTL)
+     - +0.309
+     - 0
+     - +0.080
+     - 0
+     - 0, 0
+     - 468,649
+     - ``trk_group/final_signoff.rst``
