@@ -80,36 +80,6 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 467,282
      - ``trk_group/clock_tree.rst``
    * - 6
-     - harebell_trk
-     - detailed route, stopped by the router's check
-     - not run
-     - not run
-     - not run
-     - 0
-     - 577
-     - not read
-     - ``harebell_trk/partition_rails.rst``
-   * - 7
-     - harebell_trk
-     - sign-off of timing, lockup latches on the gated clocks
-     - +0.285
-     - 0
-     - -1.699
-     - 0
-     - 0
-     - 218,755
-     - ``harebell_trk/shift_hold.rst``
-   * - 8
-     - harebell_trk
-     - sign-off of timing, logic and layout, trunk and tap balanced
-     - +0.454
-     - 0
-     - +0.041
-     - 0
-     - 0
-     - 217,919
-     - ``harebell_trk/clock_trunk.rst``
-   * - 6
      - trk_group
      - sign-off of timing, layout, logic and decks, after an RTL change
      - +1.034
@@ -139,3 +109,43 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 468,649
      - ``trk_group/final_signoff.rst``
+   * - 9
+     - harebell_trk
+     - detailed route, stopped by the router's check
+     - not run
+     - not run
+     - not run
+     - 0
+     - 577
+     - not read
+     - ``harebell_trk/partition_rails.rst``
+   * - 10
+     - harebell_trk
+     - sign-off of timing, lockup latches on the gated clocks
+     - +0.285
+     - 0
+     - -1.699
+     - 0
+     - 0
+     - 218,755
+     - ``harebell_trk/shift_hold.rst``
+   * - 11
+     - harebell_trk
+     - sign-off of timing, logic and layout, trunk and tap balanced
+     - +0.454
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 217,919
+     - ``harebell_trk/clock_trunk.rst``
+   * - 12
+     - harebell_trk
+     - whole sign-off, FAIL (levels only)
+     - +0.678
+     - 0
+     - +0.060
+     - 0
+     - 0, 0
+     - 218,176
+     - ``harebell_trk/signoff.rst``

@@ -4,7 +4,8 @@ design = "designs/harebell_trk.json"
 
 [files]
 synth = "build/harebell_trk/synth.v"
-def = "build/harebell_trk/4_place.def"
+def = "build/harebell_trk/9_route.def"
+gds = "build/harebell_trk/harebell_trk.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +24,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the partition's routed views and GDS, as the top's flow copied them
 [[macro]]
 name = "trk_group"
 lef = "build/harebell_trk/abstract/trk_group.lef"
+gds = "build/harebell_trk/abstract/trk_group.gds"
 lib = { slow = "build/harebell_trk/abstract/trk_group_slow.lib", typical = "build/harebell_trk/abstract/trk_group_typ.lib", fast = "build/harebell_trk/abstract/trk_group_fast.lib" }
 
 # Outside their own mode the ports keep the budgets of the interface beside them,
@@ -52,3 +55,83 @@ name = "meas_*"
 modes = ["shift"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 4.2]
+
+# Every crossing between cclk and sclk is a Gray-coded ring pointer, a handshake
+# or toggle flop of the capture reset and the sclk activity bit, each caught by
+# a two-flop synchronizer (Harebell-TRK plan, Clocks, modes and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.write_block_gray", "u_ring_reader.read_block_gray"]
+reason = "Gray-coded ring block pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.request_q", "u_reset.acknowledge_q"]
+reason = "capture reset request and acknowledgement, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.sclk_toggle", "u_capture.overrun_toggle"]
+reason = "toggle flops of sclk activity and capture overruns, read by their changes"
+
+# rst_n is asserted asynchronously and released through a synchronizer in each
+# domain. test_mode bypasses them in shift mode, so the entry holds in func alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_cclk_reset_sync.stage1", "u_reset.u_cclk_reset_sync.stage2", "u_reset.u_sclk_reset_sync.stage1", "u_reset.u_sclk_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous reset, released through a synchronizer in each domain"
+
+# The layout swaps the flops for scan flops after the floorplan and stitches the
+# chains through the partitions after the first placement, so scan_out is rewired
+# and scan_in read by the top's flops only then.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are made by the layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a partition or the sclk domain"
+
+# The block is fed where its TopMetal2 straps meet the die's west and east edges,
+# where the chip's grid joins them. The straps beside the keep-out end at its
+# edge and are fed from the west alone.
+[power]
+sources.VDD = [
+    ["TopMetal2", 14.08, 86.94], ["TopMetal2", 2686.4, 86.94], ["TopMetal2", 14.08, 162.54], ["TopMetal2", 2686.4, 162.54],
+    ["TopMetal2", 14.08, 238.14], ["TopMetal2", 2686.4, 238.14], ["TopMetal2", 14.08, 313.74], ["TopMetal2", 2686.4, 313.74],
+    ["TopMetal2", 14.08, 389.34], ["TopMetal2", 2686.4, 389.34], ["TopMetal2", 14.08, 464.94], ["TopMetal2", 2686.4, 464.94],
+    ["TopMetal2", 14.08, 540.54], ["TopMetal2", 2686.4, 540.54], ["TopMetal2", 14.08, 562.0], ["TopMetal2", 14.08, 616.14],
+    ["TopMetal2", 2686.4, 616.14], ["TopMetal2", 14.08, 691.74], ["TopMetal2", 2686.4, 691.74], ["TopMetal2", 14.08, 767.34],
+    ["TopMetal2", 2686.4, 767.34], ["TopMetal2", 14.08, 842.94], ["TopMetal2", 2686.4, 842.94], ["TopMetal2", 14.08, 918.54],
+    ["TopMetal2", 2686.4, 918.54], ["TopMetal2", 14.08, 994.14], ["TopMetal2", 2686.4, 994.14], ["TopMetal2", 14.08, 1069.74],
+    ["TopMetal2", 2686.4, 1069.74], ["TopMetal2", 14.08, 1145.34], ["TopMetal2", 2686.4, 1145.34], ["TopMetal2", 14.08, 1220.94],
+    ["TopMetal2", 2686.4, 1220.94], ["TopMetal2", 14.08, 1296.54], ["TopMetal2", 2686.4, 1296.54], ["TopMetal2", 14.08, 1372.14],
+    ["TopMetal2", 2686.4, 1372.14], ["TopMetal2", 14.08, 1447.74], ["TopMetal2", 2686.4, 1447.74], ["TopMetal2", 14.08, 1523.34],
+    ["TopMetal2", 2686.4, 1523.34], ["TopMetal2", 14.08, 1598.94], ["TopMetal2", 2686.4, 1598.94], ["TopMetal2", 14.08, 1674.54],
+    ["TopMetal2", 2686.4, 1674.54], ["TopMetal2", 14.08, 1730.0], ["TopMetal2", 14.08, 1750.14], ["TopMetal2", 2686.4, 1750.14],
+    ["TopMetal2", 14.08, 1825.74], ["TopMetal2", 2686.4, 1825.74], ["TopMetal2", 14.08, 1901.34], ["TopMetal2", 2686.4, 1901.34],
+    ["TopMetal2", 14.08, 1976.94], ["TopMetal2", 2686.4, 1976.94], ["TopMetal2", 14.08, 2052.54], ["TopMetal2", 14.08, 2128.14],
+    ["TopMetal2", 14.08, 2203.74], ["TopMetal2", 14.08, 2279.34],
+]
+sources.VSS = [
+    ["TopMetal2", 14.08, 49.14], ["TopMetal2", 2686.4, 49.14], ["TopMetal2", 14.08, 124.74], ["TopMetal2", 2686.4, 124.74],
+    ["TopMetal2", 14.08, 200.34], ["TopMetal2", 2686.4, 200.34], ["TopMetal2", 14.08, 275.94], ["TopMetal2", 2686.4, 275.94],
+    ["TopMetal2", 14.08, 351.54], ["TopMetal2", 2686.4, 351.54], ["TopMetal2", 14.08, 427.14], ["TopMetal2", 2686.4, 427.14],
+    ["TopMetal2", 14.08, 502.74], ["TopMetal2", 2686.4, 502.74], ["TopMetal2", 14.08, 578.34], ["TopMetal2", 2686.4, 578.34],
+    ["TopMetal2", 14.08, 653.94], ["TopMetal2", 2686.4, 653.94], ["TopMetal2", 14.08, 729.54], ["TopMetal2", 2686.4, 729.54],
+    ["TopMetal2", 14.08, 805.14], ["TopMetal2", 2686.4, 805.14], ["TopMetal2", 14.08, 880.74], ["TopMetal2", 2686.4, 880.74],
+    ["TopMetal2", 14.08, 956.34], ["TopMetal2", 2686.4, 956.34], ["TopMetal2", 14.08, 1031.94], ["TopMetal2", 2686.4, 1031.94],
+    ["TopMetal2", 14.08, 1107.54], ["TopMetal2", 2686.4, 1107.54], ["TopMetal2", 14.08, 1158.0], ["TopMetal2", 14.08, 1183.14],
+    ["TopMetal2", 2686.4, 1183.14], ["TopMetal2", 14.08, 1258.74], ["TopMetal2", 2686.4, 1258.74], ["TopMetal2", 14.08, 1334.34],
+    ["TopMetal2", 2686.4, 1334.34], ["TopMetal2", 14.08, 1409.94], ["TopMetal2", 2686.4, 1409.94], ["TopMetal2", 14.08, 1485.54],
+    ["TopMetal2", 2686.4, 1485.54], ["TopMetal2", 14.08, 1561.14], ["TopMetal2", 2686.4, 1561.14], ["TopMetal2", 14.08, 1636.74],
+    ["TopMetal2", 2686.4, 1636.74], ["TopMetal2", 14.08, 1712.34], ["TopMetal2", 2686.4, 1712.34], ["TopMetal2", 14.08, 1787.94],
+    ["TopMetal2", 2686.4, 1787.94], ["TopMetal2", 14.08, 1863.54], ["TopMetal2", 2686.4, 1863.54], ["TopMetal2", 14.08, 1939.14],
+    ["TopMetal2", 2686.4, 1939.14], ["TopMetal2", 14.08, 2014.74], ["TopMetal2", 2686.4, 2014.74], ["TopMetal2", 14.08, 2090.34],
+    ["TopMetal2", 14.08, 2165.94], ["TopMetal2", 14.08, 2241.54],
+]

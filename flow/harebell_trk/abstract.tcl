@@ -9,7 +9,7 @@ source flow/$design/settings.tcl
 set_thread_count $thread_count
 
 set corner $::env(VIEW_CORNER)
-lassign [dict get $view_corners $corner] cell_condition sram_condition
+lassign [dict get $corner_conditions $corner] cell_condition sram_condition
 read_liberty $platform/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
 foreach macro $partition_macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_$sram_condition.lib

@@ -99,7 +99,8 @@ cut_rows -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
 
 # Partitions in a column from the south, alternately mirrored so that SRAM faces
 # SRAM across the first and third channels. The row at each partition's edge goes
-# too, because its rail would lie on the partition's closed Metal1.
+# too, and the rows beside it stop short of it, because their rails would touch
+# the partition's closed Metal1.
 set y $core_y0
 foreach inst $partitions orient $partition_orients {
     $inst setOrient $orient
@@ -107,7 +108,7 @@ foreach inst $partitions orient $partition_orients {
     $inst setPlacementStatus FIRM
     set y [expr {$y + $partition_height + $channel}]
 }
-cut_rows -halo_width_x 0 -halo_width_y $partition_row_halo
+cut_rows -halo_width_x $partition_row_halo_x -halo_width_y $partition_row_halo
 
 # keep-out for the chip's monitor in the north-east corner: no cells, and no
 # wires on any layer up to the top supply layer

@@ -108,7 +108,7 @@ set anchored 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} continue
     set name [$inst getName]
-    set edge [[$inst getBBox] xMax]
+    set edge [expr {[[$inst getBBox] xMax] + round($partition_row_halo_x * $dbu)}]
     set clock_pin [$inst findITerm cclk]
     set gate [driver_of [$clock_pin getNet]]
     if {$gate eq "" || [[$gate getMaster] getName] ne $clock_gate_cell} {
@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $readers]} {
-        set copy [odb::dbNet_create $block ${name}_enable_copy]
+        set copy [odb::dbNet_create $block ${name}_enable_shared]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_copy_buffer] ${name}_enable_copy]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm X] connect $copy

@@ -1,23 +1,43 @@
-# The top reads the partition as an abstract and a timing view for each corner,
-# written from the partition's latest layout.
+# The top reads the partition as an abstract and a timing view for each corner.
 PARTITION := trk_group
 PARTITION_BUILD ?= build/$(PARTITION)
 ABSTRACT := $(BUILD)/abstract
 PARTITION_LAYOUT = $(lastword $(sort $(wildcard $(PARTITION_BUILD)/[0-9]_*.odb)))
 export PARTITION_BUILD
 
+# scripts that the top's stages source besides the common ones
+FLOW_COMMON += flow/$(DESIGN)/partition.tcl flow/$(DESIGN)/clocks.tcl
+
 .PHONY: abstract check-placed check-placed-bad-case
 
+VIEW_CORNERS := slow typ fast
+ROUTED_VIEWS := $(PARTITION_BUILD)/views
+ROUTED_FILES := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib) \
+	$(PARTITION_BUILD)/$(PARTITION).gds
+
+# The routed partition's own views and GDS are copied whole, so that the top
+# reads one consistent set while the partition is worked on. Before they exist,
+# an abstract and timing views are written from its latest layout, and the top
+# has no partition GDS.
+ifeq ($(words $(wildcard $(ROUTED_FILES))),$(words $(ROUTED_FILES)))
+$(ABSTRACT)/views.key: FORCE
+	$(call stamp,$@,$(ROUTED_FILES),routed views)
+
+$(ABSTRACT)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib) &: $(ABSTRACT)/views.key
+	@echo "$(DESIGN): routed views of $(PARTITION) from $(ROUTED_VIEWS)"
+	@cp $(ROUTED_FILES) $(ABSTRACT)/
+else
 $(ABSTRACT)/views.key: FORCE
 	$(call stamp,$@,$(PARTITION_LAYOUT) $(FLOW_COMMON) flow/$(DESIGN)/abstract.tcl $(wildcard constraints/$(PARTITION)/*.sdc),$(PARTITION_LAYOUT) $(TOOL_VERSIONS))
 
-VIEW_CORNERS := slow typ fast
 $(ABSTRACT)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib) &: $(ABSTRACT)/views.key
+	@rm -f $(ABSTRACT)/$(PARTITION).gds
 	@for corner in $(VIEW_CORNERS); do \
 		echo "$(DESIGN): abstract, $$corner corner"; \
 		VIEW_CORNER=$$corner $(call layout,flow/$(DESIGN)/abstract.tcl,$(LOGS)/abstract_$$corner.log) \
 			|| { tail -n 30 $(LOGS)/abstract_$$corner.log; exit 1; }; \
 	done
+endif
 
 abstract: $(ABSTRACT)/$(PARTITION).lef
 
@@ -52,3 +72,51 @@ check-placed-bad-case: $(BUILD)/4_place.odb
 	@for item in keepout partition_orients channels macro pins; do \
 		grep -q "^FAIL $$item:" $(BUILD)/bad/check.log || { echo "the floorplan check missed the fault in $$item"; exit 1; }; done
 	@grep -E '^FAIL' $(BUILD)/bad/check.log
+
+# The top's chains run through the partitions, with lockup latches where they
+# leave a partition or the sclk domain, so its stitch replaces the common one.
+$(BUILD)/5_stitch.key: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/$(DESIGN)/partition.tcl flow/$(DESIGN)/stitch.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.key
+	$(call run,$(call layout,flow/$(DESIGN)/stitch.tcl,$(LOGS)/5_stitch.log),5_stitch)
+	@grep -E '^stitch:' $(LOGS)/5_stitch.log
+
+# The top's GDS takes the partition's own GDS, copied with its views, beside the
+# cells' and the SRAMs'. The partition's copy of a cell that the top also uses
+# adds the same shapes to it a second time.
+PARTITION_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAMS := $(filter-out $(PARTITION) $(PARTITION_MACROS),$(MACROS))
+$(BUILD)/gds.key: $(BUILD)/9_route.def FORCE
+	$(call stamp,$@,$< $(ABSTRACT)/$(PARTITION).gds flow/common/stream.py,$(MACROS))
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
+	@echo "$(DESIGN): gds"
+	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/9_route.def --top $(DESIGN) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_SRAMS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
+		--lef $(ABSTRACT)/$(PARTITION).lef \
+		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_SRAMS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
+		--gds $(ABSTRACT)/$(PARTITION).gds \
+		--out $@ > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@cat $(LOGS)/gds.log
+
+# Each scan chain of the routed top is traced from its input port through its
+# partition and lockup latches to its output port.
+.PHONY: check-chains check-chains-bad-case
+check-chains: $(BUILD)/9_route.odb
+	@echo "$(DESIGN): scan chains"
+	@$(call layout,flow/$(DESIGN)/chains.tcl,$(LOGS)/chains.log); status=$$?; grep -E '^(PASS|FAIL)' $(LOGS)/chains.log; exit $$status
+
+# The trace must reject a chain whose top flops take the partition's scan output
+# past the lockup latch.
+check-chains-bad-case: $(BUILD)/9_route.odb
+	@mkdir -p $(BUILD)/bad
+	@if CHAIN_FAULT=1 $(call layout,flow/$(DESIGN)/chains.tcl,$(BUILD)/bad/chains.log); then \
+		echo "the chain trace passed a chain without its lockup latch"; exit 1; fi
+	@grep -E '^FAIL' $(BUILD)/bad/chains.log
+
+# the routed top with its partitions' abstracts
+.PHONY: picture-top
+picture-top: $(BUILD)/9_route.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(DESIGN)/picture.tcl > $(LOGS)/picture_top.log 2>&1

@@ -1,22 +1,30 @@
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# corners: cell and SRAM conditions, and the capacitance against the nominal
+# extraction rules
+set corner_conditions {
+    slow {1p08V_125C 1p08V_125C 1.12}
+    typ {1p20V_25C 1p20V_25C 1.0}
+    fast {1p32V_m40C 1p32V_m55C 0.88}
+}
+set flow_corners {slow fast}
+
+# threads, pinned: 4 in every step and 8 in the global placement and the
+# detailed route
 set thread_count 4
 
-# partition views, from the partition's latest layout
+# partition views, the routed ones or else from the partition's latest layout
 set partition trk_group
 set partition_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/trk_group"}]
 set abstract_dir $::env(BUILD_DIR)/abstract
-set view_corners {
-    slow {1p08V_125C 1p08V_125C}
-    typ {1p20V_25C 1p20V_25C}
-    fast {1p32V_m40C 1p32V_m55C}
-}
 
 # floorplan
 set die_margin 10.0
 set channel_rows 10
 set channel_limit 40.0
 set partition_row_halo 1.0
+set partition_row_halo_x 1.92
 set partition_orients {R0 MX R0 MX}
 set logic_strip 250.0
 set south_strip 250.0
@@ -39,6 +47,13 @@ set strap_pitch 60.0
 set crossing_width 8.0
 set crossing_pitch 75.6
 
+# scan: two chains through each partition, the top's flops by location after
+# them
+set partition_chains 2
+set scan_band 30.0
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
 # placement
 set place_threads 8
 set place_density 0.60
@@ -46,3 +61,29 @@ set place_seed 1
 set anchor_reach 40.0
 set enable_copy_buffer sg13g2_buf_2
 set clock_mux_cell sg13g2_mux2_2
+
+# clock trunk: like buffers at most trunk_step apart on a spine trunk_offset east
+# of the regional gates, its long runs on the upper layers
+set trunk_buffer sg13g2_buf_8
+set trunk_step 290.0
+set trunk_offset 20.0
+set trunk_layers Metal5-TopMetal1
+set delay_buffer sg13g2_buf_2
+set trunk_padding_limit 40
+
+# clock trees below the trunk
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.3
+set hold_margin 0.1
+set crossing_delay_cell sg13g2_dlygate4sd3_1
+set crossing_delay_cells 2
+
+# routing
+set route_threads 8
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# share of each layer's tracks held back from global routing, Metal2 most because
+# it carries most pin access
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
