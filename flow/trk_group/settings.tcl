@@ -17,7 +17,7 @@ set place_threads 8
 
 # floorplan
 set utilization 0.52
-set layout_growth 0.175
+set layout_growth 0.10
 set aspect_ratio 4.2
 set macro_gap 20.0
 set macro_orient R0
