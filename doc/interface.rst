@@ -317,9 +317,10 @@ Outcomes of requests that meet
 ========================================== ==========================================================================
 requests                                   outcome
 ========================================== ==========================================================================
-CHAN_WRITE or loop write to a channel that The written value is used from the first slot of that channel that starts
-is running, prefetched or being written    after the write is accepted, and is never lost to the write-back, whatever
-back                                       the cycle of the write.
+CHAN_WRITE or loop write to a channel that The written value is used from the first or the second slot of that
+is running, prefetched or being written    channel that starts after the data word is accepted on the command
+back                                       stream (a loop write: after its record has left), never later, and is
+                                           never lost to the write-back, whatever the cycle of the write.
 one channel alone is enabled               It continues from its state at the end of each block, never from an older
                                            copy.
 loop filter write and CHAN_WRITE to one    Both are applied, in the order that the configuration port accepts them;

@@ -167,9 +167,14 @@ beats and a swap of at most 4 cycles.
 === ============ ============== =========== ============== ================
 P   beats a slot slot and swap  eight slots share of block measured
 === ============ ============== =========== ============== ================
-4   64           68             544         72.5 %         not yet measured
-3   86           90             720         95.9 %         not yet measured
+4   64           68             544         72.5 %         68.1 % of beats
+3   86           90             720         95.9 %         not run
 === ============ ============== =========== ============== ================
+
+At P = 3 the design as built does not keep pace: the turnover between the
+last slot of one block and the first of the next takes about 49 cycles, 14
+more than the block leaves, so the replay falls behind the capture by about
+16 cycles a block (Harebell-TRK runs, first synthesis). P is 4.
 
 The ring delivers one word of four samples a cycle, so P cannot exceed 4, and
 at P = 2 eight slots take 1,056 cycles, more than a block. P is therefore 3
@@ -258,8 +263,19 @@ script at points found from the gates' locations and are fixed before the
 tree synthesis of the top's leaves. The trunk also feeds the top's leaf
 trees, ring port B and the dump buffer, from its root.
 
-The trunk's latency at each regional gate, at both corners, is
-not yet measured.
+The trunk's latency at each regional gate was measured on the routed top of
+commit 7d0b88a by the project's clock check (``make checks``), flat, with
+both levels' extracted parasitics and without derates:
+
+=========== =========================== ============ ============
+partition   regional gate clock pin     slow (ns)    fast (ns)
+=========== =========================== ============ ============
+u_group0    u_clock_gate0.u_icg/CLK     1.358        0.521
+u_group1    u_clock_gate1.u_icg/CLK     1.363        0.523
+u_group2    u_clock_gate2.u_icg/CLK     1.334        0.513
+u_group3    u_clock_gate3.u_icg/CLK     1.327        0.510
+spread                                  0.037        0.013
+=========== =========================== ============ ============
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -282,7 +298,8 @@ Synthesis adds local clock gates (sg13g2_slgcp_1, test enable from
 ``scan_en``) in both levels, so that at least 85 % of all flops sit behind
 some gate. With all partition flops behind their regional gates, about 2,800
 in each partition (est.), the top needs only a modest share of its flops
-gated. The share of gated flops is not yet measured.
+gated. On the routed block 87.6 % of the flops sit behind a gate (14,396 of
+16,429), all of them in the partitions, and none of the top's own.
 
 Resets
 ~~~~~~
@@ -303,7 +320,10 @@ Clock budget
 ------------
 
 The budget below is for the slow corner. Insertion is counted from the block
-pin to any flop or SRAM clock pin.
+pin to any flop or SRAM clock pin. The measured column comes from the
+project's clock check (``make checks``) on the routed layouts of commit
+7d0b88a, flat across both levels with extracted parasitics and without
+derates, which would count twice into a skew.
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +352,31 @@ pin to any flop or SRAM clock pin.
    * - cclk insertion
      - 5.1 ns
      - 4.1 ns
-     - not yet measured
+     - 3.55 ns
    * - cclk skew within a partition
      - 0.6 ns
      - 0.6 ns target
-     - not yet measured
+     - 0.36 ns
    * - cclk skew across the block
      - 0.8 ns
      - 0.75 ns
-     - not yet measured
+     - 0.42 ns
    * - spread of trunk arrivals at the four gates, slow corner
      - 0.15 ns
      - 0.15 ns target
-     - not yet measured
+     - 0.037 ns
    * - spread of trunk arrivals at the four gates, fast corner
      - 0.15 ns
      - 0.15 ns target
-     - not yet measured
+     - 0.013 ns
    * - sclk insertion
      - 2.7 ns
      - 2.1 ns
-     - not yet measured
+     - 1.28 ns
    * - sclk skew
      - 0.5 ns
      - 0.5 ns target
-     - not yet measured
+     - 0.25 ns
 
 Skews are targets for tree synthesis at their limits, except the block's.
 The partitions' leaves spread over at most 0.6 ns behind gates whose arrivals
@@ -386,7 +406,8 @@ OCV, 5 % of the launch branch and the data         -0.17 ns
 setup slack (est.)                                 4.2 ns
 ================================================== ===========
 
-The setup slack after layout is not yet measured. For hold, the new enable
+After layout the enable's setup slack at the gate is 5.36 ns at the slow
+corner and its hold slack 0.85 ns at the fast one. For hold, the new enable
 reaches the gate a whole gate-to-leaf latency plus a clock-to-output after
 the gate's edge, while the gate's hold requirement is below zero, so hold is
 met at both corners with about that latency to spare.
@@ -398,18 +419,22 @@ Partition
 ~~~~~~~~~
 
 The partition outline is set from the first synthesis with scan flops, whose
-cell area A is not yet measured. Layout adds 15 to 20 % (the flow takes
-17.5 %), and the cells after layout must fill 52 % of the core less the two
-SRAMs (96,267 um2 each)::
+cell area A is 425,426 um2. The plan allowed 15 to 20 % for layout growth,
+but the first routed partition grew by about 10 % (tree, repair and port
+buffers), and at 17.5 % it came out at 48.5 %. The flow therefore takes 10 %,
+and the cells after layout must fill 52 % of the core less the two SRAMs
+(96,267 um2 each)::
 
-    core area = 1.175 A / 0.52 + 192,534 um2
+    core area = 1.10 A / 0.52 + 192,534 um2
 
 Utilization is the area of all placed standard cells, fill, decap and tap
 cells aside, over the core area less the macros' area. The aspect ratio is
 the free parameter that brings the die to 1.2:1, and it comes to about 4.2.
-At the planned 370,000 um2 of cells after layout (est.) the core is about
-904,000 um2, or 1,945 x 465 um, and the outline with margins of 4.8 um east
-and west and 7.56 um north and south is about 1,955 x 480 um.
+With the measured A the core is 1,093,185 um2, or 2,142.24 x 510.30 um, and
+the outline with margins of 4.8 um east and west and 7.56 um north and south
+is 2,151.84 x 525.42 um. The routed partition fills 51.9 % of it by the
+measure above. The planned 370,000 um2 of cells (est.) would have given
+1,955 x 480 um.
 
 The two 256x32 SRAMs stand side by side in R0 along the north edge from the
 west end, with a 10 um halo, 20 um between them and a 20 um row cut below
@@ -463,8 +488,14 @@ Die
 
 The die is as wide as a partition, the top column and two 10 um margins, and
 as high as four partitions, three channels and two margins. At the estimates
-above it is about 2,455 x 2,060 um (1.19:1). The outline is fixed at RTL
-freeze. The floorplan check of the flow holds each placed level to this
+above it was about 2,455 x 2,060 um (1.19:1). With the measured partition of
+2,151.84 x 525.42 um and channels of 37.80 um it is 2,641.92 x 2,237.76 um
+(1.18:1, 5.912 mm2), and the top's own cells (12,200 after layout,
+218,000 um2) fill about 23 % of the column.
+
+The RTL is frozen at commit 7d0b88a, and the outline above is frozen with
+it. Later RTL changes need a reason from a report, a review or a failing
+test, and the same review as the plan. The floorplan check of the flow holds each placed level to this
 section (utilization, keep-out, pin sides, macro orientation, scan chains and
 routing layers).
 

@@ -23,8 +23,15 @@ which is most of the registers, stays. Neither width comes near the planned
 15,000 cells, so the planned size is corrected to the measured one and P
 stays at 4, which keeps 27 % of cclk free (busy share 68 % in the workload
 run) against 4 % at P = 3. The testbench was also built at P = 3 in a scratch
-copy: its workload and capture_reset runs failed there, and the cause (bench
-assumption or RTL fault at P = 3) is still open.
+copy. Its workload run failed on a bench assumption of 64 beats a slot, which
+the bench now measures from BUSY_CYCLES instead. Its capture_reset run still
+fails there, on an RTL limit at P = 3: with all eight slots in use a block
+starts every 765 to 767 cycles, against 750.7 cycles between blocks of
+samples, because the turnover from the last slot of one block to the first
+of the next takes about 49 cycles where P = 3 leaves 35. The replay then
+falls behind the capture by about 16 cycles a block and the first ring
+overrun comes after about 325 blocks (2 ms). P = 4 keeps pace, which the
+same run's pace check shows.
 
 Timing after synthesis, before any repair, was -0.75 ns at the partition
 and -1.61 ns at the top. Timing-driven
