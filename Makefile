@@ -233,3 +233,4 @@ clean-build:
 # the checks of every landing
 include ci.mk
 include checks/checks.mk
+include release.mk
