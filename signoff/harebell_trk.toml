@@ -99,39 +99,39 @@ reason = "lockup latches where a scan chain leaves a partition or the sclk domai
 
 # The block is fed where its TopMetal2 straps meet the die's west and east edges,
 # where the chip's grid joins them. The straps beside the keep-out end at its
-# edge and are fed from the west alone.
+# edge and are fed from the west alone. The points are written by
+# flow/harebell_trk/feed_points.py from the routed DEF.
 [power]
 sources.VDD = [
-    ["TopMetal2", 14.08, 86.94], ["TopMetal2", 2686.4, 86.94], ["TopMetal2", 14.08, 162.54], ["TopMetal2", 2686.4, 162.54],
-    ["TopMetal2", 14.08, 238.14], ["TopMetal2", 2686.4, 238.14], ["TopMetal2", 14.08, 313.74], ["TopMetal2", 2686.4, 313.74],
-    ["TopMetal2", 14.08, 389.34], ["TopMetal2", 2686.4, 389.34], ["TopMetal2", 14.08, 464.94], ["TopMetal2", 2686.4, 464.94],
-    ["TopMetal2", 14.08, 540.54], ["TopMetal2", 2686.4, 540.54], ["TopMetal2", 14.08, 562.0], ["TopMetal2", 14.08, 616.14],
-    ["TopMetal2", 2686.4, 616.14], ["TopMetal2", 14.08, 691.74], ["TopMetal2", 2686.4, 691.74], ["TopMetal2", 14.08, 767.34],
-    ["TopMetal2", 2686.4, 767.34], ["TopMetal2", 14.08, 842.94], ["TopMetal2", 2686.4, 842.94], ["TopMetal2", 14.08, 918.54],
-    ["TopMetal2", 2686.4, 918.54], ["TopMetal2", 14.08, 994.14], ["TopMetal2", 2686.4, 994.14], ["TopMetal2", 14.08, 1069.74],
-    ["TopMetal2", 2686.4, 1069.74], ["TopMetal2", 14.08, 1145.34], ["TopMetal2", 2686.4, 1145.34], ["TopMetal2", 14.08, 1220.94],
-    ["TopMetal2", 2686.4, 1220.94], ["TopMetal2", 14.08, 1296.54], ["TopMetal2", 2686.4, 1296.54], ["TopMetal2", 14.08, 1372.14],
-    ["TopMetal2", 2686.4, 1372.14], ["TopMetal2", 14.08, 1447.74], ["TopMetal2", 2686.4, 1447.74], ["TopMetal2", 14.08, 1523.34],
-    ["TopMetal2", 2686.4, 1523.34], ["TopMetal2", 14.08, 1598.94], ["TopMetal2", 2686.4, 1598.94], ["TopMetal2", 14.08, 1674.54],
-    ["TopMetal2", 2686.4, 1674.54], ["TopMetal2", 14.08, 1730.0], ["TopMetal2", 14.08, 1750.14], ["TopMetal2", 2686.4, 1750.14],
-    ["TopMetal2", 14.08, 1825.74], ["TopMetal2", 2686.4, 1825.74], ["TopMetal2", 14.08, 1901.34], ["TopMetal2", 2686.4, 1901.34],
-    ["TopMetal2", 14.08, 1976.94], ["TopMetal2", 2686.4, 1976.94], ["TopMetal2", 14.08, 2052.54], ["TopMetal2", 14.08, 2128.14],
-    ["TopMetal2", 14.08, 2203.74], ["TopMetal2", 14.08, 2279.34],
+    ["TopMetal2", 14.08, 86.94], ["TopMetal2", 2627.84, 86.94], ["TopMetal2", 14.08, 162.54], ["TopMetal2", 2627.84, 162.54],
+    ["TopMetal2", 14.08, 238.14], ["TopMetal2", 2627.84, 238.14], ["TopMetal2", 14.08, 313.74], ["TopMetal2", 2627.84, 313.74],
+    ["TopMetal2", 14.08, 389.34], ["TopMetal2", 2627.84, 389.34], ["TopMetal2", 14.08, 464.94], ["TopMetal2", 2627.84, 464.94],
+    ["TopMetal2", 14.08, 540.54], ["TopMetal2", 2627.84, 540.54], ["TopMetal2", 14.08, 616.14], ["TopMetal2", 2627.84, 616.14],
+    ["TopMetal2", 14.08, 691.74], ["TopMetal2", 2627.84, 691.74], ["TopMetal2", 14.08, 767.34], ["TopMetal2", 2627.84, 767.34],
+    ["TopMetal2", 14.08, 842.94], ["TopMetal2", 2627.84, 842.94], ["TopMetal2", 14.08, 918.54], ["TopMetal2", 2627.84, 918.54],
+    ["TopMetal2", 14.08, 994.14], ["TopMetal2", 2627.84, 994.14], ["TopMetal2", 14.08, 1069.74], ["TopMetal2", 2627.84, 1069.74],
+    ["TopMetal2", 14.08, 1126.0], ["TopMetal2", 14.08, 1145.34], ["TopMetal2", 2627.84, 1145.34], ["TopMetal2", 14.08, 1220.94],
+    ["TopMetal2", 2627.84, 1220.94], ["TopMetal2", 14.08, 1296.54], ["TopMetal2", 2627.84, 1296.54], ["TopMetal2", 14.08, 1372.14],
+    ["TopMetal2", 2627.84, 1372.14], ["TopMetal2", 14.08, 1447.74], ["TopMetal2", 2627.84, 1447.74], ["TopMetal2", 14.08, 1523.34],
+    ["TopMetal2", 2627.84, 1523.34], ["TopMetal2", 14.08, 1598.94], ["TopMetal2", 2627.84, 1598.94], ["TopMetal2", 14.08, 1674.54],
+    ["TopMetal2", 2627.84, 1674.54], ["TopMetal2", 14.08, 1750.14], ["TopMetal2", 2627.84, 1750.14], ["TopMetal2", 14.08, 1825.74],
+    ["TopMetal2", 2627.84, 1825.74], ["TopMetal2", 14.08, 1901.34], ["TopMetal2", 2627.84, 1901.34], ["TopMetal2", 14.08, 1976.94],
+    ["TopMetal2", 2627.84, 1976.94], ["TopMetal2", 14.08, 2052.54], ["TopMetal2", 14.08, 2128.14], ["TopMetal2", 14.08, 2203.74],
 ]
 sources.VSS = [
-    ["TopMetal2", 14.08, 49.14], ["TopMetal2", 2686.4, 49.14], ["TopMetal2", 14.08, 124.74], ["TopMetal2", 2686.4, 124.74],
-    ["TopMetal2", 14.08, 200.34], ["TopMetal2", 2686.4, 200.34], ["TopMetal2", 14.08, 275.94], ["TopMetal2", 2686.4, 275.94],
-    ["TopMetal2", 14.08, 351.54], ["TopMetal2", 2686.4, 351.54], ["TopMetal2", 14.08, 427.14], ["TopMetal2", 2686.4, 427.14],
-    ["TopMetal2", 14.08, 502.74], ["TopMetal2", 2686.4, 502.74], ["TopMetal2", 14.08, 578.34], ["TopMetal2", 2686.4, 578.34],
-    ["TopMetal2", 14.08, 653.94], ["TopMetal2", 2686.4, 653.94], ["TopMetal2", 14.08, 729.54], ["TopMetal2", 2686.4, 729.54],
-    ["TopMetal2", 14.08, 805.14], ["TopMetal2", 2686.4, 805.14], ["TopMetal2", 14.08, 880.74], ["TopMetal2", 2686.4, 880.74],
-    ["TopMetal2", 14.08, 956.34], ["TopMetal2", 2686.4, 956.34], ["TopMetal2", 14.08, 1031.94], ["TopMetal2", 2686.4, 1031.94],
-    ["TopMetal2", 14.08, 1107.54], ["TopMetal2", 2686.4, 1107.54], ["TopMetal2", 14.08, 1158.0], ["TopMetal2", 14.08, 1183.14],
-    ["TopMetal2", 2686.4, 1183.14], ["TopMetal2", 14.08, 1258.74], ["TopMetal2", 2686.4, 1258.74], ["TopMetal2", 14.08, 1334.34],
-    ["TopMetal2", 2686.4, 1334.34], ["TopMetal2", 14.08, 1409.94], ["TopMetal2", 2686.4, 1409.94], ["TopMetal2", 14.08, 1485.54],
-    ["TopMetal2", 2686.4, 1485.54], ["TopMetal2", 14.08, 1561.14], ["TopMetal2", 2686.4, 1561.14], ["TopMetal2", 14.08, 1636.74],
-    ["TopMetal2", 2686.4, 1636.74], ["TopMetal2", 14.08, 1712.34], ["TopMetal2", 2686.4, 1712.34], ["TopMetal2", 14.08, 1787.94],
-    ["TopMetal2", 2686.4, 1787.94], ["TopMetal2", 14.08, 1863.54], ["TopMetal2", 2686.4, 1863.54], ["TopMetal2", 14.08, 1939.14],
-    ["TopMetal2", 2686.4, 1939.14], ["TopMetal2", 14.08, 2014.74], ["TopMetal2", 2686.4, 2014.74], ["TopMetal2", 14.08, 2090.34],
-    ["TopMetal2", 14.08, 2165.94], ["TopMetal2", 14.08, 2241.54],
+    ["TopMetal2", 14.08, 49.14], ["TopMetal2", 2627.84, 49.14], ["TopMetal2", 14.08, 124.74], ["TopMetal2", 2627.84, 124.74],
+    ["TopMetal2", 14.08, 200.34], ["TopMetal2", 2627.84, 200.34], ["TopMetal2", 14.08, 275.94], ["TopMetal2", 2627.84, 275.94],
+    ["TopMetal2", 14.08, 351.54], ["TopMetal2", 2627.84, 351.54], ["TopMetal2", 14.08, 427.14], ["TopMetal2", 2627.84, 427.14],
+    ["TopMetal2", 14.08, 502.74], ["TopMetal2", 2627.84, 502.74], ["TopMetal2", 14.08, 558.0], ["TopMetal2", 14.08, 578.34],
+    ["TopMetal2", 2627.84, 578.34], ["TopMetal2", 14.08, 653.94], ["TopMetal2", 2627.84, 653.94], ["TopMetal2", 14.08, 729.54],
+    ["TopMetal2", 2627.84, 729.54], ["TopMetal2", 14.08, 805.14], ["TopMetal2", 2627.84, 805.14], ["TopMetal2", 14.08, 880.74],
+    ["TopMetal2", 2627.84, 880.74], ["TopMetal2", 14.08, 956.34], ["TopMetal2", 2627.84, 956.34], ["TopMetal2", 14.08, 1031.94],
+    ["TopMetal2", 2627.84, 1031.94], ["TopMetal2", 14.08, 1107.54], ["TopMetal2", 2627.84, 1107.54], ["TopMetal2", 14.08, 1183.14],
+    ["TopMetal2", 2627.84, 1183.14], ["TopMetal2", 14.08, 1258.74], ["TopMetal2", 2627.84, 1258.74], ["TopMetal2", 14.08, 1334.34],
+    ["TopMetal2", 2627.84, 1334.34], ["TopMetal2", 14.08, 1409.94], ["TopMetal2", 2627.84, 1409.94], ["TopMetal2", 14.08, 1485.54],
+    ["TopMetal2", 2627.84, 1485.54], ["TopMetal2", 14.08, 1561.14], ["TopMetal2", 2627.84, 1561.14], ["TopMetal2", 14.08, 1636.74],
+    ["TopMetal2", 2627.84, 1636.74], ["TopMetal2", 14.08, 1690.0], ["TopMetal2", 14.08, 1712.34], ["TopMetal2", 2627.84, 1712.34],
+    ["TopMetal2", 14.08, 1787.94], ["TopMetal2", 2627.84, 1787.94], ["TopMetal2", 14.08, 1863.54], ["TopMetal2", 2627.84, 1863.54],
+    ["TopMetal2", 14.08, 1939.14], ["TopMetal2", 2627.84, 1939.14], ["TopMetal2", 14.08, 2014.74], ["TopMetal2", 14.08, 2090.34],
+    ["TopMetal2", 14.08, 2165.94],
 ]
