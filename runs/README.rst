@@ -149,3 +149,13 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 218,176
      - ``harebell_trk/signoff.rst``
+   * - 13
+     - trk_group
+     - whole sign-off at 52 % utilization, PASS
+     - +0.794
+     - 0
+     - +0.079
+     - 0
+     - 0, 0
+     - 467,426
+     - ``trk_group/utilization.rst``

@@ -15,14 +15,18 @@ harebell_trk,setup_slack_ns,0.678244
 harebell_trk,synth_cells,8921
 harebell_trk,timed_endpoints,11345
 harebell_trk,wire_length_um,1.02679e+06
-trk_group,cell_area_um2,468649
-trk_group,core_area_um2,1.15685e+06
-trk_group,die_area_um2,1.19533e+06
+trk_group,bench_block_wait_cycles,211
+trk_group,bench_busy_pct,68.1
+trk_group,bench_swap_cycles,4
+trk_group,cell_area_um2,467426
+trk_group,core_area_um2,1.09319e+06
+trk_group,die_area_um2,1.13062e+06
 trk_group,excepted_endpoints,0
 trk_group,exceptions,1
-trk_group,hold_slack_ns,0.079628
+trk_group,hold_slack_ns,0.079082
 trk_group,period_ns,8.333
-trk_group,setup_slack_ns,0.309207
+trk_group,power_mw,11.6648
+trk_group,setup_slack_ns,0.793552
 trk_group,synth_cells,22895
 trk_group,timed_endpoints,27587
-trk_group,wire_length_um,1.61684e+06
+trk_group,wire_length_um,1.62732e+06
