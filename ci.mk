@@ -1,7 +1,8 @@
-# The checks that run at every landing, in this order: the lock, the model's own
-# test, the bench with its mutants at both levels, the partition's flow through
-# timing-driven placement with its floorplan check, early sign-off and
-# equivalence, and the top's synthesis with its early sign-off.
+# The checks that run at every landing, in this order: the lock, the model's
+# own test, the bench with its coverage and mutants at both levels, the
+# partition's flow through timing-driven placement with its floorplan check,
+# early sign-off and equivalence, and the top's synthesis with its early
+# sign-off.
 .PHONY: ci ci-function ci-partition ci-top
 
 CI_OUT := build/ci
@@ -13,8 +14,8 @@ ci-function:
 	signoff lock
 	python3 -m model.selftest
 	python3 -m model.selftest --inject prn1-delay > $(CI_OUT).inject.log 2>&1; test $$? -ne 0
-	signoff run signoff/harebell_trk.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/harebell_trk_function
-	signoff run signoff/trk_group.toml --only lock,design,mutants -j 8 --out $(CI_OUT)/trk_group_function
+	signoff run signoff/harebell_trk.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/harebell_trk_function
+	signoff run signoff/trk_group.toml --only lock,design,coverage,mutants -j 8 --out $(CI_OUT)/trk_group_function
 
 ci-partition:
 	$(MAKE) DESIGN=trk_group ci-flow check-bad-case
