@@ -159,3 +159,13 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 467,426
      - ``trk_group/utilization.rst``
+   * - 14
+     - harebell_trk
+     - whole sign-off on the 52 % partition, PASS
+     - +0.256
+     - 0
+     - +0.051
+     - 0
+     - 0, 0
+     - 220,658
+     - ``harebell_trk/final_signoff.rst``
