@@ -16,7 +16,7 @@ Both levels give **SIGNOFF PASS** from the machine's `signoff` command:
 `trk_group` in run `build/signoff/trk_group` on commit 7efa180 and
 `harebell_trk` in run `build/signoff/harebell_trk` on commit 1f43140, each
 recorded in `runs/signoff.csv`. The project's own checks (`make checks`) pass
-on the same layouts. `signoff/pending` is empty. The weaknesses that remain
+on the same layouts, and no item is pending. The weaknesses that remain
 are listed under Known limits below.
 
 ## Targets and results
