@@ -66,7 +66,7 @@ figure is an estimate.
 The sign-off figure ``clock_skew_ns`` (1.35 ns) spans all registers on tclk
 in shift mode, where the sclk tree is reached over the long tclk wire. The
 targets of the clock plan are measured by the flow for cclk and sclk in
-functional mode (``runs/harebell_trk/clock_trunk.rst``).
+functional mode (run record "Clock trunk of the top").
 
 Checks of the project's own
 ---------------------------

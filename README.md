@@ -37,7 +37,7 @@ parasitics. The sign-off runs are named by their output folder under
 | cclk insertion, pin to any flop or SRAM | 5.1 ns | 3.55 ns slow, 1.38 ns fast | checks |
 | cclk skew within a partition | 0.6 ns | 0.36 ns | checks |
 | cclk skew across the block | 0.8 ns | 0.42 ns | checks |
-| trunk arrivals at the four regional gates | within 150 ps, both corners | 37 ps slow, 13 ps fast | checks; table in doc/plan.rst |
+| trunk arrivals at the four regional gates | within 150 ps, both corners | 37 ps slow, 13 ps fast | checks; table in Harebell-TRK plan, Trunk |
 | sclk insertion / skew | 2.7 / 0.5 ns | 1.28 / 0.25 ns | checks |
 | regional gate enables at the gate | setup and hold met | setup +5.36 ns, hold +0.85 ns | checks |
 | partition flops behind their regional gate | all | all, in each of the four | checks |
@@ -49,8 +49,8 @@ parasitics. The sign-off runs are named by their output folder under
 | busy share of cclk, sustained workload | 96 % or less | 68.1 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
 | die outline | about 1.2:1 | 2,641.92 x 2,237.76 um (1.18:1) | top floorplan |
-| partition cells (synthesis) | about 15,000 (est.) | 22,877 | runs/first_synthesis.rst |
-| block cells (synthesis) | about 73,000 (est.) | 100,457 | runs/first_synthesis.rst |
+| partition cells (synthesis) | about 15,000 (est.) | 22,877 | run record "First synthesis at full size" |
+| block cells (synthesis) | about 73,000 (est.) | 100,457 | run record "First synthesis at full size" |
 
 ## Known limits
 
@@ -58,7 +58,7 @@ parasitics. The sign-off runs are named by their output folder under
   100,457 in all, against 15,000 and 73,000), and the plan now carries the
   measured figures.
 - At SAMPLES_PER_CYCLE = 3 the replay does not keep pace with the capture
-  (runs/first_synthesis.rst), so P is 4, and P = 3 is not in the testbench.
+  (run record "First synthesis at full size"), so P is 4, and P = 3 is not in the testbench.
 - Mutants: the testbench catches 28 of 30 and 15 of 20 in control logic at
   the top, 28 of 30 and 16 of 20 at the partition. Of the survivors, the
   regional gate enable stuck open, two written-mark mutants that only act
