@@ -562,12 +562,16 @@ leaves through Metal1 rails and via stacks, while the top's paths are on the
 thick top metals (0.021 and 0.0145 ohm/sq for TopMetal1 and TopMetal2
 against 0.135 for Metal1).
 
-============= ====== ====================== ================
+============= ====== ====================== ===================
 level         share  at the 1.2 V supply    measured
-============= ====== ====================== ================
-trk_group     2.0 %  24 mV                  not yet measured
-harebell_trk  1.0 %  12 mV                  not yet measured
-============= ====== ====================== ================
+============= ====== ====================== ===================
+trk_group     2.0 %  24 mV                  0.057 % (0.68 mV)
+harebell_trk  1.0 %  12 mV                  0.109 % (1.31 mV)
+============= ====== ====================== ===================
+
+The measured drops are those of the whole sign-off runs of each level, at
+the typical corner with the workload's power and feed points where the
+level above joins the grid.
 
 Timing budgets
 --------------
@@ -607,8 +611,9 @@ to reach its register, and an output 3.88 ns from its register, so the
 stream registers stand beside the south pins. The one-period bound on the
 crossings keeps the bits of a Gray count within one count of each other.
 For ``smp_*``, hold requires the data path from the pins to exceed the sclk
-insertion at the capture registers less 1.0 ns, and the delay cells that
-this takes are not yet measured. Each timing exception in the constraints
+insertion at the capture registers less 1.0 ns, and the flow's hold repair
+adds the delay that this takes. The number of cells it used was not
+counted. Each timing exception in the constraints
 has its reason written beside it.
 
 Partition port budgets
