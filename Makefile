@@ -19,7 +19,7 @@ export DESIGN
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan scan pdn place stitch timed-place check early ci-flow picture \
-	cts groute route final gds views layout picture-routed equiv equiv-placed check-bad-case clean-build FORCE
+	cts groute route eco final gds views layout picture-routed equiv equiv-placed check-bad-case clean-build FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -118,8 +118,24 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key
 
 $(BUILD)/9_route.def $(BUILD)/9_route.v: $(BUILD)/9_route.odb
 
+# Repair on the routed database with extracted wires, shift mode first and then
+# functional mode. Only new and resized cells move, and only their nets are
+# routed again. Outside the release, a margin may be given for a trial.
+ECO_HOLD_MARGIN ?=
+$(BUILD)/10_eco.key: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/common/eco.tcl,$(ECO_HOLD_MARGIN) $(TOOL_VERSIONS))
+
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.key
+	@rm -f $(BUILD)/10_eco_shift.odb
+	$(call run,ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/common/eco.tcl,$(LOGS)/10_eco_shift.log),10_eco_shift)
+	@grep -E '^eco:' $(LOGS)/10_eco_shift.log
+	$(call run,ECO_MODE=func ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/common/eco.tcl,$(LOGS)/10_eco_func.log),10_eco_func)
+	@grep -E '^eco:' $(LOGS)/10_eco_func.log
+
+$(BUILD)/10_eco.def $(BUILD)/10_eco.v: $(BUILD)/10_eco.odb
+
 # timing on the extracted routes
-$(BUILD)/final.key: $(BUILD)/9_route.odb FORCE
+$(BUILD)/final.key: $(BUILD)/10_eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/final.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/reports/final_setup.rpt: $(BUILD)/final.key
@@ -129,12 +145,12 @@ $(BUILD)/reports/final_setup.rpt: $(BUILD)/final.key
 # GDS: the routed DEF with the drawn cells and SRAMs, streamed by KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-$(BUILD)/gds.key: $(BUILD)/9_route.def FORCE
+$(BUILD)/gds.key: $(BUILD)/10_eco.def FORCE
 	$(call stamp,$@,$< flow/common/stream.py,$(MACROS))
 
 $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
 	@echo "$(DESIGN): gds"
-	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/9_route.def --top $(DESIGN) \
+	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/10_eco.def --top $(DESIGN) \
 		--tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
 		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
@@ -143,7 +159,7 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
 # views for the level above: abstract, netlist, and Liberty and SPEF for each
 # corner, each corner in a session of its own
 VIEW_CORNERS := slow typ fast
-$(BUILD)/views.key: $(BUILD)/9_route.odb FORCE
+$(BUILD)/views.key: $(BUILD)/10_eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/views.tcl,$(VIEW_CORNERS) $(TOOL_VERSIONS))
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.key
@@ -174,6 +190,7 @@ check: $(BUILD)/check.ok
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/reports/final_setup.rpt
 gds: $(BUILD)/$(DESIGN).gds
 views: $(BUILD)/views/$(DESIGN).lef
@@ -221,8 +238,8 @@ check-bad-case: $(BUILD)/6_place.def
 picture: $(BUILD)/6_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1
 
-picture-routed: $(BUILD)/9_route.def
-	PICTURE_STAGE=9_route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+picture-routed: $(BUILD)/10_eco.def
+	PICTURE_STAGE=10_eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean-build:
 	rm -rf $(BUILD)

@@ -14,21 +14,21 @@ CHECKS_CORNERS := slow fast
 CHECKS_MODES := func shift
 
 # the partition's routed netlist and the parasitics that its views were written from
-CHECKS_PARTITION_NETLIST := $(CHECKS_PARTITION_BUILD)/9_route.v
-CHECKS_PARTITION_DEF := $(CHECKS_PARTITION_BUILD)/9_route.def
+CHECKS_PARTITION_NETLIST := $(CHECKS_PARTITION_BUILD)/10_eco.v
+CHECKS_PARTITION_DEF := $(CHECKS_PARTITION_BUILD)/10_eco.def
 checks_partition_spef = $(CHECKS_PARTITION_BUILD)/views/trk_group_$(1).spef
 
 # The top's routed netlist and the parasitics of each corner where they exist.
 # Before that its latest database stands in, with its netlist and estimated
 # wires written here and taken at both corners.
-CHECKS_TOP_DB := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.odb)))
+CHECKS_TOP_DB := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.odb)) $(wildcard $(CHECKS_TOP_BUILD)/10_eco.odb))
 CHECKS_TOP_STAGE := $(basename $(notdir $(CHECKS_TOP_DB)))
-CHECKS_TOP_DEF := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.def)))
-CHECKS_TOP_ROUTED := $(wildcard $(CHECKS_TOP_BUILD)/9_route.spef)
-CHECKS_TOP_NETLIST := $(if $(CHECKS_TOP_ROUTED),$(CHECKS_TOP_BUILD)/9_route.v,$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).v)
+CHECKS_TOP_DEF := $(lastword $(sort $(wildcard $(CHECKS_TOP_BUILD)/[0-9]_*.def)) $(wildcard $(CHECKS_TOP_BUILD)/10_eco.def))
+CHECKS_TOP_ROUTED := $(wildcard $(CHECKS_TOP_BUILD)/10_eco.spef)
+CHECKS_TOP_NETLIST := $(if $(CHECKS_TOP_ROUTED),$(CHECKS_TOP_BUILD)/10_eco.v,$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).v)
 CHECKS_TOP_WRITTEN := $(if $(CHECKS_TOP_ROUTED),,$(CHECKS_TOP_NETLIST))
-checks_top_spef = $(if $(CHECKS_TOP_ROUTED),$(firstword $(wildcard $(CHECKS_TOP_BUILD)/9_route_$(1).spef) \
-	$(CHECKS_TOP_BUILD)/9_route.spef),$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).spef)
+checks_top_spef = $(if $(CHECKS_TOP_ROUTED),$(firstword $(wildcard $(CHECKS_TOP_BUILD)/10_eco_$(1).spef) \
+	$(CHECKS_TOP_BUILD)/10_eco.spef),$(CHECKS)/harebell_trk_$(CHECKS_TOP_STAGE).spef)
 checks_partition_view = $(CHECKS_TOP_BUILD)/abstract/trk_group_$(1).lib
 CHECKS_PARTITION_LEF := $(CHECKS_TOP_BUILD)/abstract/trk_group.lef
 
@@ -125,7 +125,8 @@ check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
 	@$(call checks_scan_run,harebell_trk,$(CHECKS)/scan_harebell_trk)
 
 # four-state reset on the RTL, with the partition's netlist in the top's RTL, and
-# on both netlists
+# on both netlists, each run judging the top's outputs and those of the four
+# partition copies
 # $(call checks_reset_x,LEVEL,FILE LIST ARGUMENTS)
 define checks_reset_x
 @mkdir -p $(CHECKS)/reset_x
@@ -133,14 +134,17 @@ define checks_reset_x
 @$(call checks_reset_x_run,$(1),$(CHECKS)/reset_x/$(1).f,$(CHECKS)/reset_x/$(1).log)
 endef
 
-# $(call checks_reset_x_run,LEVEL,FILE LIST,LOG): the bench ends with exit 0 whatever
-# it finds, so its PASS line is needed as well
-checks_reset_x_run = $(call simulate_four_state,$(2),reset_x_tb,$(3)); status=$$?; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(3); then \
-		echo "PASS reset_x $(1): no control output unknown in or after reset"; \
+# $(call checks_reset_x_run,LEVEL,FILE LIST,LOG): the bench gives one verdict for
+# each level and exits 0 whatever it finds, so both PASS lines are needed as well
+checks_reset_x_run = timeout 900 $(call simulate_four_state,$(2),reset_x_tb,$(3)); status=$$?; \
+	verdicts=$$(grep -c '^BENCH \(PASS\|FAIL\) ' $(3)); \
+	if [ $$status -eq 0 ] && [ $$verdicts -eq 2 ]; then \
+		sed -n 's/^BENCH \(PASS\|FAIL\) /\1 reset_x $(1) /p' $(3); \
+		! grep -q '^BENCH FAIL ' $(3); \
 	else \
-		echo "FAIL reset_x $(1): exit $$status, $$(grep -cE ' is |must be' $(3)) outputs unknown or wrong"; \
-		grep -m 5 -E ' is |must be|rror' $(3); exit 1; \
+		[ $$status -eq 124 ] && ending="timed out after 900 s" || ending="ended with status $$status"; \
+		echo "FAIL reset_x $(1): the simulation $$ending, with $$verdicts of 2 verdicts"; \
+		grep -m 5 -iE 'error|fatal' $(3) || tail -n 5 $(3); exit 1; \
 	fi
 
 check-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
@@ -223,12 +227,27 @@ check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v
 	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_BAD)/partition_scan.v,$(CHECKS_BAD)/scan_trk_group,)
 	$(call checks_expect_failure,$(call checks_scan_run,trk_group,$(CHECKS_BAD)/scan_trk_group),$(CHECKS_BAD)/scan.log)
 
-check-bad-reset-x: $(CHECKS_MODELS)
-	@mkdir -p $(CHECKS_BAD)
+# The RTL and the partition's netlist are broken each in the top's RTL, the top's
+# netlist around the good partition. The failure must name the broken output.
+# $(call checks_reset_x_bad,LEVEL,BROKEN OUTPUT,FILE LIST ARGUMENTS)
+define checks_reset_x_bad
+@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(3) --out $(CHECKS_BAD)/reset_$(1).f
+$(call checks_expect_failure,$(call checks_reset_x_run,$(1),$(CHECKS_BAD)/reset_$(1).f,$(CHECKS_BAD)/reset_$(1)_sim.log),$(CHECKS_BAD)/reset_x_$(1).log)
+@grep -q '^FAIL.*[ .]$(2) unknown' $(CHECKS_BAD)/reset_x_$(1).log || { echo "the check failed, but not on $(2)"; exit 1; }
+endef
+
+check-bad-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
 	@python3 checks/sim_files.py reset --level rtl --models $(CHECKS_MODELS) --out $(CHECKS_BAD)/reset_rtl_good.f
 	@$(CHECKS_BAD_INPUTS) reset --rtl rtl/trk_dump.sv --list $(CHECKS_BAD)/reset_rtl_good.f --out-list $(CHECKS_BAD)/reset_rtl.f \
 		--out $(CHECKS_BAD)/trk_dump.sv
-	$(call checks_expect_failure,$(call checks_reset_x_run,rtl,$(CHECKS_BAD)/reset_rtl.f,$(CHECKS_BAD)/reset_rtl_sim.log),$(CHECKS_BAD)/reset_x.log)
+	$(call checks_expect_failure,$(call checks_reset_x_run,rtl,$(CHECKS_BAD)/reset_rtl.f,$(CHECKS_BAD)/reset_rtl_sim.log),$(CHECKS_BAD)/reset_x_rtl.log)
+	@grep -q '^FAIL.* meas_valid unknown' $(CHECKS_BAD)/reset_x_rtl.log || { echo "the check failed, but not on meas_valid"; exit 1; }
+	@$(CHECKS_BAD_INPUTS) reset-netlist --netlist $(CHECKS_PARTITION_NETLIST) --module trk_group --port grp_idle \
+		--out $(CHECKS_BAD)/reset_partition.v
+	$(call checks_reset_x_bad,partition,grp_idle,--partition-netlist $(CHECKS_BAD)/reset_partition.v)
+	@$(CHECKS_BAD_INPUTS) reset-netlist --netlist $(CHECKS_TOP_NETLIST) --module harebell_trk --port meas_valid \
+		--out $(CHECKS_BAD)/reset_top.v
+	$(call checks_reset_x_bad,top,meas_valid,--partition-netlist $(CHECKS_PARTITION_NETLIST) --top-netlist $(CHECKS_BAD)/reset_top.v)
 
 CHECKS_BAD_TIMING := $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS_BAD)/timing/flat_$(run).tsv)
 

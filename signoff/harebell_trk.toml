@@ -4,7 +4,7 @@ design = "designs/harebell_trk.json"
 
 [files]
 synth = "build/harebell_trk/synth.v"
-def = "build/harebell_trk/9_route.def"
+def = "build/harebell_trk/10_eco.def"
 gds = "build/harebell_trk/harebell_trk.gds"
 
 [[mode]]

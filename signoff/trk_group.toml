@@ -3,7 +3,7 @@ design = "designs/trk_group.json"
 
 [files]
 synth = "build/trk_group/synth.v"
-def = "build/trk_group/9_route.def"
+def = "build/trk_group/10_eco.def"
 gds = "build/trk_group/trk_group.gds"
 
 [[mode]]

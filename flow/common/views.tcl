@@ -13,7 +13,7 @@ read_liberty $platform/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_$sram_condition.lib
 }
-read_db $build/9_route.odb
+read_db $build/10_eco.odb
 set views $build/views
 file mkdir $views
 

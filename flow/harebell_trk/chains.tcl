@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-load_stage 9_route
+load_stage 10_eco
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]

@@ -142,56 +142,6 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
-# the register that drives a pin, through buffers and inverters
-proc register_behind {iterm} {
-    while 1 {
-        set driver ""
-        foreach pin [[$iterm getNet] getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver [$pin getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-        if {[$driver findITerm CLK] ne "NULL" || [llength $inputs] != 1} {
-            return [$driver getName]
-        }
-        set iterm [lindex $inputs 0]
-    }
-}
-
-# In shift mode tclk drives both trees, and it reaches the sclk root mux over a
-# long wire from the south edge. The two trees then differ by up to about 1.1 ns
-# at the slow corner, one way or the other with the partitions' tree, and every
-# crossing into a synchronizer becomes a hold path between them. Delay cells
-# before each such first stage cover it. In functional mode these paths have a
-# whole cclk period.
-set domains {}
-set registers {}
-foreach clock {cclk sclk} {
-    foreach register [all_registers -clock $clock -edge_triggered] {
-        dict set domains [[sta::sta_to_db_inst $register] getName] $clock
-        lappend registers $register $clock
-    }
-}
-set delayed 0
-foreach {register clock} $registers {
-    set inst [sta::sta_to_db_inst $register]
-    if {![regexp {_sync\.stage1} [$inst getName]]} continue
-    set source [register_behind [$inst findITerm D]]
-    if {![dict exists $domains $source] || [dict get $domains $source] eq $clock} continue
-    for {set index 0} {$index < $crossing_delay_cells} {incr index} {
-        insert_buffer -buffer_cell $crossing_delay_cell -load_pins [get_pins -of_objects $register -filter "lib_pin_name == D"] \
-            -buffer_name crossing_delay -net_name crossing_delayed
-        incr delayed
-    }
-}
-puts "cts: $delayed delay cells before synchronizers"
-set_dont_touch [get_cells crossing_delay*]
-estimate_parasitics -placement
-
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -2,13 +2,13 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/harebell_trk/partition.tcl
 source flow/harebell_trk/clocks.tcl
-load_stage 9_route
+load_stage 10_eco
 find_regional_gates
 
 # one extraction, its capacitance scaled for each corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_route.spef
-set in [open $build/9_route.spef]
+write_spef $build/10_eco.spef
+set in [open $build/10_eco.spef]
 set text [read $in]
 close $in
 foreach corner $flow_corners {
@@ -17,10 +17,10 @@ foreach corner $flow_corners {
     if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $capacitance PF" scaled]} {
         stop "the extraction gave no capacitance unit of 1 PF"
     }
-    set out [open $build/9_route_$corner.spef w]
+    set out [open $build/10_eco_$corner.spef w]
     puts -nonewline $out $scaled
     close $out
-    read_spef -corner $corner $build/9_route_$corner.spef
+    read_spef -corner $corner $build/10_eco_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints func

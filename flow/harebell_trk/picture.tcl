@@ -9,10 +9,10 @@ foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 read_lef $abstract_dir/$partition.lef
-read_def $build/9_route.def
+read_def $build/10_eco.def
 
 # cells, macros and the clock wires, without the fill, signal wires and supply
 # straps that would hide them
 save_image -resolution 3.0 -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $build/9_route.png
+    -display_option {Nets/Ground false} $build/10_eco.png

@@ -87,12 +87,12 @@ $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.key
 # adds the same shapes to it a second time.
 PARTITION_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_SRAMS := $(filter-out $(PARTITION) $(PARTITION_MACROS),$(MACROS))
-$(BUILD)/gds.key: $(BUILD)/9_route.def FORCE
+$(BUILD)/gds.key: $(BUILD)/10_eco.def FORCE
 	$(call stamp,$@,$< $(ABSTRACT)/$(PARTITION).gds flow/common/stream.py,$(MACROS))
 
 $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
 	@echo "$(DESIGN): gds"
-	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/9_route.def --top $(DESIGN) \
+	@$(PYTHON_EXE) flow/common/stream.py --def $(BUILD)/10_eco.def --top $(DESIGN) \
 		--tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_SRAMS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
 		--lef $(ABSTRACT)/$(PARTITION).lef \
@@ -104,13 +104,13 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
 # Each scan chain of the routed top is traced from its input port through its
 # partition and lockup latches to its output port.
 .PHONY: check-chains check-chains-bad-case
-check-chains: $(BUILD)/9_route.odb
+check-chains: $(BUILD)/10_eco.odb
 	@echo "$(DESIGN): scan chains"
 	@$(call layout,flow/$(DESIGN)/chains.tcl,$(LOGS)/chains.log); status=$$?; grep -E '^(PASS|FAIL)' $(LOGS)/chains.log; exit $$status
 
 # The trace must reject a chain whose top flops take the partition's scan output
 # past the lockup latch.
-check-chains-bad-case: $(BUILD)/9_route.odb
+check-chains-bad-case: $(BUILD)/10_eco.odb
 	@mkdir -p $(BUILD)/bad
 	@if CHAIN_FAULT=1 $(call layout,flow/$(DESIGN)/chains.tcl,$(BUILD)/bad/chains.log); then \
 		echo "the chain trace passed a chain without its lockup latch"; exit 1; fi
@@ -118,5 +118,5 @@ check-chains-bad-case: $(BUILD)/9_route.odb
 
 # the routed top with its partitions' abstracts
 .PHONY: picture-top
-picture-top: $(BUILD)/9_route.def
+picture-top: $(BUILD)/10_eco.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(DESIGN)/picture.tcl > $(LOGS)/picture_top.log 2>&1

@@ -76,8 +76,6 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.3
 set hold_margin 0.1
-set crossing_delay_cell sg13g2_dlygate4sd3_1
-set crossing_delay_cells 2
 
 # routing
 set route_threads 8
@@ -87,3 +85,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # share of each layer's tracks held back from global routing, Metal2 most because
 # it carries most pin access
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# repair on the routed database, shift mode first
+set level_scripts {flow/harebell_trk/partition.tcl flow/harebell_trk/clocks.tcl}
+set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
+set eco_hold_margin 0.05

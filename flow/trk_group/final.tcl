@@ -1,9 +1,9 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
-load_stage 9_route
+load_stage 10_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_route.spef
-read_spef $build/9_route.spef
+write_spef $build/10_eco.spef
+read_spef $build/10_eco.spef
 set ::clock_tree_built 1
 read_constraints func
 check_constraints

@@ -60,3 +60,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # share of each layer's tracks held back from global routing, Metal2 most because
 # it carries most pin access
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair on the routed database, shift mode first
+set level_scripts {}
+set eco_routing_layers [list -signal $routing_layers]
+set eco_hold_margin 0.05
