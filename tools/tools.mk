@@ -11,6 +11,9 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version)
 # $(call synthesize,TOP,SAMPLES_PER_CYCLE,OUT,SDC,RTL FILES,LOG)
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
 
+# options of the layout tool's own, which the flow's scripts source where given
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
