@@ -123,7 +123,7 @@ $(BUILD)/9_route.def $(BUILD)/9_route.v: $(BUILD)/9_route.odb
 # routed again. Outside the release, a margin may be given for a trial.
 ECO_HOLD_MARGIN ?=
 $(BUILD)/10_eco.key: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/common/eco.tcl,$(ECO_HOLD_MARGIN) $(TOOL_VERSIONS))
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/common/eco.tcl $(LAYOUT_HOOKS),$(ECO_HOLD_MARGIN) $(TOOL_VERSIONS))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.key
 	@rm -f $(BUILD)/10_eco_shift.odb

@@ -4,6 +4,11 @@ foreach script $level_scripts {
     source $script
 }
 
+set eco_hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 set mode $::env(ECO_MODE)
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set eco_hold_margin $::env(ECO_HOLD_MARGIN)
@@ -113,7 +118,7 @@ global_route -start_incremental
 # each class repaired only where it misses
 set step [snapshot]
 if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options -skip_pin_swap -skip_gate_cloning
 }
 report_class hold $step
 
