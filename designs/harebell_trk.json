@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cfg_offsets",
+      "+test=write_phases",
       "+test=reassign",
       "+test=sparse_masks",
       "+test=single_channel",

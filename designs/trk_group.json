@@ -49,6 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cfg_offsets",
+      "+test=write_phases",
       "+test=reassign",
       "+test=sparse_masks",
       "+test=single_channel",
