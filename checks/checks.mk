@@ -227,8 +227,8 @@ check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v
 	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_BAD)/partition_scan.v,$(CHECKS_BAD)/scan_trk_group,)
 	$(call checks_expect_failure,$(call checks_scan_run,trk_group,$(CHECKS_BAD)/scan_trk_group),$(CHECKS_BAD)/scan.log)
 
-# The RTL and the partition's netlist are broken each in the top's RTL, the top's
-# netlist around the good partition. The failure must name the broken output.
+# The broken partition netlist runs in the top's RTL, and the broken top netlist
+# around the good partition. Each failure must name the broken output.
 # $(call checks_reset_x_bad,LEVEL,BROKEN OUTPUT,FILE LIST ARGUMENTS)
 define checks_reset_x_bad
 @python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(3) --out $(CHECKS_BAD)/reset_$(1).f

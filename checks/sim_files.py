@@ -52,6 +52,12 @@ def reset(level, models_list, partition_netlist, top_netlist, out):
         files = [path for path in top_rtl if path not in partition_rtl] + [partition_netlist]
     else:
         files = [partition_netlist, top_netlist]
+    if None in files:
+        sys.exit(f"--level {level} needs the netlists that it runs on")
+    for path in files:
+        if not os.path.isfile(path):
+            print(f"FAIL reset_x {level}: {path} is missing, so the check can't run")
+            sys.exit(1)
     lines = ["-f " + models_list, *files, "tb/reset_x_tb.sv"]
     os.makedirs(os.path.dirname(out), exist_ok=True)
     with open(out, "w") as listing:

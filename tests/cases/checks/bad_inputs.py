@@ -176,6 +176,29 @@ def reset(args):
         listing.write("\n".join(lines) + "\n")
 
 
+def reset_netlist(args):
+    """The flop behind one output left out of the reset, as synthesis builds a
+    register that its reset branch skips: no reset, and its value held while
+    reset is asserted."""
+    netlist = Netlist(args.netlist, args.module)
+    flop = netlist.driver_through_buffers(args.port)
+    if flop is None:
+        sys.exit(f"{args.port} is not driven by a cell through buffers")
+    pins = netlist.module.instances[flop]["pins"]
+    if not {"D", "Q", "RESET_B"} <= set(pins):
+        sys.exit(f"{args.port} comes from {flop}, a {netlist.module.instances[flop]['cell']}, not a flop with a reset")
+
+    # Only tying the reset off would not do, because the clocks run during reset
+    # and the flop would load a known value at the first edge.
+    held = "bad_reset_held"
+    netlist.added.append(f" wire {held};\n sg13g2_mux2_1 bad_reset_hold (.A0({reference(pins['Q'])}), "
+                         f".A1({reference(pins['D'])}), .S({reference(pins['RESET_B'])}), .X({held}));\n")
+    netlist.rewire(flop, "D", held)
+    netlist.rewire(flop, "RESET_B", "1'b1")
+    print(f"{args.port}: {flop} left out of the reset")
+    netlist.write(args.out)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -186,7 +209,8 @@ def main():
             ("scan", scan, ["partition"]),
             ("utilization", utilization, ["partition-def"]),
             ("channels", channels, ["top-def"]),
-            ("reset", reset, ["rtl", "list", "out-list"])):
+            ("reset", reset, ["rtl", "list", "out-list"]),
+            ("reset-netlist", reset_netlist, ["netlist", "module", "port"])):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         for option in options:
