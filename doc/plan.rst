@@ -494,7 +494,9 @@ above it was about 2,455 x 2,060 um (1.19:1). With the measured partition of
 218,000 um2) fill about 23 % of the column.
 
 The RTL is frozen at commit 7d0b88a, and the outline above is frozen with
-it. Later RTL changes need a reason from a report, a review or a failing
+it. The specification's limits now hold both outlines as die-area bounds of
+5,912,000 um2 for ``harebell_trk`` and 1,130,700 um2 for ``trk_group``
+(2,151.84 x 525.42 um), which sign-off compares as goals. Later RTL changes need a reason from a report, a review or a failing
 test, and the same review as the plan. The floorplan check of the flow holds each placed level to this
 section (utilization, keep-out, pin sides, macro orientation, scan chains and
 routing layers).

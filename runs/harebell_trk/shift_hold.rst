@@ -83,6 +83,33 @@ Runs
    placement, and the global route stage now repairs slew and load on the
    global routes before timing.
 
+8. Repair on the routed database (commit dbef080). The fixed cells left the
+   count to a guess that each change of the partition's tree could upset, so
+   they were removed from the clock tree stage, and the ECO stage after
+   detailed routing now reads shift mode alone on the extracted wires of
+   both corners and repairs its hold, before functional mode is repaired in
+   a session of its own. On the top's first layout without the fixed cells
+   it found the twelve crossings short and mended them with 15 cells::
+
+       eco: shift before setup 6.381 ns, hold -0.406 ns, slew 0, capacitance 0, fanout 0
+       eco: shift hold repair added 15 cells, resized 0, removed 0
+       eco: shift hold   7 sg13g2_dlygate4sd2_1
+       eco: shift hold   7 sg13g2_dlygate4sd3_1
+       eco: shift hold   1 sg13g2_buf_1
+       eco: shift after setup 6.381 ns, hold 0.061 ns, slew 0, capacitance 0, fanout 0
+
+   The worst end before the repair was
+   ``u_reset.acknowledge_q`` to ``u_reset.u_acknowledge_sync.stage1`` at the
+   slow corner. The sclk tree kept its figures (insertion 1.280 ns, skew
+   0.258 ns at the slow corner, own checks), and functional setup after the
+   repair was +0.299 ns on the flow's extraction. A first version of the
+   stage let the hold repair also pad ends that met the margin, which took
+   57 cells in shift mode and left functional setup at -0.016 ns for the
+   functional session to mend; the repair now pads only the ends that miss
+   (commit 3a83ef8). Flat timing in shift mode
+   (own check) gives hold +0.141 ns at the slow corner and +0.075 ns at the
+   fast one.
+
 Figures
 -------
 
