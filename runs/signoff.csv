@@ -2,19 +2,19 @@ name,figure,value
 harebell_trk,bench_block_wait_cycles,211
 harebell_trk,bench_busy_pct,68.1
 harebell_trk,bench_swap_cycles,4
-harebell_trk,cell_area_um2,220658
+harebell_trk,cell_area_um2,219573
 harebell_trk,core_area_um2,5.80741e+06
 harebell_trk,die_area_um2,5.91198e+06
 harebell_trk,excepted_endpoints,42
 harebell_trk,exceptions,10
-harebell_trk,hold_slack_ns,0.050875
+harebell_trk,hold_slack_ns,0.048955
 harebell_trk,max_delays_ns,8.333
 harebell_trk,period_ns,8.333
-harebell_trk,power_mw,64.8225
-harebell_trk,setup_slack_ns,0.255976
+harebell_trk,power_mw,64.8138
+harebell_trk,setup_slack_ns,0.21942
 harebell_trk,synth_cells,8913
 harebell_trk,timed_endpoints,11350
-harebell_trk,wire_length_um,1.07022e+06
+harebell_trk,wire_length_um,1.07165e+06
 trk_group,bench_block_wait_cycles,211
 trk_group,bench_busy_pct,68.1
 trk_group,bench_swap_cycles,4
