@@ -13,6 +13,12 @@ read_liberty $platform/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_$sram_condition.lib
 }
+
+# a level with partitions reads their views of this corner, so that its own
+# view counts the clock and paths inside them
+if {[info exists partition]} {
+    read_liberty $abstract_dir/${partition}_$corner.lib
+}
 read_db $build/10_eco.odb
 set views $build/views
 file mkdir $views
