@@ -3,12 +3,10 @@ Harebell-TRK integration notes
 
 Harebell-TRK is delivered as one hard block, ``harebell_trk``, of
 2,641.92 x 2,237.76 um, with the four ``trk_group`` partitions and the ten
-SRAMs inside it. ``make handoff`` collects its views in ``build/handoff/``:
-the GDS, the abstract LEF, Liberty at the slow (1.08 V, 125 C), typical
-(1.2 V, 25 C) and fast (1.32 V, -40 C) corners, the routed netlist, SPEF for
-each corner and the SDC, for the block and for the partition, and the trunk
-latencies at the regional gates. Each Liberty view was written in a session
-with that corner alone loaded, from the SDC without its driving cells.
+SRAMs inside it. ``make handoff`` brings both levels up to date and collects
+their views in ``build/handoff/``, which are listed under Hand-off views
+below. ``make handoff-views`` collects them from layouts that are already
+built and runs no layout step.
 
 Pins and edges
 --------------
@@ -45,10 +43,11 @@ Clocks and resets
 
 ``cclk`` enters at the south edge and is buffered by the block's own trunk
 to the four regional gates, so the chip adds only its wire to the pin. The
-insertion delay from the pin is given in the README and in Harebell-TRK plan,
-Clock budget. ``sclk`` is forwarded by the RF front end with the samples and
-is asynchronous to ``cclk``. ``rst_n`` is asserted asynchronously and
-released inside the block through a synchronizer in each domain.
+latency from the pin to the leaves at each corner is handed off with the
+views, and the budget is given in Harebell-TRK plan, Clock budget. ``sclk``
+is forwarded by the RF front end with the samples and is asynchronous to
+``cclk``. ``rst_n`` is asserted asynchronously and released inside the block
+through a synchronizer in each domain.
 
 Scan
 ----
@@ -66,3 +65,152 @@ SRAMs
 The SRAMs are the kit's RM_IHPSG13 macros. Their BIST ports are tied off and
 their delay pins are tied to 1, so no memory test reaches them from the
 block's ports.
+
+Hand-off views
+--------------
+
+Every view is made from the routed database of its level after the repair on
+the extracted wires. The hand-off was made by the release run recorded in the table of
+runs (Runs), and the run record "Hand-off views" names the layouts and the
+commit that its files came from. ``build/handoff/MANIFEST`` lists each file
+with its level, kind, corner and mode, the commit of the checkout that made
+it (marked ``+modified`` where the working tree differed) and its SHA-256.
+In the file names below, ``<level>`` stands for ``trk_group`` and for
+``harebell_trk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 10 38
+
+   * - file
+     - level
+     - corner
+     - mode
+     - contents
+   * - ``<level>/<level>.gds``
+     - both
+     -
+     -
+     - layout with the cells and SRAMs, and for the block the partition's
+   * - ``<level>/<level>.lef``
+     - both
+     -
+     -
+     - abstract, every layer in use closed over the outline
+   * - ``<level>/<level>.v``
+     - both
+     -
+     -
+     - routed netlist without fill, decap, tap and antenna diodes
+   * - ``<level>/<level>_physical.v``
+     - both
+     -
+     -
+     - routed netlist with every cell
+   * - ``<level>/<level>_pg.v``
+     - both
+     -
+     -
+     - routed netlist with every cell and its supply pins
+   * - ``<level>/<level>_slow.lib``
+     - both
+     - slow
+     - func
+     - timing view
+   * - ``<level>/<level>_typ.lib``
+     - both
+     - typical
+     - func
+     - timing view
+   * - ``<level>/<level>_fast.lib``
+     - both
+     - fast
+     - func
+     - timing view
+   * - ``<level>/<level>_slow.spef``
+     - both
+     - slow
+     -
+     - parasitics
+   * - ``<level>/<level>_typ.spef``
+     - both
+     - typical
+     -
+     - parasitics
+   * - ``<level>/<level>_fast.spef``
+     - both
+     - fast
+     -
+     - parasitics
+   * - ``<level>/<level>_func.sdc``
+     - both
+     - slow
+     - func
+     - constraints as the timer resolved them
+   * - ``<level>/<level>_shift.sdc``
+     - both
+     - slow
+     - shift
+     - constraints as the timer resolved them
+   * - ``<level>/clock_latency.rst``
+     - both
+     - slow, typical, fast
+     - func, shift
+     - clock latency from the pin to the leaves
+   * - ``<level>/liberty_check.rst``
+     - both
+     - slow
+     - func
+     - the slow Liberty view against the level's flat timing
+   * - ``harebell_trk/trunk_latency.rst``
+     - ``harebell_trk``
+     - slow, fast
+     - func
+     - cclk arrival at each regional gate's clock pin, and their spread
+   * - ``MANIFEST``
+     - both
+     -
+     -
+     - the list of files
+
+The slow corner is 1.08 V and 125 C, the typical one 1.2 V and 25 C, and the
+fast one 1.32 V and -40 C, with the SRAMs at -55 C there as the kit gives
+them. The parasitics of each corner come from one extraction with the
+nominal rules, its capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast one.
+
+The netlist without physical-only cells is meant for simulation and
+equivalence. It also leaves out the diode at every input of the partition and
+the top's diodes at the partitions' pins. The parasitics name the diodes'
+pins, so timing with them reads ``<level>_physical.v``, and
+``<level>_pg.v`` adds the supply pins for LVS.
+
+The constraints are the level's own, read into a session on the routed
+database at the slow corner and written back by the timer, so they source no
+other file. The port delays count from the clock arrival at one leaf of the
+level (``-reference_pin``), the one nearest the mean arrival. They therefore
+apply to the level's netlist and not to its Liberty view. They keep the
+``sg13g2_buf_4`` drivers and 20 fF loads of the port budgets. Read back on the
+layout, each gives the same worst setup and hold slack as the constraints it
+came from.
+
+The Liberty views are of functional mode. Each was written in a session with
+its corner alone loaded, from the constraints without their driving cells.
+Their setup and hold arcs hold the block's 5 % derates, while the clock to
+output arcs take the chip's. A chip that derates cell and net delays by 5 %,
+as the block's constraints do, therefore times the ports as the block's flat
+timing does, within 6 ps at the slow corner. A derate on timing checks would
+count the block's twice. The block's view takes the partitions as cells
+without timing, so its clock tree arcs end at the top's own registers and
+lockup latches and leave out the partitions' flops. Shift mode has no Liberty
+view and is timed with a netlist, the parasitics and the shift constraints.
+
+``clock_latency.rst`` gives, for each clock, mode and corner, the shortest,
+longest and mean latency from the level's clock pin to its flop and SRAM clock
+pins, at the rising edge, without derates and with an ``sg13g2_buf_4``
+driving the pin. The block's figures are flat and count the partitions'
+leaves. In shift mode ``tclk`` enters the block at its own pin and reaches
+both trees through the root muxes, and it enters the partition at ``cclk``.
+
+``build/handoff/logs`` holds the sessions' logs and figures, which are not
+handed off.

@@ -106,7 +106,7 @@ Runs
    stage let the hold repair also pad ends that met the margin, which took
    57 cells in shift mode and left functional setup at -0.016 ns for the
    functional session to mend; the repair now pads only the ends that miss
-   (commit 3a83ef8). Flat timing in shift mode
+   (commit 1c779de). Flat timing in shift mode
    (own check) gives hold +0.141 ns at the slow corner and +0.075 ns at the
    fast one.
 
