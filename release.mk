@@ -9,10 +9,11 @@ HANDOFF := build/handoff
 # release bars leave nothing open.
 signoff:
 	$(MAKE) DESIGN=trk_group layout
-	-signoff run signoff/trk_group.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_group
 	$(MAKE) DESIGN=harebell_trk abstract final gds views
-	-signoff run signoff/harebell_trk.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/harebell_trk
+	-signoff run signoff/trk_group.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_group
+	-signoff run signoff/harebell_trk.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/harebell_trk
 	$(MAKE) checks
+	$(MAKE) DESIGN=harebell_trk check-chains
 	@for level in trk_group harebell_trk; do \
 		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json) || exit 1; \
 		echo "$$level: $$verdict"; \
