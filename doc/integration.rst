@@ -70,9 +70,9 @@ Hand-off views
 --------------
 
 Every view is made from the routed database of its level after the repair on
-the extracted wires. The hand-off was made by the release run recorded in the table of
-runs (Runs), and the run record "Hand-off views" names the layouts and the
-commit that its files came from. ``build/handoff/MANIFEST`` lists each file
+the extracted wires. The hand-off of release 1.0 was made by its release
+run (runs 18 and 19 in the table of runs), and the run record "Hand-off
+views" names the layouts and the commit that its files came from. ``build/handoff/MANIFEST`` lists each file
 with its level, kind, corner and mode, the commit of the checkout that made
 it (marked ``+modified`` where the working tree differed) and its SHA-256.
 In the file names below, ``<level>`` stands for ``trk_group`` and for

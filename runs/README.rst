@@ -169,3 +169,53 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 220,658
      - ``harebell_trk/final_signoff.rst``
+   * - 15
+     - trk_group
+     - ECO stage on a copy with a 0.15 ns hold margin, flow's report
+     - +0.717
+     - 0
+     - +0.150
+     - not run
+     - 0
+     - not read
+     - ``trk_group/eco.rst``
+   * - 16
+     - trk_group
+     - whole sign-off after the ECO stage, PASS
+     - +0.794
+     - 0
+     - +0.079
+     - 0
+     - 0, 0
+     - 467,426
+     - ``trk_group/eco.rst``
+   * - 17
+     - harebell_trk
+     - whole sign-off, shift-mode hold repaired by the ECO stage, PASS
+     - +0.219
+     - 0
+     - +0.049
+     - 0
+     - 0, 0
+     - 219,573
+     - ``harebell_trk/shift_hold.rst``
+   * - 18
+     - trk_group
+     - release run, make signoff from a clean checkout, PASS
+     - +0.794
+     - 0
+     - +0.079
+     - 0
+     - 0, 0
+     - 467,426
+     - ``release.rst``
+   * - 19
+     - harebell_trk
+     - release run, make signoff from a clean checkout, PASS
+     - +0.219
+     - 0
+     - +0.049
+     - 0
+     - 0, 0
+     - 219,573
+     - ``release.rst``

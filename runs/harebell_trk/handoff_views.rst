@@ -11,24 +11,22 @@ copied only when they are newer than the database, and the top's only when
 the partition's views that it was laid out with are those in
 ``build/trk_group``.
 
-The views were made from the layouts that the sign-off runs
-``build/signoff/trk_group`` and ``build/signoff/harebell_trk`` judged, both
-SIGNOFF PASS and recorded in ``runs/signoff.csv`` at commit 19fd009. Their
-routed DEF and GDS have the SHA-256 that the two reports list. ``make
-handoff`` itself was not run. Its layout steps would have redone the
-partition's ECO stage, which ran with an earlier version of the stage's
-script than commit 1c779de holds, and with it the partition's views and every
-stage of the top that reads them. The views were therefore collected by
-``make handoff-views``, the same target without the layout steps, on commit
-19fd009 with the handoff's scripts, this record and the integration notes
-not yet committed. The manifest names the commit as
-``19fd00910d4904ca3df11d83e6164d78dbf79bfb+modified``. The run took 1 min 49 s::
+The release views were made by ``make handoff`` in the clean checkout of
+release 1.0 (commit 6b6b019), right after its ``make signoff`` (runs 18 and
+19, record "Release run"), so its layout steps had nothing to redo and every
+file comes from the databases that the two release sign-off runs judged. The
+manifest names commit 6b6b019 for each of its 31 files::
 
     PASS trunk_spread slow: 42 ps from 1.279 to 1.321 ns, limit 150 ps
     PASS trunk_spread fast: 15 ps from 0.498 to 0.513 ns, limit 150 ps
     netlists: 28219 cells, 41251 physical-only left out (sg13g2_antennanp 98, sg13g2_fill_1 6997, ...)
     netlists: 11805 cells, 49213 physical-only left out (sg13g2_antennanp 567, sg13g2_fill_1 3168, ...)
-    manifest: 31 files, commit 19fd00910d4904ca3df11d83e6164d78dbf79bfb+modified
+
+A first collection, on the development build of commit 19fd009 with the
+hand-off's scripts not yet committed, ran ``make handoff-views`` (the same
+target without the layout steps) in 1 min 49 s, because at that point the
+partition's ECO stage would have been redone. Its Liberty check of the
+partition gave the same table as the release's.
 
 Liberty views against flat timing
 ---------------------------------
@@ -96,7 +94,7 @@ setup and hold.
 Clock tree arcs
 ---------------
 
-The top's views of this run were written in a session that read no timing
+The top's views of the first collection were written in a session that read no timing
 view of the partition, so their clock tree arcs spanned the top's own
 registers and lockup latches. At the slow corner and zero transition they
 gave 1.68 to 3.33 ns for cclk, against 3.09 to 3.53 ns to all leaves, the
@@ -116,7 +114,7 @@ The constraints of each level and mode were read back in a session of their
 own on the routed database at the slow corner and gave the same worst setup
 and hold slack as the constraints they were written from::
 
-    constraints: harebell_trk func mode, setup 0.296 ns and hold 0.185 ns with either file
+    constraints: harebell_trk func mode, setup 0.298 ns and hold 0.185 ns with either file
     constraints: harebell_trk shift mode, setup 6.381 ns and hold 0.185 ns with either file
     constraints: trk_group func mode, setup 0.717 ns and hold 0.141 ns with either file
     constraints: trk_group shift mode, setup 22.125 ns and hold 0.141 ns with either file
