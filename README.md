@@ -77,12 +77,16 @@ leaves out the partitions and SRAMs.
   held, which a probe of every run showed, and the specification allows its
   only effect, a later block start. The other removes the reset of a
   register that is always loaded before it is read (record "Surviving
-  mutants of the partition"). At the top seven
-  survive (the regional gate enable stuck open, two written-mark mutants
-  that only act while the configuration port is closed, a redundant term of
-  `pipeline_busy`, the squarer's idle term, the loop filter's even-word flag
-  and a lost reset of `grp_idle`), each probed for an effect at the ports
-  (record "Surviving mutants of the top").
+  mutants of the partition"). Seven survive at the top (record "Surviving
+  mutants of the top"). Six were probed over every bench run with the mutant
+  applied and leave the ports unchanged cycle for cycle: a written mark that
+  arrives only after the write-back has read the marks, an old-slot mark
+  whose window the closed configuration port covers, the squarer's idle
+  term, a redundant term of `pipeline_busy`, the loop filter's even-word
+  flag and a lost reset of `grp_idle`. The seventh, partition 3's regional
+  gate enable stuck open, changes the timing of `cmd_ready` in a directed
+  probe (4 cycles earlier) but not its protocol, which the specification
+  allows, so no test of the specification can catch it.
 - The four-state reset check samples the control outputs once in reset and
   for 40 cclk cycles after it, and leaves the data buses out.
 - A capture cycle in test mode (`test_mode` 1, `scan_en` 0) is no mode of
