@@ -145,3 +145,21 @@ proc check_macros {} {
         }
     }
 }
+
+# each clock gate and the flops behind it are placed as one cluster, so that the
+# gate drives them directly within the clock slew limit
+proc cluster_clock_gates {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        set members [list [$inst getName]]
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend members [[$iterm getInst] getName]
+            }
+        }
+        placement_cluster [get_cells $members]
+        incr count
+    }
+    puts "placement: $count clock gates clustered with their flops"
+}

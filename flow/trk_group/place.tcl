@@ -7,5 +7,6 @@ set_thread_count $place_threads
 
 # A first placement by wire length gives the places by which the scan chains are
 # stitched; the timed placement follows on the stitched netlist.
+cluster_clock_gates
 global_placement -density $place_density -random_seed $place_seed
 save_stage 4_place

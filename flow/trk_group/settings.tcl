@@ -50,6 +50,8 @@ set cts_cluster_diameter 60.0
 # that run gave 0.6 ns less insertion than 160 um, at the same skew.
 set cts_buffer_distance 250.0
 set cts_max_skew 0.3
+# slow-corner aim at the flops, about 0.13 ns at typical against the 0.15 ns limit
+set cts_max_slew 0.2
 set hold_margin 0.1
 
 # routing

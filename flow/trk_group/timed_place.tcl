@@ -6,6 +6,7 @@ set_parasitics
 set_routing_layers -signal $routing_layers
 set_thread_count $place_threads
 
+cluster_clock_gates
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # a buffer at every port that switches, so that the top sees one cell's pin there;
