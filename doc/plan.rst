@@ -294,12 +294,66 @@ interface, Partition ports, and turns it off only when the partition reports
 ``grp_idle``. All four gates are on while the partition reset is asserted
 and for four cycles after its release.
 
-Synthesis adds local clock gates (sg13g2_slgcp_1, test enable from
-``scan_en``) in both levels, so that at least 85 % of all flops sit behind
-some gate. With all partition flops behind their regional gates, about 2,800
-in each partition (est.), the top needs only a modest share of its flops
-gated. On the routed block 87.6 % of the flops sit behind a gate (14,396 of
-16,429), all of them in the partitions, and none of the top's own.
+Local clock gates
+~~~~~~~~~~~~~~~~~
+
+Every local clock gate is an sg13g2_slgcp_1 whose test enable is
+``scan_en``, so every gate is open in shift mode and the chains shift through
+all flops. In functional mode a gate passes the clock only in cycles in which
+a register behind it may load. Asynchronous resets act whether a gate is open
+or not.
+
+In the partition, synthesis turns register enables into gates. The gate has a
+single drive strength, so synthesis puts at most five flops behind each gate
+(704 gates for 3,304 of the 3,599 flops). Each gate and its flops are placed
+as one cluster, so that the gate drives them directly within the clock slew
+limit. The tree builder first builds the nets behind the gates, and only a
+gate that falls short of the slew aim gets a buffer. It then builds the tree
+on cclk to the gates, the ungated flops and the SRAM clock pins, and counts the
+delay behind each gate as part of that sink's insertion. This replaces the
+earlier tree, in which the builder put an inverter pair behind every gate and
+used 2,179 buffers and inverters. The partition's tree is held to 1,000
+buffers and inverters by an own check.
+
+At the top, synthesis cannot turn enables into gates, because the reset
+bypass puts ``test_mode`` into every asynchronous reset of the top. The top's
+registers that load on an enable are therefore placed behind gates written in
+the RTL (``trk_clock_gate``). Each gate's enable is the OR of the load
+conditions of the registers behind it, or a signal that each of them implies,
+and each register keeps its own load condition, so a gate only removes clock
+edges in which no register behind it would change. Enables come from the
+unit's own registers through a few gates of logic, and in the command unit
+from ``cmd_valid`` and the parser state. None depends on a partition output, because the gate's clock arrives a gate-to-leaf latency
+before its flops' and its enable has that much less time than their data.
+The registers of the crossings (``trk_capture``, ``trk_reset``, the
+synchronizers and the regional enable flops) stay on the ungated clock.
+
+=============== ========================== ============================================= ======
+unit            gate                       enable                                        flops
+=============== ========================== ============================================= ======
+trk_loop_filter u_clock_gate_word          a word steps through the filter (``in_step``) 315
+trk_loop_filter u_clock_gate_value         a new value, or a header word                 76
+trk_loop_filter u_clock_gate_write_set     a value enters a write set (``set_step``)     338
+trk_cmd         u_clock_gate_header        ``cmd_valid`` while a header is expected      146
+trk_cmd         u_clock_gate_register      ``cmd_valid`` while register data is expected 96
+trk_cmd         u_clock_gate_channel_write ``cmd_valid`` while channel data is expected  42
+trk_cmd         u_clock_gate_configuration a loop filter or channel write is waiting     45
+trk_dump        u_clock_gate_queue         a word in the spare register or just arrived  128
+trk_dump        u_clock_gate_drop          a first record word, or a record read         32
+trk_ring_reader u_clock_gate_output        a sample word in the second read stage        38
+trk_ring_reader u_clock_gate_bus, one each a beat for the partitions                     4 x 37
+trk_sequencer   u_clock_gate_mask          between blocks (``mask_load``)                32
+trk_sequencer   u_clock_gate_busy          a beat on the sample bus                      32
+trk_sequencer   u_clock_gate_block_count   a block is released                           32
+=============== ========================== ============================================= ======
+
+Together the 17 gates serve 1,500 of the top's 2,033 flops (73.8 %).
+
+The top's gates are sinks of the top's own tree, fed from the trunk's tap, not
+of the trunk. The tree builder first builds the net behind each gate, then the
+tree on the tap, which counts the delay behind each gate. With the partitions'
+flops behind their regional gates, 95 % of the block's flops sit behind some
+gate when 60 % of the top's do. Both shares are own checks.
 
 Resets
 ~~~~~~
