@@ -97,7 +97,24 @@ foreach name $trunk_cells {
 }
 estimate_parasitics -placement
 
-# Liberty bars a fanout over 8 on clock nets too, so the leaf clusters stop at 8.
+# The nets behind the top's own clock gates get their trees first. The tree on
+# the tap then counts the time behind each gate, as it does behind a partition
+# pin. Liberty bars a fanout over 8 on clock nets too, so the leaf clusters stop
+# at 8.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [$inst getName] ni $regional_gates} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+if {[llength $gated_nets]} {
+    clock_tree_synthesis -clk_nets $gated_nets \
+        -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -max_skew $cts_max_skew
+}
+puts "cts: [llength $gated_nets] nets behind the top's own clock gates"
+
 # Only the tap and sclk get trees, so the trunk stays as it is built.
 set sample_net [[[$block findInst u_sclk_mux.u_mux] findITerm X] getNet]
 clock_tree_synthesis -clk_nets [list trunk_top_out [$sample_net getName]] \
