@@ -63,14 +63,15 @@ set core_x0 [snap $die_margin $site_width]
 set core_y0 [snap $die_margin $row_height]
 set stack [expr {[llength $partitions] * $partition_height + ([llength $partitions] - 1) * $channel}]
 set column [expr {$keepout - $core_y0 + $macro_halo + $macro_column + $south_strip}]
-set core_width [snap [expr {$partition_width + $logic_strip + $macro_width}] $site_width]
+set core_width [snap [expr {$die_width - 2 * $core_x0}] $site_width]
+set logic_strip [expr {$core_width - $partition_width - $macro_width}]
 set core_height [snap [expr {max($stack, $column)}] $row_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
-puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um (%.2f:1), channels %.2f um" \
-    $partition_width $partition_height $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $channel]
+puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um (%.2f:1), channels %.2f um, logic strip %.2f um" \
+    $partition_width $partition_height $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $channel $logic_strip]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_x1 $die_y1] \

@@ -26,7 +26,9 @@ set channel_limit 40.0
 set partition_row_halo 1.0
 set partition_row_halo_x 1.92
 set partition_orients {R0 MX R0 MX}
-set logic_strip 250.0
+# The die was frozen with the RTL at 2,641.92 um wide, with a 250 um strip
+# beside the partitions. The strip takes what the partitions give back.
+set die_width 2641.92
 set south_strip 250.0
 set keepout 250.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

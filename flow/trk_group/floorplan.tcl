@@ -27,7 +27,6 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 
 # outline
 set core_area [expr {$cell_area * (1.0 + $layout_growth) / $utilization + $macro_area}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {$core_area / $core_height}]
 set macro_row 0.0
 foreach sram $srams {

@@ -17,8 +17,13 @@ set place_threads 8
 
 # floorplan
 set utilization 0.52
-set layout_growth 0.10
+# growth from the synthesized scan cells to the routed partition, measured with
+# the gates driving their flops directly (425,426 to 452,114 um2)
+set layout_growth 0.063
 set aspect_ratio 4.2
+# The height was frozen with the RTL (for 4.2:1 at a growth of 0.10) and sets the
+# top's stack, so the outline follows the cell area along its long side alone.
+set core_height 510.30
 set macro_gap 20.0
 set macro_orient R0
 set macro_halo 10.0
