@@ -59,12 +59,17 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# scan ports carry no function here, but stay bounded
+# scan ports carry no function here, but stay bounded; scan_out feeds a lockup
+# latch at the top that opens at the falling edge at the regional gate
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.8]
 
 [[timing.port]]
 name = "*"
