@@ -31,6 +31,12 @@ lef = "build/harebell_trk/abstract/trk_group.lef"
 gds = "build/harebell_trk/abstract/trk_group.gds"
 lib = { slow = "build/harebell_trk/abstract/trk_group_slow.lib", typical = "build/harebell_trk/abstract/trk_group_typ.lib", fast = "build/harebell_trk/abstract/trk_group_fast.lib" }
 
+# release 1.1: block power at the workload, typical corner, each partition with
+# the power of its own run
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 # Outside their own mode the ports keep the budgets of the interface beside them,
 # so that no port is unconstrained in either mode.
 [[timing.port]]
