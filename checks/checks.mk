@@ -1,8 +1,8 @@
 include tools/checks.mk
 
 .PHONY: checks check-insertion check-skew check-trunk check-sclk check-enables check-gating \
-	check-utilization check-channels check-scan check-reset-x check-flat-timing \
-	checks-bad check-bad-clock check-bad-gating check-bad-utilization check-bad-channels \
+	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing \
+	checks-bad check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing
 
 CHECKS := build/checks
@@ -57,9 +57,9 @@ $(CHECKS)/harebell_trk_%.v: check-inputs
 	@CHECK_DB=$(CHECKS_TOP_BUILD)/$*.odb CHECK_NETLIST=$@ CHECK_SPEF=$(CHECKS)/harebell_trk_$*.spef $(call checks_layout,checks/write_netlist.tcl,$(CHECKS_LOGS)/netlist_$*.log)
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
-	check-utilization check-channels check-scan check-reset-x check-flat-timing
+	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing
 
-checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-channels \
+checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
@@ -94,6 +94,10 @@ check-gating: $(CHECKS_TOP_WRITTEN) check-inputs
 # floorplan figures
 check-utilization: check-inputs
 	@CHECK_DEF=$(CHECKS_PARTITION_DEF) $(call checks_verdicts,checks/utilization.tcl,$(CHECKS_LOGS)/utilization.log)
+
+# the partition's clock tree
+check-clock-cells: check-inputs
+	@CHECK_DEF=$(CHECKS_PARTITION_DEF) $(call checks_verdicts,checks/clock_cells.tcl,$(CHECKS_LOGS)/clock_cells.log)
 
 check-channels: check-inputs
 	@CHECK_DEF=$(CHECKS_TOP_DEF) CHECK_PARTITION_LEF=$(CHECKS_PARTITION_LEF) \
@@ -216,6 +220,12 @@ check-bad-utilization: check-inputs
 	$(call checks_expect_failure,CHECK_DEF=$(CHECKS_BAD)/partition.def BUILD_DIR=$(CHECKS_TOP_BUILD) \
 		$(call layout,checks/utilization.tcl,$(CHECKS_BAD)/utilization_session.log) || \
 		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/utilization_session.log; exit 1; },$(CHECKS_BAD)/utilization.log)
+
+check-bad-clock-cells: check-inputs
+	@$(CHECKS_BAD_INPUTS) clock-cells --partition-def $(CHECKS_PARTITION_DEF) --out $(CHECKS_BAD)/partition_clock_cells.def
+	$(call checks_expect_failure,CHECK_DEF=$(CHECKS_BAD)/partition_clock_cells.def BUILD_DIR=$(CHECKS_TOP_BUILD) \
+		$(call layout,checks/clock_cells.tcl,$(CHECKS_BAD)/clock_cells_session.log) || \
+		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/clock_cells_session.log; exit 1; },$(CHECKS_BAD)/clock_cells.log)
 
 check-bad-channels: check-inputs
 	@$(CHECKS_BAD_INPUTS) channels --top-def $(CHECKS_TOP_DEF) --out $(CHECKS_BAD)/top.def

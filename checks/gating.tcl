@@ -50,11 +50,20 @@ foreach copy $partitions {
     }
 }
 
-set gating_share_pct 85.0
+# release 1.1: 95 % of the block's flops and 60 % of the top's own
+set gating_share_pct 95.0
+set top_share_pct 60.0
 set share [expr {$flops ? 100.0 * $gated / $flops : 0}]
 set verdict [expr {$share >= $gating_share_pct ? "PASS" : "FAIL"}]
-puts [format "%s gating_share: %.1f %% (%d of %d flops behind a clock gate, %d of the top's %d), limit %.0f %%" \
-    $verdict $share $gated $flops $top_gated $top_flops $gating_share_pct]
+puts [format "%s gating_share: %.1f %% (%d of %d flops behind a clock gate), limit %.0f %%" \
+    $verdict $share $gated $flops $gating_share_pct]
+if {$verdict eq "FAIL"} {
+    incr failures
+}
+set top_share [expr {$top_flops ? 100.0 * $top_gated / $top_flops : 0}]
+set verdict [expr {$top_share >= $top_share_pct ? "PASS" : "FAIL"}]
+puts [format "%s top_gating_share: %.1f %% (%d of the top's %d flops behind a clock gate), limit %.0f %%" \
+    $verdict $top_share $top_gated $top_flops $top_share_pct]
 if {$verdict eq "FAIL"} {
     incr failures
 }

@@ -100,11 +100,27 @@ def partition_clock(args):
 
 
 def gating(args):
-    """The last partition clocked from its gate's input, so the gate is bypassed."""
+    """The last partition clocked from its gate's input, so the gate is bypassed,
+    and every clock gate of the top's own made a buffer."""
     netlist = Netlist(args.top, "harebell_trk", [args.partition])
-    copy = netlist.partitions()[-1]
+    copies = netlist.partitions()
+    copy = copies[-1]
     gate = regional_gate(netlist, copy)
     netlist.rewire(copy, "cclk", netlist.module.instances[gate]["pins"]["CLK"])
+    regional = {regional_gate(netlist, name) for name in copies}
+    own = [name for name, instance in sorted(netlist.module.instances.items())
+           if instance["cell"].startswith("sg13g2_slgcp") and name not in regional]
+    if not own:
+        sys.exit("the top has no clock gate of its own")
+    for name in own:
+        pins = netlist.module.instances[name]["pins"]
+        instance = re.escape(name) + (r"\s+" if name.startswith("\\") else r"\s*")
+        buffer = f"sg13g2_buf_2 {reference(name)}(.A({reference(pins['CLK'])}), .X({reference(pins['GCLK'])}));"
+        netlist.text, count = re.subn(rf"^\s*sg13g2_slgcp_1\s+{instance}\(.*?\);", " " + buffer.replace("\\", "\\\\"),
+                                      netlist.text, count=1, flags=re.M | re.S)
+        if not count:
+            sys.exit(f"clock gate {name} not found")
+    print(f"gating: {copy} bypasses {gate}, {len(own)} gates of the top made buffers")
     netlist.write(args.out)
 
 
@@ -138,6 +154,21 @@ def utilization(args):
     text, count = re.subn(r"(^\s*- \S+ sg13g2_)(buf|inv)_1(\s)", r"\g<1>\g<2>_16\3", text, flags=re.M)
     if not count:
         sys.exit("no buffers or inverters found")
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write(text)
+
+
+def clock_cells(args):
+    """A thousand more buffers in the partition's clock tree, each on a net of its own."""
+    with open(args.partition_def) as source:
+        text = source.read()
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not match:
+        sys.exit("no COMPONENTS section")
+    extra = "".join(f"    - clkbuf_extra_{index} sg13g2_buf_1 ;\n" for index in range(1000))
+    text = (text[:match.start()] + f"COMPONENTS {int(match.group(1)) + 1000} ;\n" + extra
+            + text[match.end():])
     os.makedirs(os.path.dirname(args.out), exist_ok=True)
     with open(args.out, "w") as out:
         out.write(text)
@@ -208,6 +239,7 @@ def main():
             ("gating", gating, ["top", "partition"]),
             ("scan", scan, ["partition"]),
             ("utilization", utilization, ["partition-def"]),
+            ("clock-cells", clock_cells, ["partition-def"]),
             ("channels", channels, ["top-def"]),
             ("reset", reset, ["rtl", "list", "out-list"]),
             ("reset-netlist", reset_netlist, ["netlist", "module", "port"])):
