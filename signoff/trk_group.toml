@@ -93,35 +93,34 @@ sources.VDD = [
     ["TopMetal1", 534.0, 37.8], ["TopMetal1", 609.6, 37.8], ["TopMetal1", 685.2, 37.8], ["TopMetal1", 760.8, 37.8], ["TopMetal1", 836.4, 37.8], ["TopMetal1", 912.0, 37.8],
     ["TopMetal1", 987.6, 37.8], ["TopMetal1", 1063.2, 37.8], ["TopMetal1", 1138.8, 37.8], ["TopMetal1", 1214.4, 37.8], ["TopMetal1", 1290.0, 37.8], ["TopMetal1", 1365.6, 37.8],
     ["TopMetal1", 1441.2, 37.8], ["TopMetal1", 1516.8, 37.8], ["TopMetal1", 1592.4, 37.8], ["TopMetal1", 1668.0, 37.8], ["TopMetal1", 1743.6, 37.8], ["TopMetal1", 1819.2, 37.8],
-    ["TopMetal1", 1894.8, 37.8], ["TopMetal1", 1970.4, 37.8], ["TopMetal1", 2046.0, 37.8], ["TopMetal1", 2121.6, 37.8], ["TopMetal1", 80.4, 113.4], ["TopMetal1", 156.0, 113.4],
-    ["TopMetal1", 231.6, 113.4], ["TopMetal1", 307.2, 113.4], ["TopMetal1", 382.8, 113.4], ["TopMetal1", 458.4, 113.4], ["TopMetal1", 534.0, 113.4], ["TopMetal1", 609.6, 113.4],
-    ["TopMetal1", 685.2, 113.4], ["TopMetal1", 760.8, 113.4], ["TopMetal1", 836.4, 113.4], ["TopMetal1", 912.0, 113.4], ["TopMetal1", 987.6, 113.4], ["TopMetal1", 1063.2, 113.4],
-    ["TopMetal1", 1138.8, 113.4], ["TopMetal1", 1214.4, 113.4], ["TopMetal1", 1290.0, 113.4], ["TopMetal1", 1365.6, 113.4], ["TopMetal1", 1441.2, 113.4], ["TopMetal1", 1516.8, 113.4],
-    ["TopMetal1", 1592.4, 113.4], ["TopMetal1", 1668.0, 113.4], ["TopMetal1", 1743.6, 113.4], ["TopMetal1", 1819.2, 113.4], ["TopMetal1", 1894.8, 113.4], ["TopMetal1", 1970.4, 113.4],
-    ["TopMetal1", 2046.0, 113.4], ["TopMetal1", 2121.6, 113.4], ["TopMetal1", 80.4, 189.0], ["TopMetal1", 156.0, 189.0], ["TopMetal1", 231.6, 189.0], ["TopMetal1", 307.2, 189.0],
-    ["TopMetal1", 382.8, 189.0], ["TopMetal1", 458.4, 189.0], ["TopMetal1", 534.0, 189.0], ["TopMetal1", 609.6, 189.0], ["TopMetal1", 685.2, 189.0], ["TopMetal1", 760.8, 189.0],
-    ["TopMetal1", 836.4, 189.0], ["TopMetal1", 912.0, 189.0], ["TopMetal1", 987.6, 189.0], ["TopMetal1", 1063.2, 189.0], ["TopMetal1", 1138.8, 189.0], ["TopMetal1", 1214.4, 189.0],
-    ["TopMetal1", 1290.0, 189.0], ["TopMetal1", 1365.6, 189.0], ["TopMetal1", 1441.2, 189.0], ["TopMetal1", 1516.8, 189.0], ["TopMetal1", 1592.4, 189.0], ["TopMetal1", 1668.0, 189.0],
-    ["TopMetal1", 1743.6, 189.0], ["TopMetal1", 1819.2, 189.0], ["TopMetal1", 1894.8, 189.0], ["TopMetal1", 1970.4, 189.0], ["TopMetal1", 2046.0, 189.0], ["TopMetal1", 2121.6, 189.0],
-    ["TopMetal1", 80.4, 264.6], ["TopMetal1", 156.0, 264.6], ["TopMetal1", 231.6, 264.6], ["TopMetal1", 307.2, 264.6], ["TopMetal1", 382.8, 264.6], ["TopMetal1", 458.4, 264.6],
-    ["TopMetal1", 534.0, 264.6], ["TopMetal1", 609.6, 264.6], ["TopMetal1", 685.2, 264.6], ["TopMetal1", 760.8, 264.6], ["TopMetal1", 836.4, 264.6], ["TopMetal1", 912.0, 264.6],
-    ["TopMetal1", 987.6, 264.6], ["TopMetal1", 1063.2, 264.6], ["TopMetal1", 1138.8, 264.6], ["TopMetal1", 1214.4, 264.6], ["TopMetal1", 1290.0, 264.6], ["TopMetal1", 1365.6, 264.6],
-    ["TopMetal1", 1441.2, 264.6], ["TopMetal1", 1516.8, 264.6], ["TopMetal1", 1592.4, 264.6], ["TopMetal1", 1668.0, 264.6], ["TopMetal1", 1743.6, 264.6], ["TopMetal1", 1819.2, 264.6],
-    ["TopMetal1", 1894.8, 264.6], ["TopMetal1", 1970.4, 264.6], ["TopMetal1", 2046.0, 264.6], ["TopMetal1", 2121.6, 264.6], ["TopMetal1", 80.4, 340.2], ["TopMetal1", 156.0, 340.2],
-    ["TopMetal1", 231.6, 340.2], ["TopMetal1", 307.2, 340.2], ["TopMetal1", 382.8, 340.2], ["TopMetal1", 458.4, 340.2], ["TopMetal1", 534.0, 340.2], ["TopMetal1", 609.6, 340.2],
-    ["TopMetal1", 685.2, 340.2], ["TopMetal1", 760.8, 340.2], ["TopMetal1", 836.4, 340.2], ["TopMetal1", 912.0, 340.2], ["TopMetal1", 987.6, 340.2], ["TopMetal1", 1063.2, 340.2],
-    ["TopMetal1", 1138.8, 340.2], ["TopMetal1", 1214.4, 340.2], ["TopMetal1", 1290.0, 340.2], ["TopMetal1", 1365.6, 340.2], ["TopMetal1", 1441.2, 340.2], ["TopMetal1", 1516.8, 340.2],
-    ["TopMetal1", 1592.4, 340.2], ["TopMetal1", 1668.0, 340.2], ["TopMetal1", 1743.6, 340.2], ["TopMetal1", 1819.2, 340.2], ["TopMetal1", 1894.8, 340.2], ["TopMetal1", 1970.4, 340.2],
-    ["TopMetal1", 2046.0, 340.2], ["TopMetal1", 2121.6, 340.2], ["TopMetal1", 80.4, 415.8], ["TopMetal1", 156.0, 415.8], ["TopMetal1", 231.6, 415.8], ["TopMetal1", 307.2, 415.8],
-    ["TopMetal1", 382.8, 415.8], ["TopMetal1", 458.4, 415.8], ["TopMetal1", 534.0, 415.8], ["TopMetal1", 609.6, 415.8], ["TopMetal1", 685.2, 415.8], ["TopMetal1", 760.8, 415.8],
-    ["TopMetal1", 836.4, 415.8], ["TopMetal1", 912.0, 415.8], ["TopMetal1", 987.6, 415.8], ["TopMetal1", 1063.2, 415.8], ["TopMetal1", 1138.8, 415.8], ["TopMetal1", 1214.4, 415.8],
-    ["TopMetal1", 1290.0, 415.8], ["TopMetal1", 1365.6, 415.8], ["TopMetal1", 1441.2, 415.8], ["TopMetal1", 1516.8, 415.8], ["TopMetal1", 1592.4, 415.8], ["TopMetal1", 1668.0, 415.8],
-    ["TopMetal1", 1743.6, 415.8], ["TopMetal1", 1819.2, 415.8], ["TopMetal1", 1894.8, 415.8], ["TopMetal1", 1970.4, 415.8], ["TopMetal1", 2046.0, 415.8], ["TopMetal1", 2121.6, 415.8],
+    ["TopMetal1", 1894.8, 37.8], ["TopMetal1", 1970.4, 37.8], ["TopMetal1", 2046.0, 37.8], ["TopMetal1", 80.4, 113.4], ["TopMetal1", 156.0, 113.4], ["TopMetal1", 231.6, 113.4],
+    ["TopMetal1", 307.2, 113.4], ["TopMetal1", 382.8, 113.4], ["TopMetal1", 458.4, 113.4], ["TopMetal1", 534.0, 113.4], ["TopMetal1", 609.6, 113.4], ["TopMetal1", 685.2, 113.4],
+    ["TopMetal1", 760.8, 113.4], ["TopMetal1", 836.4, 113.4], ["TopMetal1", 912.0, 113.4], ["TopMetal1", 987.6, 113.4], ["TopMetal1", 1063.2, 113.4], ["TopMetal1", 1138.8, 113.4],
+    ["TopMetal1", 1214.4, 113.4], ["TopMetal1", 1290.0, 113.4], ["TopMetal1", 1365.6, 113.4], ["TopMetal1", 1441.2, 113.4], ["TopMetal1", 1516.8, 113.4], ["TopMetal1", 1592.4, 113.4],
+    ["TopMetal1", 1668.0, 113.4], ["TopMetal1", 1743.6, 113.4], ["TopMetal1", 1819.2, 113.4], ["TopMetal1", 1894.8, 113.4], ["TopMetal1", 1970.4, 113.4], ["TopMetal1", 2046.0, 113.4],
+    ["TopMetal1", 80.4, 189.0], ["TopMetal1", 156.0, 189.0], ["TopMetal1", 231.6, 189.0], ["TopMetal1", 307.2, 189.0], ["TopMetal1", 382.8, 189.0], ["TopMetal1", 458.4, 189.0],
+    ["TopMetal1", 534.0, 189.0], ["TopMetal1", 609.6, 189.0], ["TopMetal1", 685.2, 189.0], ["TopMetal1", 760.8, 189.0], ["TopMetal1", 836.4, 189.0], ["TopMetal1", 912.0, 189.0],
+    ["TopMetal1", 987.6, 189.0], ["TopMetal1", 1063.2, 189.0], ["TopMetal1", 1138.8, 189.0], ["TopMetal1", 1214.4, 189.0], ["TopMetal1", 1290.0, 189.0], ["TopMetal1", 1365.6, 189.0],
+    ["TopMetal1", 1441.2, 189.0], ["TopMetal1", 1516.8, 189.0], ["TopMetal1", 1592.4, 189.0], ["TopMetal1", 1668.0, 189.0], ["TopMetal1", 1743.6, 189.0], ["TopMetal1", 1819.2, 189.0],
+    ["TopMetal1", 1894.8, 189.0], ["TopMetal1", 1970.4, 189.0], ["TopMetal1", 2046.0, 189.0], ["TopMetal1", 80.4, 264.6], ["TopMetal1", 156.0, 264.6], ["TopMetal1", 231.6, 264.6],
+    ["TopMetal1", 307.2, 264.6], ["TopMetal1", 382.8, 264.6], ["TopMetal1", 458.4, 264.6], ["TopMetal1", 534.0, 264.6], ["TopMetal1", 609.6, 264.6], ["TopMetal1", 685.2, 264.6],
+    ["TopMetal1", 760.8, 264.6], ["TopMetal1", 836.4, 264.6], ["TopMetal1", 912.0, 264.6], ["TopMetal1", 987.6, 264.6], ["TopMetal1", 1063.2, 264.6], ["TopMetal1", 1138.8, 264.6],
+    ["TopMetal1", 1214.4, 264.6], ["TopMetal1", 1290.0, 264.6], ["TopMetal1", 1365.6, 264.6], ["TopMetal1", 1441.2, 264.6], ["TopMetal1", 1516.8, 264.6], ["TopMetal1", 1592.4, 264.6],
+    ["TopMetal1", 1668.0, 264.6], ["TopMetal1", 1743.6, 264.6], ["TopMetal1", 1819.2, 264.6], ["TopMetal1", 1894.8, 264.6], ["TopMetal1", 1970.4, 264.6], ["TopMetal1", 2046.0, 264.6],
+    ["TopMetal1", 80.4, 340.2], ["TopMetal1", 156.0, 340.2], ["TopMetal1", 231.6, 340.2], ["TopMetal1", 307.2, 340.2], ["TopMetal1", 382.8, 340.2], ["TopMetal1", 458.4, 340.2],
+    ["TopMetal1", 534.0, 340.2], ["TopMetal1", 609.6, 340.2], ["TopMetal1", 685.2, 340.2], ["TopMetal1", 760.8, 340.2], ["TopMetal1", 836.4, 340.2], ["TopMetal1", 912.0, 340.2],
+    ["TopMetal1", 987.6, 340.2], ["TopMetal1", 1063.2, 340.2], ["TopMetal1", 1138.8, 340.2], ["TopMetal1", 1214.4, 340.2], ["TopMetal1", 1290.0, 340.2], ["TopMetal1", 1365.6, 340.2],
+    ["TopMetal1", 1441.2, 340.2], ["TopMetal1", 1516.8, 340.2], ["TopMetal1", 1592.4, 340.2], ["TopMetal1", 1668.0, 340.2], ["TopMetal1", 1743.6, 340.2], ["TopMetal1", 1819.2, 340.2],
+    ["TopMetal1", 1894.8, 340.2], ["TopMetal1", 1970.4, 340.2], ["TopMetal1", 2046.0, 340.2], ["TopMetal1", 80.4, 415.8], ["TopMetal1", 156.0, 415.8], ["TopMetal1", 231.6, 415.8],
+    ["TopMetal1", 307.2, 415.8], ["TopMetal1", 382.8, 415.8], ["TopMetal1", 458.4, 415.8], ["TopMetal1", 534.0, 415.8], ["TopMetal1", 609.6, 415.8], ["TopMetal1", 685.2, 415.8],
+    ["TopMetal1", 760.8, 415.8], ["TopMetal1", 836.4, 415.8], ["TopMetal1", 912.0, 415.8], ["TopMetal1", 987.6, 415.8], ["TopMetal1", 1063.2, 415.8], ["TopMetal1", 1138.8, 415.8],
+    ["TopMetal1", 1214.4, 415.8], ["TopMetal1", 1290.0, 415.8], ["TopMetal1", 1365.6, 415.8], ["TopMetal1", 1441.2, 415.8], ["TopMetal1", 1516.8, 415.8], ["TopMetal1", 1592.4, 415.8],
+    ["TopMetal1", 1668.0, 415.8], ["TopMetal1", 1743.6, 415.8], ["TopMetal1", 1819.2, 415.8], ["TopMetal1", 1894.8, 415.8], ["TopMetal1", 1970.4, 415.8], ["TopMetal1", 2046.0, 415.8],
     ["TopMetal1", 80.4, 491.4], ["TopMetal1", 156.0, 491.4], ["TopMetal1", 231.6, 491.4], ["TopMetal1", 307.2, 491.4], ["TopMetal1", 382.8, 491.4], ["TopMetal1", 458.4, 491.4],
     ["TopMetal1", 534.0, 491.4], ["TopMetal1", 609.6, 491.4], ["TopMetal1", 685.2, 491.4], ["TopMetal1", 760.8, 491.4], ["TopMetal1", 836.4, 491.4], ["TopMetal1", 912.0, 491.4],
     ["TopMetal1", 987.6, 491.4], ["TopMetal1", 1063.2, 491.4], ["TopMetal1", 1138.8, 491.4], ["TopMetal1", 1214.4, 491.4], ["TopMetal1", 1290.0, 491.4], ["TopMetal1", 1365.6, 491.4],
     ["TopMetal1", 1441.2, 491.4], ["TopMetal1", 1516.8, 491.4], ["TopMetal1", 1592.4, 491.4], ["TopMetal1", 1668.0, 491.4], ["TopMetal1", 1743.6, 491.4], ["TopMetal1", 1819.2, 491.4],
-    ["TopMetal1", 1894.8, 491.4], ["TopMetal1", 1970.4, 491.4], ["TopMetal1", 2046.0, 491.4], ["TopMetal1", 2121.6, 491.4],
+    ["TopMetal1", 1894.8, 491.4], ["TopMetal1", 1970.4, 491.4], ["TopMetal1", 2046.0, 491.4]
 ]
 sources.VSS = [
     ["TopMetal1", 42.6, 75.6], ["TopMetal1", 118.2, 75.6], ["TopMetal1", 193.8, 75.6], ["TopMetal1", 269.4, 75.6], ["TopMetal1", 345.0, 75.6], ["TopMetal1", 420.6, 75.6],
@@ -151,5 +150,5 @@ sources.VSS = [
     ["TopMetal1", 345.0, 453.6], ["TopMetal1", 420.6, 453.6], ["TopMetal1", 496.2, 453.6], ["TopMetal1", 571.8, 453.6], ["TopMetal1", 647.4, 453.6], ["TopMetal1", 723.0, 453.6],
     ["TopMetal1", 798.6, 453.6], ["TopMetal1", 874.2, 453.6], ["TopMetal1", 949.8, 453.6], ["TopMetal1", 1025.4, 453.6], ["TopMetal1", 1101.0, 453.6], ["TopMetal1", 1176.6, 453.6],
     ["TopMetal1", 1252.2, 453.6], ["TopMetal1", 1327.8, 453.6], ["TopMetal1", 1403.4, 453.6], ["TopMetal1", 1479.0, 453.6], ["TopMetal1", 1554.6, 453.6], ["TopMetal1", 1630.2, 453.6],
-    ["TopMetal1", 1705.8, 453.6], ["TopMetal1", 1781.4, 453.6], ["TopMetal1", 1857.0, 453.6], ["TopMetal1", 1932.6, 453.6], ["TopMetal1", 2008.2, 453.6], ["TopMetal1", 2083.8, 453.6],
+    ["TopMetal1", 1705.8, 453.6], ["TopMetal1", 1781.4, 453.6], ["TopMetal1", 1857.0, 453.6], ["TopMetal1", 1932.6, 453.6], ["TopMetal1", 2008.2, 453.6], ["TopMetal1", 2083.8, 453.6]
 ]
