@@ -63,3 +63,55 @@ of latency and 0.37 ns of skew with derates. The shorter tree left less hold
 slack after the global routes were made again (0.003 ns), so the repair on
 the global routes now runs twice, which brought the extracted hold slack at
 nominal RC from 0.028 to 0.048 ns.
+
+Release 1.1: gates that drive their flops
+-----------------------------------------
+
+The release 1.0 tree had 2,179 cells, 250 buffers and 1,929 inverters, and
+drew 4.58 mW of the partition's 11.66 mW at the workload (record "Power at
+the workload"). Its log shows why: the builder went through each of the 704
+gates to the flops behind it, and since a gate (one drive strength) falls
+short of its slew aim of 83.6 ps at the flops, it put an inverter pair behind
+every gate (1,423 leaf buffers). Synthesis puts three to five flops behind
+each gate, which is what a gate of that strength can drive. So the gates were
+made to drive their flops directly, and the trials below looked for a tree
+that allows it. Each started from the release layout's placement, on commit
+5cfcef6 with the change named. Cells, latency and skew are the builder's.
+The worst slew at the flops, at the slow corner, is the timer's for trials
+1, 3 and 5 and the builder's for the others. Setup comes from the flow's
+final report, and power from ``signoff run --only power`` on the trial's
+routed layout.
+
+========== ============================================= ===== ============ ========== ========== ======== =========
+trial      change                                        cells latency (ns) skew (ps)  worst slew setup    power
+========== ============================================= ===== ============ ========== ========== ======== =========
+release    none                                          2,179 1.38 to 1.69 302        0.10       +0.717   11.66 mW
+1          tree on cclk only, nets behind gates kept     302   1.14 to 1.49 342        0.43       not read not read
+2          as 1, buffers only                            303   1.62 to 1.82 200        0.43       not read not read
+3          slew aim 0.2 ns                               1,317 1.90 to 2.18 282        0.19       not read not read
+5          nets behind gates listed with cclk            1,210 0.98 to 2.19 1,212      0.20       not read not read
+6          nets behind gates first, then cclk            1,217 1.56 to 1.91 348        0.20       not read not read
+7          as 6, each gate clustered with its flops      242   1.51 to 1.77 263        0.17       +0.603   10.36 mW
+8          as 7, buffers of 2, 4 and 8 only              235   2.03 to 2.35 324        0.11       +0.586   10.16 mW
+9          as 7, buffers only                            231   1.96 to 2.28 318        0.17       +0.823   10.19 mW
+========== ============================================= ===== ============ ========== ========== ======== =========
+
+In trials 1 and 2 the nets behind the gates stayed as placed, and 2,346
+flops saw more than 0.15 ns of slew at the slow corner, because the flops of
+one gate lay up to 705 um apart. Listing those nets for the builder (trials
+3, 5 and 6) bought them buffers again, and trial 5 did not balance them
+against the rest (1.2 ns of skew by the timer). Placing each gate and its
+flops as one cluster for the global placer (trial 7) brought every gate's
+flops within 0.3 um of each other, so only one gate still needed a buffer,
+and the tree fell to 242 cells. Trial 9 was chosen: a tree of buffers alone,
+0.17 mW a copy below trial 7, with the best setup. Its latency is 0.5 ns
+longer, which the cclk insertion limit of 5.1 ns allows (4.19 ns at the top
+after the change).
+
+The same trial at the top (buffers only on the tap's tree and behind the top's
+gates) drew 11.74 mW in the top's own cells and SRAMs against 11.38 mW with
+inverters allowed, so the top keeps inverters.
+
+The chosen tree on the final partition, which shrank along its long side to
+hold 52 % (record "Power at the workload"), has 250 buffers and no inverter
+(own check ``partition_clock_cells``).
