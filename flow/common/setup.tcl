@@ -40,6 +40,14 @@ if {[info exists flow_corners]} {
     }
 }
 
+# the layout tool's own options, where LAYOUT_HOOKS names them
+proc tree_options {kind} {
+    return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc stop {message} {
     puts "FLOW-ERROR: $message"
     exit 1

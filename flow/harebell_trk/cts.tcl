@@ -111,7 +111,7 @@ if {[llength $gated_nets]} {
     clock_tree_synthesis -clk_nets $gated_nets \
         -sink_clustering_size $cts_cluster_size \
         -sink_clustering_max_diameter $cts_cluster_diameter \
-        -max_skew $cts_max_skew
+        {*}[tree_options plain]
 }
 puts "cts: [llength $gated_nets] nets behind the top's own clock gates"
 
@@ -120,7 +120,7 @@ set sample_net [[[$block findInst u_sclk_mux.u_mux] findITerm X] getNet]
 clock_tree_synthesis -clk_nets [list trunk_top_out [$sample_net getName]] \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
+    {*}[tree_options plain]
 estimate_parasitics -placement
 
 # The top's leaves wait for the partitions' leaves: buffers go between the trunk

@@ -18,16 +18,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets \
-    -max_slew $cts_max_slew \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
-clock_tree_synthesis -clk_nets cclk -no_inverters \
-    -max_slew $cts_max_slew \
+    {*}[tree_options gates]
+clock_tree_synthesis -clk_nets cclk \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    {*}[tree_options buffers]
 
 # port budgets against the mean arrival of the built tree
 set ::clock_tree_built 1
