@@ -250,4 +250,5 @@ clean-build:
 # the checks of every landing
 include ci.mk
 include checks/checks.mk
+include checks/ports/ports.mk
 include release.mk
