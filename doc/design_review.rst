@@ -174,3 +174,60 @@ reviewed the same way.
        ignores it for four cycles, keeps the clock on while the partition is
        not idle, and starts a block only when all partitions report idle.
      - ``+test=sparse_masks``, with masks changed between blocks
+
+Release 1.1 clocking change
+---------------------------
+
+The change to the clock gates and trees (Harebell-TRK plan, Local clock
+gates) was reviewed in the same way, by one reviewer who had no part in it
+and was given only the requirements and the plan. The reviewer worked late
+enables against the plan's budgets, enables in the cycles after a reset and a
+capture reset, shift and capture with the test enable, configuration writes
+while the loop filter's gates are shut, skew between gated and ungated
+registers, and the figures that the change moves. It found the three cases
+below. The cases that passed include every enable's setup at its gate (3.9 ns
+or more from registers, 0.86 ns or more from ``cmd_valid`` with the plan's
+largest gate-to-leaf latency), the resets, shift through every gate, and
+configuration writes, which land in ``trk_cmd`` whatever the loop filter's
+gates do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The flop counts behind the ring reader's output and bus gates (38 and
+       4 x 37) exceed a sample word, so a beat mark such as ``sbus_last``
+       seems to sit behind a gate whose enable is off in the cycle after the
+       beat, and would be held through the swap gap.
+     - high
+     - No fault in the design. The marks (first, last, slot) were loaded
+       only with a beat before the change too, and the partition reads them
+       only with ``sbus_valid``, whose flop stays on the ungated clock, as
+       do ``s2_valid`` and ``s3_valid``. The plan now says which flops sit
+       behind these gates.
+     - The port comparison with release 1.0 over every testbench run
+       (record "Clock gates of the top"), and all eleven testbench runs
+   * - C2
+     - Without the inverter pairs the partition's cells shrink, and on the
+       frozen outline its utilization falls below 52 %.
+     - medium
+     - Confirmed: 50.2 % on the routed partition, below the own check's band
+       of 50.9 to 53.1 %. The partition keeps its frozen height and shrinks
+       along its long side, from a layout growth of 0.063 measured on the
+       new tree, and the top's logic strip takes the 60 um that the
+       partitions give back, so the die stays as frozen.
+     - The own utilization check on the routed partition, and the goals of
+       both sign-off runs
+   * - C3
+     - The plan's measured clock figures, the regional enable's slacks and
+       the partition utilization belong to the trees that the change
+       replaces.
+     - low
+     - The plan's measured figures are those of the release 1.1 layouts.
+     - The own clock checks of the release run

@@ -321,7 +321,12 @@ registers that load on an enable are therefore placed behind gates written in
 the RTL (``trk_clock_gate``). Each gate's enable is the OR of the load
 conditions of the registers behind it, or a signal that each of them implies,
 and each register keeps its own load condition, so a gate only removes clock
-edges in which no register behind it would change. Enables come from the
+edges in which no register behind it would change. Each enable is also on
+while the cclk reset is asserted and in the first cycle after it, from a
+flop of the unit that the reset clears. The asynchronous reset holds the
+registers anyway, but a simulation that starts from random values, where the
+reset synchronizer may begin at 0 and the reset never falls, then clears the
+gated registers as it clears the ungated ones. Enables come from the
 unit's own registers through a few gates of logic, and in the command unit
 from ``cmd_valid`` and the parser state. None depends on a partition output, because the gate's clock arrives a gate-to-leaf latency
 before its flops' and its enable has that much less time than their data.
@@ -347,7 +352,18 @@ trk_sequencer   u_clock_gate_busy          a beat on the sample bus             
 trk_sequencer   u_clock_gate_block_count   a block is released                           32
 =============== ========================== ============================================= ======
 
-Together the 17 gates serve 1,500 of the top's 2,033 flops (73.8 %).
+Together the 17 gates serve 1,500 of the top's 2,033 flops (73.8 %). Behind
+the ring reader's gates are the sample word and its first, last and slot
+marks, which were loaded only with a beat before the change too. The valid
+flops of the sample path stay on the ungated clock, and the partition reads
+the marks only with ``sbus_valid``.
+
+An enable from the unit's registers has at least 3.9 ns at its gate, with the
+regional gate-to-leaf latency of 2.55 ns as the worst case. An enable from
+``cmd_valid`` has 8.333 ns less the port budget of 3.8 ns, the setup
+uncertainty, the gate's setup and the gate-to-leaf latency, about 2.4 ns for a
+top gate with one or two buffer levels behind it. Synthesis and the tree
+builder time every enable as a clock-gating check.
 
 The top's gates are sinks of the top's own tree, fed from the trunk's tap, not
 of the trunk. The tree builder first builds the net behind each gate, then the
