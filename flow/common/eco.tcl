@@ -123,8 +123,11 @@ if {[worst_slack -min] < $eco_hold_margin} {
 report_class hold $step
 
 set step [snapshot]
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0.0
+}
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 report_class setup $step
 

@@ -92,3 +92,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set level_scripts {flow/harebell_trk/partition.tcl flow/harebell_trk/clocks.tcl}
 set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
 set eco_hold_margin 0.05
+# Sign-off read the enable path of a regional gate 0.16 ns later than this
+# stage's extraction, which scales capacitance alone at the slow corner.
+set eco_setup_margin 0.35
