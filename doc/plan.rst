@@ -264,17 +264,17 @@ tree synthesis of the top's leaves. The trunk also feeds the top's leaf
 trees, ring port B and the dump buffer, from its root.
 
 The trunk's latency at each regional gate was measured on the routed top of
-commit 7d0b88a by the project's clock check (``make checks``), flat, with
+release 1.1 by the project's clock check (``make checks``), flat, with
 both levels' extracted parasitics and without derates:
 
 =========== =========================== ============ ============
 partition   regional gate clock pin     slow (ns)    fast (ns)
 =========== =========================== ============ ============
-u_group0    u_clock_gate0.u_icg/CLK     1.358        0.521
-u_group1    u_clock_gate1.u_icg/CLK     1.363        0.523
-u_group2    u_clock_gate2.u_icg/CLK     1.334        0.513
-u_group3    u_clock_gate3.u_icg/CLK     1.327        0.510
-spread                                  0.037        0.013
+u_group0    u_clock_gate0.u_icg/CLK     1.296        0.501
+u_group1    u_clock_gate1.u_icg/CLK     1.307        0.505
+u_group2    u_clock_gate2.u_icg/CLK     1.290        0.499
+u_group3    u_clock_gate3.u_icg/CLK     1.287        0.498
+spread                                  0.020        0.008
 =========== =========================== ============ ============
 
 Regional gates
@@ -391,8 +391,8 @@ Clock budget
 
 The budget below is for the slow corner. Insertion is counted from the block
 pin to any flop or SRAM clock pin. The measured column comes from the
-project's clock check (``make checks``) on the routed layouts of commit
-7d0b88a, flat across both levels with extracted parasitics and without
+project's clock check (``make checks``) on the routed layouts of release
+1.1, flat across both levels with extracted parasitics and without
 derates, which would count twice into a skew.
 
 .. list-table::
@@ -422,31 +422,31 @@ derates, which would count twice into a skew.
    * - cclk insertion
      - 5.1 ns
      - 4.1 ns
-     - 3.55 ns
+     - 4.19 ns
    * - cclk skew within a partition
      - 0.6 ns
      - 0.6 ns target
-     - 0.36 ns
+     - 0.48 ns
    * - cclk skew across the block
      - 0.8 ns
      - 0.75 ns
-     - 0.42 ns
+     - 0.55 ns
    * - spread of trunk arrivals at the four gates, slow corner
      - 0.15 ns
      - 0.15 ns target
-     - 0.037 ns
+     - 0.020 ns
    * - spread of trunk arrivals at the four gates, fast corner
      - 0.15 ns
      - 0.15 ns target
-     - 0.013 ns
+     - 0.008 ns
    * - sclk insertion
      - 2.7 ns
      - 2.1 ns
-     - 1.28 ns
+     - 1.38 ns
    * - sclk skew
      - 0.5 ns
      - 0.5 ns target
-     - 0.25 ns
+     - 0.22 ns
 
 Skews are targets for tree synthesis at their limits, except the block's.
 The partitions' leaves spread over at most 0.6 ns behind gates whose arrivals
@@ -476,8 +476,8 @@ OCV, 5 % of the launch branch and the data         -0.17 ns
 setup slack (est.)                                 4.2 ns
 ================================================== ===========
 
-After layout the enable's setup slack at the gate is 5.36 ns at the slow
-corner and its hold slack 0.85 ns at the fast one. For hold, the new enable
+After layout the enable's setup slack at the gate is 4.72 ns at the slow
+corner and its hold slack 1.07 ns at the fast one (release 1.1). For hold, the new enable
 reaches the gate a whole gate-to-leaf latency plus a clock-to-output after
 the gate's edge, while the gate's hold requirement is below zero, so hold is
 met at both corners with about that latency to spare.
@@ -495,15 +495,17 @@ buffers), and at 17.5 % it came out at 48.5 %. The flow therefore takes 10 %,
 and the cells after layout must fill 52 % of the core less the two SRAMs
 (96,267 um2 each)::
 
-    core area = 1.10 A / 0.52 + 192,534 um2
+    core area = (1 + g) A / 0.52 + 192,534 um2
 
 Utilization is the area of all placed standard cells, fill, decap and tap
-cells aside, over the core area less the macros' area. The aspect ratio is
-the free parameter that brings the die to 1.2:1, and it comes to about 4.2.
-With the measured A the core is 1,093,185 um2, or 2,142.24 x 510.30 um, and
-the outline with margins of 4.8 um east and west and 7.56 um north and south
-is 2,151.84 x 525.42 um. The routed partition fills 51.9 % of it by the
-measure above. The planned 370,000 um2 of cells (est.) would have given
+cells aside, over the core area less the macros' area. The layout growth g
+was planned as 0.10, and the aspect ratio, which brings the die to 1.2:1,
+came to about 4.2. With the measured A the core was 2,142.24 x 510.30 um, and
+that height is frozen. Release 1.1 removed the inverter pairs of the
+partition's tree, which brought the growth to 0.063, so the core keeps its
+height and narrows to 2,081.76 um (1,062,322 um2). With margins of 4.8 um east
+and west and 7.56 um north and south the outline is 2,091.36 x 525.42 um, and
+the routed partition fills 51.9 % of it by the measure above. The planned 370,000 um2 of cells (est.) would have given
 1,955 x 480 um.
 
 The two 256x32 SRAMs stand side by side in R0 along the north edge from the
@@ -559,14 +561,16 @@ Die
 The die is as wide as a partition, the top column and two 10 um margins, and
 as high as four partitions, three channels and two margins. At the estimates
 above it was about 2,455 x 2,060 um (1.19:1). With the measured partition of
-2,151.84 x 525.42 um and channels of 37.80 um it is 2,641.92 x 2,237.76 um
-(1.18:1, 5.912 mm2), and the top's own cells (12,200 after layout,
-218,000 um2) fill about 23 % of the column.
+2,151.84 x 525.42 um and channels of 37.80 um it came to 2,641.92 x 2,237.76 um
+(1.18:1, 5.912 mm2). Since release 1.1 the partition is 60.48 um narrower, and
+the top's strip beside the partitions is that much wider, so the die is
+unchanged. The top's own cells (12,200 after layout, 225,000 um2) fill about
+22 % of the column.
 
 The RTL is frozen at commit 7d0b88a, and the outline above is frozen with
 it. The specification's limits now hold both outlines as die-area bounds of
 5,912,000 um2 for ``harebell_trk`` and 1,130,700 um2 for ``trk_group``
-(2,151.84 x 525.42 um), which sign-off compares as goals. Later RTL changes need a reason from a report, a review or a failing
+(2,151.84 x 525.42 um, a maximum), which sign-off compares as goals. Later RTL changes need a reason from a report, a review or a failing
 test, and the same review as the plan. The floorplan check of the flow holds each placed level to this
 section (utilization, keep-out, pin sides, macro orientation, scan chains and
 routing layers).

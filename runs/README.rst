@@ -219,3 +219,33 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 219,573
      - ``release.rst``
+   * - 20
+     - trk_group
+     - whole sign-off, gates drive their flops, narrower outline, PASS
+     - +0.124
+     - 0
+     - +0.088
+     - 0
+     - 0, 0
+     - 451,468
+     - ``trk_group/clock_tree.rst``
+   * - 21
+     - harebell_trk
+     - whole sign-off with the top's 17 clock gates, PASS
+     - +0.024
+     - 0
+     - +0.058
+     - 0
+     - 0, 0
+     - 224,930
+     - ``harebell_trk/clock_gates.rst``
+   * - 22
+     - harebell_trk
+     - whole sign-off, ECO stage with a setup margin of 0.35 ns, PASS
+     - +0.314
+     - 0
+     - +0.042
+     - 0
+     - 0, 0
+     - 227,384
+     - ``harebell_trk/clock_gates.rst``

@@ -75,6 +75,25 @@ comparison would see that term missing. A second broken copy, the dump's drop
 gate without ``read_record_valid``, differs only in ``dump_full`` (7 cycles of
 ``meas_data``), and the testbench fails on it.
 
+Layout and sign-off
+-------------------
+
+The first sign-off of the gated top (run 21) passed with +0.024 ns of setup
+at the slow corner, on the enable of regional gate 0::
+
+    u_group2/cfg_ready (trk_group)        3.149   4.877 v
+    _07383_/Y (sg13g2_nor2_1)             1.313   6.189 ^   (slew 1.66 ns)
+    _07402_/Y (sg13g2_nor2b_1)            0.995  10.027 ^
+    rebuffer1821/X (sg13g2_buf_1)         0.801  11.160 v
+    u_gate_enable0.u_flop/D               0.073  11.233 v   slack 0.024
+
+The ECO stage read the same path at +0.187 ns, since its extraction scales
+capacitance alone at the slow corner, and repaired setup only below 0. With a
+setup margin of 0.35 ns for the top it added 298 cells and resized 68, and
+the second sign-off (run 22) read +0.314 ns of setup and +0.042 ns of hold.
+Both passed every check, the block's power at the workload was 52.96 and
+52.99 mW, and the own checks passed on both layouts.
+
 Mutants
 -------
 
