@@ -249,3 +249,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 227,384
      - ``harebell_trk/clock_gates.rst``
+   * - 23
+     - trk_group
+     - release 1.1 run, make signoff from a clean checkout, PASS
+     - +0.124
+     - 0
+     - +0.088
+     - 0
+     - 0, 0
+     - 451,468
+     - ``release.rst``
+   * - 24
+     - harebell_trk
+     - release 1.1 run, make signoff from a clean checkout, PASS
+     - +0.314
+     - 0
+     - +0.042
+     - 0
+     - 0, 0
+     - 227,384
+     - ``release.rst``

@@ -1,6 +1,80 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 30fc5c5. Main was cloned at that commit into a fresh
+folder whose ``build/`` linked to an empty folder, and
+``make signoff`` ran once as one command on 2026-12-20, from 20:27:26 to
+21:15:18 UTC (47 min 52 s), with the flow's pinned thread counts and six jobs
+for each sign-off run. It rebuilt both levels from synthesis through the ECO
+stage to GDS and views, ran ``signoff run --release`` on each level in its
+own folder, the own checks and the scan chain trace of the routed top, and
+ended with exit 0::
+
+    SIGNOFF PASS trk_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+
+The clone stood outside the folder that holds the locked files, so the lock
+check of both runs had nothing to compare. ``signoff lock`` in the repository
+at the same commit passed (11 locked files, tb/ and tests/cases/ among them),
+as did the lock check of the development runs 20 and 22. Both runs compared
+their figures with ``runs/signoff.csv`` (``PASS record 17 of 17`` and
+``18 of 18``), which runs 20 and 22 had renewed, and the goals: the
+outlines and 52.99 mW against the top's goal of 55.0 mW.
+
+============================== ============= ============
+step                           trk_group     harebell_trk
+============================== ============= ============
+synthesis to views             1 min 46 s    1 min 39 s
+sign-off, release bars         21 min 41 s   21 min 32 s
+============================== ============= ============
+
+The own checks and the chain trace took 1 min 14 s after the second sign-off
+run. Both routed DEFs are byte for byte those of runs 20 and 22.
+
+============================== =========== ============
+figure                         trk_group   harebell_trk
+============================== =========== ============
+setup slack (ns)               +0.124      +0.314
+hold slack (ns)                +0.088      +0.042
+power at the workload (mW)     10.36       52.99
+static IR drop                 0.039 %     0.081 %
+cell area (um2)                451,468     227,384
+placed cells                   26,489      12,467
+mutants, all / control         100 / 90 %  90 / 75 %
+============================== =========== ============
+
+Own checks on the release layouts::
+
+    PASS cclk_insertion slow: 4.192 ns at u_group1/u_derive.partial[0]$_DFFE_PN0P_/CLK, limit 5.1 ns
+    PASS cclk_skew_block slow: 0.553 ns (u_ring.u_macro/A_CLK u_group1/u_derive.partial[0]$_DFFE_PN0P_/CLK), limit 0.8 ns
+    PASS trunk_spread slow: 20 ps from 1.287 to 1.307 ns, limit 150 ps
+    PASS sclk_insertion slow: 1.379 ns at u_capture.ring_write_data[23]$_DFFE_PP0P_/CLK, limit 2.7 ns
+    PASS gating_share: 96.7 % (15896 of 16432 flops behind a clock gate), limit 95 %
+    PASS top_gating_share: 73.7 % (1500 of the top's 2036 flops behind a clock gate), limit 60 %
+    PASS utilization: 51.9 % (451468 um2 of cells over 1062322 um2 of core less 192533 um2 of macros, 0 cells unplaced), limit 50.9 to 53.1 %
+    PASS partition_clock_cells: 250 clock tree buffers and inverters (250 and 0), 704 clock gates apart, limit 1000
+    PASS scan_coverage harebell_trk: 16432 of 16432 scan flops on 8 chains
+    PASS flat_timing func slow: setup WNS 0.064 ns, TNS 0.000 ns (u_group0/u_ca_gen.carry_q[3]$_DFFE_PN0P_/D), hold WNS 0.033 ns
+
+``make handoff`` then collected the hand-off views from the same databases in
+1 min 47 s, and its manifest names commit 30fc5c5 for every file. The trunk
+plan gives 1.287 to 1.307 ns at the slow corner and 0.498 to 0.505 ns at the
+fast one, and the slow Liberty view of each level agrees with flat timing
+within 5 ps on the ports checked.
+
+``make check-ports-release`` in the same clone found the ports and the
+partition boundary of every testbench run equal to release 1.0's, 33 of 33
+runs over 595,611 cclk cycles a copy (2 min 36 s), and
+``make check-bad-ports-release`` failed on its broken copy as it must.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit 6b6b019. Main was cloned into a fresh folder whose
 ``build/`` linked to an empty folder, and ``make signoff`` ran once as one
 command on 2026-12-20, from 13:06:50 to 14:00:27 UTC (53 min 36 s), with the
@@ -31,7 +105,7 @@ The own checks and the chain trace took 1 min 19 s after the second
 sign-off run.
 
 Figures against the earlier record
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's routed DEF is the same file, byte for byte, as that of the
 development sign-off after the ECO stage (run 16), and the top's as that of
@@ -39,17 +113,17 @@ run 17, so each figure of the release run equals those runs'. Against the
 README's figures of the previous landing, which came from runs 13 and 14,
 these moved:
 
-================================= ========== ===========
-figure                            runs 13/14 runs 18/19
-================================= ========== ===========
-top setup slack (ns)              +0.256     +0.219
-top hold slack (ns)               +0.051     +0.049
-top cell area (um2)               220,658    219,573
-top static IR drop                0.109 %    0.118 %
-top wire length (um)              1,070,220  1,071,650
-partition mutants, all / control  93.3 / 80 % 100 / 90 %
-partition bench items             13         14
-================================= ========== ===========
+================================ =========== ==========
+figure                           runs 13/14  runs 18/19
+================================ =========== ==========
+top setup slack (ns)             +0.256      +0.219
+top hold slack (ns)              +0.051      +0.049
+top cell area (um2)              220,658     219,573
+top static IR drop               0.109 %     0.118 %
+top wire length (um)             1,070,220   1,071,650
+partition mutants, all / control 93.3 / 80 % 100 / 90 %
+partition bench items            13          14
+================================ =========== ==========
 
 Every move is within the 2 % that the record check allows, and each comes
 from a change made on purpose: the top no longer carries 24 fixed delay
@@ -59,7 +133,7 @@ has the run ``write_phases`` (record "Surviving mutants of the partition").
 The partition's layout figures did not move.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check passed on the release layouts::
 
@@ -77,14 +151,14 @@ The four-state reset check was also seen to fail on its three bad inputs
 (``make check-bad-reset-x``, before the release run), one a level.
 
 Placed cells
-------------
+~~~~~~~~~~~~
 
 The final reports count every cell but fill: 28,315 in each partition
 (2,179 clock tree buffers, about 3,950 repair buffers and 98 antenna diodes
 among them) and 12,366 of the top's own, 125,626 in the block.
 
 CI
---
+~~
 
 ``.ci/run`` on a clean clone of commit 427c993, with an empty HOME and the
 kit's paths unset, ended with ``ci: every check passed`` in 15 min 1 s.

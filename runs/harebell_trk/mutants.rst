@@ -192,6 +192,16 @@ catch the mutant only against the cycles of ``cmd_ready`` of the unmutated
 design, which no rule of the specification gives. The gate's real effect,
 the clock power of an idle partition, is not seen at the ports.
 
+Release 1.1
+-----------
+
+The top's clock gates changed the netlist and so the draw. Run 22 caught 27
+of 30 mutants in the general draw and 15 of 20 in control logic. Eight
+survived: the seven above, under the numbers 19, 27, 90, 91, 96, 104 and 113,
+and a new one, survivor 12, ``u_loop_filter.held_value_q`` never reset, which
+the record "Clock gates of the top" describes. It was not probed by
+simulation.
+
 Not checked
 -----------
 
