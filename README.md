@@ -33,8 +33,8 @@ parasitics, and "hand-off" is `make handoff` on the same databases.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | run 23 |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks, levels included | run 24 |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 29 checks passed, the lock not applicable in the clone (`signoff lock` passes) | run 23 |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, levels included, the lock as above | run 24 |
 | block power at the workload, typical corner | 55.0 mW (release 1.1) | 52.99 mW (64.81 at release 1.0) | run 24, goals |
 | top's own flops behind a clock gate | 60 % (release 1.1) | 73.7 % (1,500 of 2,036) | checks |
 | flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.7 % (15,896 of 16,432) | checks |
