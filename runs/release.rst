@@ -71,6 +71,8 @@ within 5 ps on the ports checked.
 partition boundary of every testbench run equal to release 1.0's, 33 of 33
 runs over 595,611 cclk cycles a copy (2 min 36 s), and
 ``make check-bad-ports-release`` failed on its broken copy as it must.
+CI (``.ci/run`` with an empty HOME and the kit paths unset) passed on another
+clean clone of commit 30fc5c5 in 15 min 3 s.
 
 Release 1.0
 -----------
