@@ -14,6 +14,8 @@ LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SDC := constraints/$(DESIGN)/func.sdc
 SDC_FILES := $(wildcard constraints/$(DESIGN)/*.sdc)
 FLOW_COMMON := flow/common/setup.tcl flow/$(DESIGN)/settings.tcl
+# a level whose rules.mk has its own scan stitch and GDS skips the common ones
+OWN_RULES := $(wildcard flow/$(DESIGN)/rules.mk)
 
 export DESIGN
 export BUILD_DIR := $(BUILD)
@@ -76,11 +78,13 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.key
 	$(call run,$(call layout,flow/$(DESIGN)/place.tcl,$(LOGS)/4_place.log),4_place)
 
 # scan chains by location
+ifeq ($(OWN_RULES),)
 $(BUILD)/5_stitch.key: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.key
 	$(call run,$(call layout,flow/common/scan_stitch.tcl,$(LOGS)/5_stitch.log),5_stitch)
+endif
 
 # timing-driven global placement, constraint checks, reports, DEF and netlist
 $(BUILD)/6_place.key: $(BUILD)/5_stitch.odb FORCE
@@ -145,6 +149,7 @@ $(BUILD)/reports/final_setup.rpt: $(BUILD)/final.key
 # GDS: the routed DEF with the drawn cells and SRAMs, streamed by KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ifeq ($(OWN_RULES),)
 $(BUILD)/gds.key: $(BUILD)/10_eco.def FORCE
 	$(call stamp,$@,$< flow/common/stream.py,$(MACROS))
 
@@ -155,6 +160,7 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.key
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
 		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
 		--out $@ > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+endif
 
 # views for the level above: abstract, netlist, and Liberty and SPEF for each
 # corner, each corner in a session of its own
