@@ -231,3 +231,80 @@ gates do.
      - low
      - The plan's measured figures are those of the release 1.1 layouts.
      - The own clock checks of the release run
+
+Release 1.2 P-code ECO
+----------------------
+
+The P-code ECO (Harebell-TRK plan, P-code ECO of release 1.2) was reviewed
+against IS-GPS-200 (Navstar GPS Space Segment / Navigation User Interfaces),
+section 3.3.2.2, and against the frozen release 1.1. The review found the
+five cases below. Each is settled in Harebell-TRK interface or in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The specification gave the start values of X1A, X1B, X2A and X2B
+       with stage 1 first, where the source lists the register's first 12
+       output chips, so each value was bit-reversed. PRN 1 then begins
+       3777 (octal) instead of 4444, and the L2 replica matches no
+       satellite's P code.
+     - high
+     - The start values are given as the first 12 output chips and as
+       stages 1 to 12, and the RTL takes 0x248, 0x554, 0x925 and 0x554.
+     - The model's self-test of the first 12 chips of PRN 1 to 10, and
+       ``+test=p_epochs`` with L2 samples from a generator in the case
+       generator that is independent of the model
+   * - E2
+     - A halt count of 0 to 36 has 37 values for the 38 chips that share
+       X2's final state, so two of them look alike. A block that ends on
+       one of them resumes on the other, and the channel's X2 slips a chip
+       against X1.
+     - high
+     - The position runs from 0 to 37. Position 0 is X2A's own final chip
+       and also the value outside the final state, and 1 to 37 are the
+       added chips.
+     - ``+test=x2_final_enables`` and ``+test=halt_block_ends``
+   * - E3
+     - The new flops hung on the clock gates of their neighbours get no
+       edge at their own loads: the shadow fill of word 19 at turn step 22
+       and a CHAN_WRITE between blocks. A channel then runs on another
+       channel's counts, and a host write of P_EPOCH is lost.
+     - high
+     - Synthesis infers gates for the new flops from their own load
+       conditions, at most five flops a gate, and each gate is placed with
+       its flops.
+     - ``+test=p_epoch_writes``, and the equivalence proof of the ECO
+       netlist against the patched RTL
+   * - E4
+     - Rewriting a running channel with the new week's states cannot be
+       done consistently, because each word takes effect from the first or
+       the second slot after its own write, so the registers and counts can
+       change in different blocks.
+     - medium
+     - The end of the week is not implemented. A channel that crosses it
+       is disabled and acquired again with the new week's states.
+     - The specification (Harebell-TRK interface, End of the week) and the
+       README's known limits
+   * - E5
+     - The patch had no size estimate, so nothing showed whether the
+       partition stays in its utilization band or how much of the routed
+       logic the ECO may rebuild.
+     - medium
+     - The plan estimates about 465 cells and 8,190 um2 (52.8 %), and the
+       partition's ECO configuration bounds the cells added and removed at
+       twice that.
+     - The own utilization check on the ECO layout, and the cells-added
+       goal of the ECO configuration
+
+Review of the ECO section
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One more review of the plan's ECO section is to follow. Its cases will be
+listed here.

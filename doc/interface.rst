@@ -132,7 +132,7 @@ Each channel has 32 words of state, which CHAN_WRITE writes and which the
 block never returns to the host except inside result records. The host writes
 every word of a channel before it enables the channel, because reset leaves
 them undefined. "Engine" words are advanced by the block as it runs. Words
-19 to 31 are stored and not used.
+20 to 31 are stored and not used.
 
 ==== =========== ============================================================================
 word name        contents
@@ -159,9 +159,13 @@ word name        contents
                  epochs, [31:24] window W in P chips (0 and 1 count as 2)
 18   INT_STATE   [15:0] blocks or epochs counted in the integration, [23:16] P chips counted
                  in the open window (engine)
+19   P_EPOCH     [11:0] X1A cycles completed in the X1 epoch, 0 to 3,749, [23:12] X2A cycles
+                 completed in the X2 epoch, 0 to 3,749, [29:24] position in X2's final
+                 state, 0 to 37 (engine)
 ==== =========== ============================================================================
 
-Bits of a word that the table leaves out are stored and ignored.
+Bits of a word that the table leaves out are stored and ignored. A P_EPOCH
+field outside its range gives undefined results.
 
 Channel engine arithmetic
 -------------------------
@@ -185,10 +189,10 @@ For each sample, first the replicas and products from the current state:
    s = CA_STATE[23:20]. Prompt = cur. Early = next if s >= 5, else cur.
    Late = cur if s >= 5, else prev.
 3. P chips. For each register R of X1A, X1B, X2A, X2B with period T and start
-   value S: its output is R[11], and its next output is S[11] if its count is
-   T-1, else R[10]. cur and next are the XOR of the four. prev = P_X1[24].
-   Prompt = cur. Early = next if P_FRAC[31] = 1, else cur. Late = cur if
-   P_FRAC[31] = 1, else prev.
+   value S: its output is R[11], and its next output is R[11] if it holds at
+   the next carry of step 7, else S[11] if its count is T-1, else R[10]. cur
+   and next are the XOR of the four. prev = P_X1[24]. Prompt = cur. Early =
+   next if P_FRAC[31] = 1, else cur. Late = cur if P_FRAC[31] = 1, else prev.
 4. A chip c gives the replica +1 for c = 0 and -1 for c = 1. The L1 sums
    IE, QE, IP, QP, IL, QL add i and q of L1 times the early, prompt and late
    C/A replicas. The L2 window sums WIE, WQE, WIP, WQP, WIL, WQL add i and q of
@@ -202,9 +206,12 @@ Then the state advances:
    shift once and the chip index is incremented. When the index reaches 1023
    it becomes 0, which is a C/A epoch.
 7. L2 code. {carry, P_FRAC} = P_FRAC + CODE_RATE + P_RESID. On a carry prev
-   becomes cur, each register shifts (or, if its count is T-1, takes its start
-   value and its count becomes 0, else its count is incremented), and the
-   window count is incremented.
+   becomes cur, each register that does not hold shifts (or, if its count is
+   T-1, takes its start value and its count becomes 0, else its count is
+   incremented), a register that holds keeps its state and its count,
+   P_EPOCH advances, and the window count is incremented. The holds and the
+   new P_EPOCH follow from the counts as they stand before the carry (Epochs
+   of the P code).
 8. When the window count reaches W after step 7, the window closes. With the
    window sums read as signed 16-bit values::
 
@@ -218,20 +225,103 @@ Then the state advances:
 A register shifts by moving stage n to stage n+1 and loading stage 1 with the
 XOR of its feedback stages:
 
-======== ====== ================================ ================== =========
-register period feedback stages                  start (stage 1..)  state bits
-======== ====== ================================ ================== =========
-G1       1023   3, 10                            host-written       10
-G2       1023   2, 3, 6, 8, 9, 10                host-written       10
-X1A      4092   6, 8, 11, 12                     001001001000       12
-X1B      4093   1, 2, 5, 8, 9, 10, 11, 12        010101010100       12
-X2A      4092   1, 3, 4, 5, 7, 8, 9, 10, 11, 12  100100100101       12
-X2B      4093   2, 3, 4, 8, 9, 12                010101010100       12
-======== ====== ================================ ================== =========
+======== ====== ================================ ============== ============== =========
+register period feedback stages                  first 12 chips stages 1..12   state bits
+======== ====== ================================ ============== ============== =========
+G1       1023   3, 10                            host-written   host-written   10
+G2       1023   2, 3, 6, 8, 9, 10                host-written   host-written   10
+X1A      4092   6, 8, 11, 12                     001001001000   000100100100   12
+X1B      4093   1, 2, 5, 8, 9, 10, 11, 12        010101010100   001010101010   12
+X2A      4092   1, 3, 4, 5, 7, 8, 9, 10, 11, 12  100100100101   101001001001   12
+X2B      4093   2, 3, 4, 8, 9, 12                010101010100   001010101010   12
+======== ====== ================================ ============== ============== =========
+
+IS-GPS-200 (Navstar GPS Space Segment / Navigation User Interfaces),
+section 3.3.2.2, lists each start value as the register's first 12 output
+chips. The output is stage 12, so these are stages 12 down to 1. P_X1 and
+P_X2 hold stage 1 in the lowest bit of each field, which makes the start
+values 0x248, 0x554, 0x925 and 0x554 there.
 
 The host selects the satellite through the G1, G2, X1 and X2 states that it
-writes. The hold of X1B and X2 at the end of a 1.5 s X1 epoch is not
-implemented, so the P replica departs from the broadcast code after 1.5 s.
+writes.
+
+Epochs of the P code
+~~~~~~~~~~~~~~~~~~~~
+
+The X1 epoch is 3,750 cycles of X1A, or 15,345,000 chips (1.5 s). X1B
+completes its 3,749th cycle 343 chips earlier and holds its final state until
+the X1 epoch ends. X2A and X2B do the same within the X2 epoch, and then both
+hold their final states for 37 more chips, so the X2 epoch is 15,345,037
+chips and X2 falls 37 chips behind X1 in every X1 epoch. At the end of an
+epoch both of its registers take their start values with their counts at 0.
+This is the ordinary reload of step 7 once the hold ends, because a held X1B
+or X2B keeps its count at 4,092. A register that holds keeps its output chip.
+
+Below, c0 to c3 are the counts of X1A, X1B, X2A and X2B (P_COUNT1 and
+P_COUNT2), e1 and e2 the cycle counts and pos the position of P_EPOCH, all as
+they stand before the carry of step 7.
+
+======== ==============================================================
+register holds at the carry when
+======== ==============================================================
+X1A      never
+X1B      e1 = 3749 and 3748 <= c0 <= 4090
+X2A      e2 = 3749, c2 = 4091 and pos < 37
+X2B      e2 = 3749 and c2 >= 3748, except when c2 = 4091 and pos = 37
+======== ==============================================================
+
+====== ===================================================================
+field  at the carry
+====== ===================================================================
+e1     when c0 = 4091: 0 if e1 = 3749, else e1 + 1
+e2     when c2 = 4091 and X2A does not hold: 0 if e2 = 3749, else e2 + 1
+pos    when e2 = 3749 and c2 = 4091: 0 if pos = 37, else pos + 1
+====== ===================================================================
+
+A field keeps its value at any other carry. Position 0 is X2A's own final
+chip (cycle 3,749, count 4,091) and also the value outside the final state.
+Positions 1 to 37 are the added chips, so 38 chips share one state of X2.
+
+Step 3 applies the same rules to the next carry, so the early replica looks
+ahead across a halt and a restart as it does across an ordinary reload. A
+register that will hold gives its present chip as its next one, and one whose
+hold is about to end gives its start value's first chip.
+
+Setting the P code
+~~~~~~~~~~~~~~~~~~
+
+The host can start a channel anywhere in the week's code. For PRN i (X2
+delayed by i chips, i from 1 to 37) at chip t of the week, counted from 0 at
+its start, it writes the counts below. Each register's state is its start
+value shifted as many times as its count, and P_X1[24] is the chip before t.
+
+=========== ==================================================================
+counts      with u = t mod 15,345,000 and w = (t - i) mod 15,345,037
+=========== ==================================================================
+e1, c0      u = 4092 e1 + c0, with c0 < 4092
+c1          u mod 4093 if u < 15,344,657, else 4,092
+e2, c2, pos if w < 15,345,000: w = 4092 e2 + c2 with c2 < 4092, and pos = 0,
+            otherwise e2 = 3749, c2 = 4091 and pos = w - 15,344,999
+c3          w mod 4093 if w < 15,344,657, else 4,092
+=========== ==================================================================
+
+At the start of the week X1A and X1B stand at their start values with e1 and
+their counts at 0, and X2 is in its final state: e2 = 3749, c2 = 4091,
+c3 = 4092 and pos = 38 - i. The first i chips of PRN i therefore carry X2's
+final-state chip, as they do after the end of a week, where X2 is held. The
+first 12 chips of PRN 1 to 10 are then, in octal, 4444, 4000, 4222, 4333,
+4377, 4355, 4344, 4340, 4342 and 4343.
+
+End of the week
+~~~~~~~~~~~~~~~
+
+The end of the GPS week is not implemented, so the P replica departs from
+the broadcast code when a week ends. A channel that crosses it must be
+disabled and acquired again with the new week's states. A running channel
+cannot be rewritten consistently, because each word written to it takes
+effect from the first or the second slot after its own write (Outcomes of
+requests that meet), so its registers and counts could change in different
+blocks.
 
 Integrations
 ~~~~~~~~~~~~
@@ -321,6 +411,9 @@ CHAN_WRITE or loop write to a channel that The written value is used from the fi
 is running, prefetched or being written    channel that starts after the data word is accepted on the command
 back                                       stream (a loop write: after its record has left), never later, and is
                                            never lost to the write-back, whatever the cycle of the write.
+CHAN_WRITE of P_EPOCH to a channel that    As for the other engine words: used from the first or the second slot of
+is running, prefetched or being written    that channel that starts after the data word is accepted, and never lost
+back                                       to the write-back.
 one channel alone is enabled               It continues from its state at the end of each block, never from an older
                                            copy.
 loop filter write and CHAN_WRITE to one    Both are applied, in the order that the configuration port accepts them;

@@ -189,7 +189,7 @@ starts to run. During the slot the shadow set is emptied and refilled word by
 word. Each engine word of the previous channel is written back through port
 B, and the same register then takes the next enabled channel's word, read
 through port A. The accumulator SRAM is handled alike through its ports.
-The 19 words in use take 19 reads on port A and the 11 engine words take 11
+The 20 words in use take 20 reads on port A and the 12 engine words take 12
 writes on port B, so most cycles of a slot are left for configuration writes
 and result reads.
 
@@ -838,3 +838,193 @@ reaches it. The codes refer to Harebell-TRK design review.
      - Partition flops reset asynchronously with the gates forced on, and
        the command and measurement ports depend on the cclk reset only.
      - R5, R7
+
+P-code ECO of release 1.2
+-------------------------
+
+Release 1.2 corrects the P code to IS-GPS-200 (Navstar GPS Space Segment /
+Navigation User Interfaces), section 3.3.2.2. The start values of X1A, X1B,
+X2A and X2B were read the wrong way round, and X1B and X2 did not halt at the
+ends of the X1 and X2 epochs. The halts need counts that live with the
+channel, the new engine word P_EPOCH (Harebell-TRK interface, Epochs of the P
+code). Release 1.1 (commit 30fc5c5) is frozen, so the change is an ECO on its
+routed partition. The top's RTL does not change, because CHAN_WRITE already
+carries a 5-bit word index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - ``grp_p_gen``
+     - start values, the hold logic, input ``p_epoch[29:0]`` and output
+       ``p_epoch_next[29:0]``
+   * - ``grp_chan_sets``
+     - a running and a shadow register of 30 bits at internal index 21
+   * - ``grp_slot_ctrl``
+     - 20 prefetch reads, 12 write-backs, configuration writes from turn
+       step 13
+   * - ``trk_group``
+     - wiring
+
+Counts
+~~~~~~
+
+P_EPOCH is word 19 of each channel in the state SRAM. In the register sets
+it is the pair at internal index 21, which configuration writes and shadow
+fills of word 19 address. Internal indices 19 and 20 stay the derived L2
+carrier and code steps, so no register of the frozen netlist changes its
+name. The written marks of both sets cover word 19 like any other engine
+word, so a host write to a running channel is not lost to the write-back
+(R1, S4).
+
+Each turnover of the shadow set now reads one word more and writes back one
+more. It keeps its 34 steps (0 to 33), and the last state word reaches the
+shadow set at step 22.
+
+============================= ======================= ===========================
+state SRAM access             release 1.1             release 1.2
+============================= ======================= ===========================
+prefetch reads, port A        19, turn steps 0 to 18  20, steps 0 to 19, word 19
+                                                      at step 19 and in the shadow
+                                                      set at step 22
+write-backs, port B           11, steps 1 to 11       12, steps 1 to 12, word 19
+                                                      at step 12
+configuration writes, port B  from step 12            from step 13
+============================= ======================= ===========================
+
+Holds and taps
+~~~~~~~~~~~~~~
+
+Stage 2 of ``grp_p_gen`` advances the chip registers, their counts and
+P_EPOCH on the carry registered in stage 1, and forms the taps of the four
+lanes. A lane after the cycle's carry takes its early chip from the chip
+after next, so the stage needs the holds at this step and at the next one.
+Both are computed from the counts read before the step (c0 and c2 of X1A and
+X2A, e1, e2 and pos of P_EPOCH):
+
+======== ===================================== ===================================================
+register holds at this step                    holds at the next step
+======== ===================================== ===================================================
+X1B      e1 = 3749 and 3748 <= c0 <= 4090      e1 = 3749 and 3747 <= c0 <= 4089
+X2A      e2 = 3749, c2 = 4091 and pos < 37     e2 = 3749, and c2 = 4090 with pos < 37 or c2 = 4091
+                                               with pos < 36
+X2B      e2 = 3749 and c2 >= 3748, except      e2 = 3749, and 3747 <= c2 <= 4090 except c2 = 4090
+         c2 = 4091 with pos = 37               with pos = 37, or c2 = 4091 with pos < 36
+======== ===================================== ===================================================
+
+A register that holds at this step keeps its state and count, and its next
+chip is its present one. Its chip after next is its present one if it also
+holds at the next step, its ordinary next chip if it holds at this step
+only, and its next chip if it holds at the next step only. A restart needs
+nothing more, since it is the ordinary reload at count T-1.
+
+The hold conditions come from count registers alone, so they are formed in
+parallel with the step carry and reach the chip registers and the tap
+selection as one more select. Release 1.1 closed at +0.124 ns of setup at
+the slow corner, on the path from ``turn_step`` to the accumulator write
+data in ``grp_slot_ctrl``. Stage 2 had more margin, +1.21 ns at the chip
+registers and counts, whose worst path starts at the enable mask, and
++1.87 ns at the taps. The state write-back data, which takes one more word,
+had +0.68 ns. If stage 2 still misses setup after the ECO, the fallback is a
+hold flag set one chip ahead, so the stage reads a flop instead of the
+comparators. The flag belongs to the channel's state and would have to be
+formed again at every set load and host write of the counts, which is why it
+is not the first choice.
+
+Size
+~~~~
+
+The new logic is estimated from the release 1.1 netlist. The logic that
+serves P_COUNT1 alone (two 12-bit counts with their increments and wraps,
+the input selection of both registers and their clock gates) is 227 cells
+and 2,475 um2 in synthesis. The counts of P_EPOCH are scaled from it by
+their 30 bits against its 24. The layout's scan flops are sg13g2_sdfrbpq_1
+(63.5 um2).
+
+============================================================= ============ ===========
+part                                                          cells (est.) um2 (est.)
+============================================================= ============ ===========
+30 running and 30 shadow scan flops                           60           3,810
+e1 and e2 (12-bit) and pos (6-bit) increments, wraps and
+compares, input selection and clock gates                     285          3,100
+hold conditions at this and the next step, hold and tap
+selects                                                       70           750
+word 19 in the write-back data selection                      30           330
+prefetch order, write-back count and configuration hold-off   20           200
+total                                                         465          8,190
+============================================================= ============ ===========
+
+The flops alone take the partition from 51.9 % to 52.3 % by the utilization
+measure of Floorplan, and the logic to about 52.8 % (459,658 um2 of cells
+over 869,789 um2), inside the own band of 50.9 to 53.1 %. That leaves about
+2,200 um2, half the logic's estimate, for repair and for an estimate that
+falls short.
+
+ECO flow
+~~~~~~~~
+
+The patches in ``eco/`` (RTL, model, testbench and cases) are made with
+``git diff`` against the frozen files, which stay unchanged. The flow runs
+as follows.
+
+1. make rebuilds the frozen design of release 1.1 to its routed databases.
+2. make applies the patches with ``patch -p1`` to a copy under ``build/``
+   and synthesizes the patched partition.
+3. The cones that differ are copied from the patched netlist into the
+   routed partition. Synthesis infers clock gates for the new flops from
+   their own load conditions, at most five flops a gate, and each gate is
+   placed with its flops. Gates left without a load are swept.
+4. The new scan flops join the partition's two chains at the nearest place
+   in each.
+5. Every unchanged cell is locked, the new cells are legalized around them,
+   and only the nets that were touched are routed.
+6. The top takes the partition's new views and repairs what they move, in
+   the same way.
+
+Timing in the ECO uses the parasitics of the start database's sign-off
+extraction for the nets it does not touch. Where copied cones reach back
+past the new logic, the cells they replace count as both added and removed,
+so the goal on both counts also bounds how much routed logic is rebuilt.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has a sign-off configuration for the ECO beside its own. Its
+``[frozen]`` table names the start database of the rebuilt release 1.1, and
+it reads the patched RTL, model and testbench from the copy under
+``build/``. Its equivalence check proves the ECO netlist against a synthesis
+of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - configuration
+     - ``[frozen]`` keeps
+     - goals
+   * - ``signoff/trk_group_eco.toml``
+     - ports, pins, pin order, outline
+     - ``cells_moved`` 0, ``cells_added`` and ``cells_removed`` at most
+       930 each, twice the cells estimated
+   * - ``signoff/harebell_trk_eco.toml``
+     - ports, pins, pin order, outline, logic
+     - ``cells_moved`` 0, ``power_mw`` at most 55.0
+
+The partition keeps no placement in ``[frozen]`` because that also forbids
+removing cells, which the ECO does where it replaces a cone. The goal of no
+moved cell holds the rest of the placement.
+
+================================ ============== ==============
+figure                           estimate or    measured
+                                 limit
+================================ ============== ==============
+partition cells added            465            to be measured
+partition cells removed                         to be measured
+partition cells moved            0              to be measured
+partition utilization            52.8 %         to be measured
+partition setup slack, slow      0 ns or more   to be measured
+block power at the workload      55.0 mW or     to be measured
+                                 less
+================================ ============== ==============
