@@ -258,3 +258,4 @@ include ci.mk
 include checks/checks.mk
 include checks/ports/ports.mk
 include release.mk
+include eco/eco.mk
