@@ -1,13 +1,22 @@
 # Sign-off of every level from a clean checkout, and the hand-off views.
-.PHONY: signoff handoff handoff-views
+.PHONY: signoff signoff-frozen handoff handoff-views
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?= --release
 HANDOFF := build/handoff
 
-# The partition first, since the top's levels check reads its verdict. The
-# release bars leave nothing open.
+# Release 1.2: release 1.1 rebuilt from the frozen files, the P-code ECO at both
+# levels, both ECO configurations under the release bars and every own check on
+# the ECO's layouts. The release bars leave nothing open.
 signoff:
+	$(MAKE) DESIGN=trk_group layout
+	$(MAKE) DESIGN=harebell_trk abstract final gds views
+	$(MAKE) eco-layout
+	$(MAKE) eco-signoff; verdicts=$$?; $(MAKE) eco-checks; checks=$$?; \
+		echo "sign-off: $$verdicts, own checks: $$checks (0 passes)"; test $$verdicts -eq 0 -a $$checks -eq 0
+
+# Release 1.1's own sign-off, on the frozen design.
+signoff-frozen:
 	$(MAKE) DESIGN=trk_group layout
 	$(MAKE) DESIGN=harebell_trk abstract final gds views
 	-signoff run signoff/trk_group.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_group
@@ -26,7 +35,7 @@ signoff:
 handoff:
 	$(MAKE) DESIGN=trk_group layout
 	$(MAKE) DESIGN=harebell_trk abstract final gds views
-	$(MAKE) handoff-views
+	$(MAKE) eco-handoff
 
 HANDOFF_BUILD ?= build
 HANDOFF_LEVELS := trk_group harebell_trk

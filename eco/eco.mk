@@ -139,7 +139,7 @@ $(ECO_TOP)/harebell_trk.gds: $(ECO_TOP)/10_eco.odb $(ECO_TOP)/abstract.ok
 
 eco-top: $(ECO_TOP)/final.ok $(ECO_TOP)/harebell_trk.gds
 
-eco-layout: eco-partition eco-top
+eco-layout: eco-partition eco-top $(ECO_TOP)/views.ok
 
 # the ECO's netlist proved equal to the patched RTL, scan held off
 ECO_EQUIV := $(shell realpath -m $(ECO_PARTITION))/equiv
@@ -153,3 +153,42 @@ $(ECO_PARTITION)/equiv.ok: $(ECO_PARTITION)/10_eco.odb
 	@touch $@
 
 eco-equiv: $(ECO_PARTITION)/equiv.ok
+
+$(ECO_TOP)/views.ok: $(ECO_TOP)/10_eco.odb $(ECO_TOP)/abstract.ok
+	@for corner in slow typ fast; do \
+		echo "eco: harebell_trk views, $$corner corner"; \
+		$(call eco_layout,harebell_trk,flow/common/views.tcl,$(ECO_LOGS)/harebell_trk_views_$$corner.log,VIEW_CORNER=$$corner); \
+	done
+	@touch $@
+
+# The own checks on the ECO's layouts, the four-state reset run on the patched
+# RTL, and the trace of the top's scan chains with their new lengths. A check
+# listed in signoff/pending is run and printed but does not stop the target.
+ECO_CHECK_SETTINGS := CHECKS=$(ECO)/checks CHECKS_TOP_BUILD=$(ECO_TOP) CHECKS_PARTITION_BUILD=$(ECO_PARTITION) CHECKS_DESIGNS=_eco
+eco-checks: eco-layout
+	@status=0; \
+	for check in check-insertion check-skew check-trunk check-sclk check-enables check-gating check-utilization \
+		check-clock-cells check-channels check-scan check-reset-x check-flat-timing; do \
+		$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { \
+			if grep -q "^eco/$$check " signoff/pending 2>/dev/null; then echo "eco: $$check fails, listed in signoff/pending"; \
+			else echo "eco: $$check fails"; status=1; fi; }; \
+	done; \
+	echo "eco: harebell_trk scan chains"; \
+	DESIGN=harebell_trk BUILD_DIR=$(ECO_TOP) PARTITION_BUILD=$(ECO_PARTITION) $(call layout,flow/harebell_trk/chains.tcl,$(ECO_LOGS)/chains.log); \
+	chains=$$?; grep -E '^(PASS|FAIL)' $(ECO_LOGS)/chains.log; test $$chains -eq 0 || status=1; \
+	exit $$status
+
+# Both ECO configurations under the release bars, the partition first since the
+# top's levels check reads its verdict.
+ECO_SIGNOFF_FLAGS ?= --release
+eco-signoff: eco-layout
+	-signoff run signoff/trk_group_eco.toml -j 6 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_group_eco
+	-signoff run signoff/harebell_trk_eco.toml -j 6 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/harebell_trk_eco
+	@for level in trk_group_eco harebell_trk_eco; do \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json) || exit 1; \
+		echo "$$level: $$verdict"; \
+		test "$$verdict" = PASS || status=1; \
+	done; exit $${status:-0}
+
+eco-handoff: eco-layout $(ECO_TOP)/views.ok
+	$(MAKE) handoff-views HANDOFF_BUILD=$(ECO)

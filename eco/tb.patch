@@ -1,8 +1,18 @@
 diff --git a/tb/harebell_trk_tb.sv b/tb/harebell_trk_tb.sv
-index b5aba8b..1590c97 100644
+index b5aba8b..357bf09 100644
 --- a/tb/harebell_trk_tb.sv
 +++ b/tb/harebell_trk_tb.sv
-@@ -111,16 +111,19 @@ module harebell_trk_tb;
+@@ -77,7 +77,8 @@ module harebell_trk_tb;
+   );
+ 
+   string test = "workload";
+-  string case_dir = "tests/cases";
++  // the patched copy of the cases, as the ECO bench runs from the project root
++  string case_dir = "build/eco/source/tests/cases";
+   int seed = 1;
+   real period_ns = 8.333;
+   int errors = 0;
+@@ -111,16 +112,19 @@ module harebell_trk_tb;
  
    // case files
    word_t sample_words [4096];
@@ -24,7 +34,7 @@ index b5aba8b..1590c97 100644
    endfunction
  
    // samples: every complete block is logged with its data and the cycle it was complete
-@@ -244,7 +247,7 @@ module harebell_trk_tb;
+@@ -244,7 +248,7 @@ module harebell_trk_tb;
        end
        KIND_CHAN_DATA: begin
          host_image[entry.a][entry.b] = entry.data;
@@ -33,7 +43,7 @@ index b5aba8b..1590c97 100644
            trk_tracker tracker = current_tracker(entry.a);
            if (tracker != null) tracker.add_write(entry.b, entry.data, 0, at, at + PORT_MAX, 1);
          end
-@@ -289,7 +292,7 @@ module harebell_trk_tb;
+@@ -289,7 +293,7 @@ module harebell_trk_tb;
    endtask
  
    task automatic setup_channel(input int channel, input word_t image [32]);
@@ -42,7 +52,7 @@ index b5aba8b..1590c97 100644
    endtask
  
    function automatic int issue_read(input int index, input bit expect_valid, input word_t expect_value);
-@@ -374,6 +377,10 @@ module harebell_trk_tb;
+@@ -374,6 +378,10 @@ module harebell_trk_tb;
      return null;
    endfunction
  
@@ -53,7 +63,7 @@ index b5aba8b..1590c97 100644
    function automatic void take_result(input longint at);
      result_t actual;
      int channel;
-@@ -394,6 +401,7 @@ module harebell_trk_tb;
+@@ -394,6 +402,7 @@ module harebell_trk_tb;
      result_count++;
      if (actual[0][22:21] != 0 || actual[0][15:0] != 0)
        fail($sformatf("result header %08x has stray bits", actual[0]));
@@ -61,7 +71,7 @@ index b5aba8b..1590c97 100644
      tracker = tracker_of(channel, gen);
      if (tracker == null) begin
        fail($sformatf("result of channel %0d generation %0d, which the bench never enabled", channel, gen));
-@@ -562,14 +570,15 @@ module harebell_trk_tb;
+@@ -562,14 +571,15 @@ module harebell_trk_tb;
      end
    endtask
  
@@ -81,7 +91,7 @@ index b5aba8b..1590c97 100644
        word_t image [32];
        channel_image(c, image);
        channels[c] = new();
-@@ -577,28 +586,28 @@ module harebell_trk_tb;
+@@ -577,28 +587,28 @@ module harebell_trk_tb;
      end
      for (int b = 0; b < length; b++) begin
        block_t data;
@@ -121,7 +131,7 @@ index b5aba8b..1590c97 100644
    endtask
  
    // first beat of a block relative to the cycle it was complete, seen through BUSY_CYCLES,
-@@ -736,7 +745,7 @@ module harebell_trk_tb;
+@@ -736,7 +746,7 @@ module harebell_trk_tb;
      int block_delta;
      int wait_cycles_per_block;
  
@@ -130,7 +140,7 @@ index b5aba8b..1590c97 100644
      begin_run(1);
      // loops stay open on the longer integrations, where the block a loop write
      // lands in can stay hidden from the records
-@@ -794,29 +803,29 @@ module harebell_trk_tb;
+@@ -794,29 +804,29 @@ module harebell_trk_tb;
      return value;
    endfunction
  
@@ -175,7 +185,7 @@ index b5aba8b..1590c97 100644
        for (int c = 0; c < 32; c++) begin
          int d = ((r * 32 + c) * 13) % (3 * (slot_beats + swap_gap));
          target[c] = blocks.complete[index] + 751 + replay_offset + (slot_beats + swap_gap) * (c % 8 - 1) + d;
-@@ -831,20 +840,38 @@ module harebell_trk_tb;
+@@ -831,20 +841,38 @@ module harebell_trk_tb;
            end
        for (int k = 0; k < 32; k++) begin
          int c = order[k];
@@ -219,7 +229,7 @@ index b5aba8b..1590c97 100644
      for (int c = 0; c < 32; c++) begin
        foreach (trackers[c][t]) begin
          trk_tracker tracker = trackers[c][t];
-@@ -874,7 +901,7 @@ module harebell_trk_tb;
+@@ -874,7 +902,7 @@ module harebell_trk_tb;
                           write_slot[a], write_accept[a], write_block[a], write_slot[b], write_accept[b], write_block[b]));
      end
      $display("%0d writes resolved, %0d left undecided by the records", write_block.size(), unresolved);
@@ -228,7 +238,7 @@ index b5aba8b..1590c97 100644
    endtask
  
    task automatic write_at(input longint at, input int channel, input int word);
-@@ -1071,7 +1098,7 @@ module harebell_trk_tb;
+@@ -1071,7 +1099,7 @@ module harebell_trk_tb;
    task automatic run_slow_code();
      word_t mask = 32'h6666_6666;
      begin_run(0);
@@ -237,7 +247,7 @@ index b5aba8b..1590c97 100644
      $readmemh({case_dir, "/slow_channels.hex"}, config_words);
      source_index = 0;
      setup_from_cases(mask, 0, 0);
-@@ -1397,6 +1424,110 @@ module harebell_trk_tb;
+@@ -1397,6 +1425,110 @@ module harebell_trk_tb;
      return read_accept[read_serial - 1];
    endfunction
  
@@ -348,7 +358,7 @@ index b5aba8b..1590c97 100644
    task automatic run_test(input string name);
      case (name)
        "workload": run_workload();
-@@ -1411,6 +1542,17 @@ module harebell_trk_tb;
+@@ -1411,6 +1543,17 @@ module harebell_trk_tb;
        "capture_reset": run_capture_reset();
        "dump_full": run_dump_full();
        "regs": run_regs();
@@ -366,7 +376,7 @@ index b5aba8b..1590c97 100644
        default: fail($sformatf("no run named %s", name));
      endcase
    endtask
-@@ -1424,7 +1566,7 @@ module harebell_trk_tb;
+@@ -1424,7 +1567,7 @@ module harebell_trk_tb;
      void'($urandom(seed));
      $readmemh({case_dir, "/samples.hex"}, sample_words);
      $readmemh({case_dir, "/channels.hex"}, config_words);

@@ -37,8 +37,17 @@ foreach inst [$block getInsts] {
 set start_nets [net_pins]
 global_route -start_incremental
 
+# The database keeps the brackets of a flop's name escaped, as the netlist had
+# them, and the extraction and timing of sign-off name cells that way.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         stop "the patch names $name, which the database lacks"
     }
@@ -108,7 +117,7 @@ foreach row $patch_cells {
 set added_flops {}
 foreach row $patch_flops {
     lassign $row name master output gate
-    set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [database_name $name]]
     attach $flop Q [patch_net [list new $output]]
     lappend added $flop
     lappend added_flops $flop
@@ -144,7 +153,7 @@ foreach row $patch_gates {
 set ungated {}
 foreach row $patch_moves {
     lassign $row flop gate old_gate
-    if {$gate eq ""} {
+    if {$gate eq "" && $old_gate ne ""} {
         lappend ungated [find_inst $flop]
     }
 }
@@ -212,61 +221,41 @@ proc nearest {inst master_pattern pin} {
     }
     return $best
 }
-# Every leaf of the clock tree drives the fanout limit of 8 already, so the added
-# gates and the flops that run ungated get leaves of their own, eight sinks
-# each, in order along the partition, each driven from the level above the
-# nearest leaf whose input net has room, with that leaf's buffer.
-proc clock_leaves {sinks} {
-    set parents {}
-    foreach inst [$::block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        dict set parents $inst [list $net [expr {[llength [$net getITerms]] - 1}]]
+set clock_leaf_buffer sg13g2_buf_8
+
+# A gate whose flops of the start database lie apart is split, so that no
+# gate drives flops more than 30 um from the first of its group: one weak gate
+# over spread flops broke the clock slew limit.
+set split_gates {}
+foreach gate $added_gates {
+    set flops [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getInst] ni $added ? [$iterm getInst] : [continue]}
+    }]
+    set part 0
+    while {[llength $flops]} {
+        lassign [[lindex $flops 0] getLocation] sx sy
+        set near [lmap flop $flops {
+            lassign [$flop getLocation] x y
+            expr {abs($x - $sx) + abs($y - $sy) <= 30 * $dbu ? $flop : [continue]}
+        }]
+        set flops [lmap flop $flops {expr {$flop in $near ? [continue] : $flop}}]
+        if {!$part} {
+            incr part
+            continue
+        }
+        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$part"]
+        attach $clone GATE [[$gate findITerm GATE] getNet]
+        attach $clone GCLK [odb::dbNet_create $block "[$gate getName]_${part}_clock"]
+        foreach flop $near {
+            attach $flop CLK [[$clone findITerm GCLK] getNet]
+        }
+        lappend split_gates $clone
+        lappend added $clone
+        incr part
     }
-    set sinks [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $sinks]
-    set count 0
-    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-        set group [lrange $sinks $first [expr {$first + 7}]]
-        set xs [lmap inst $group {lindex [$inst getLocation] 0}]
-        set ys [lmap inst $group {lindex [$inst getLocation] 1}]
-        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        set best {}
-        set best_distance {}
-        dict for {leaf entry} $parents {
-            lassign $entry net loads
-            if {$loads >= 8} continue
-            lassign [$leaf getLocation] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            stop "no level of the clock tree above a leaf has room for another leaf"
-        }
-        lassign [dict get $parents $best] parent loads
-        set name "eco_clock_leaf_$count"
-        set buffer [odb::dbInst_create $::block [$best getMaster] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        attach $buffer A $parent
-        set net [odb::dbNet_create $::block "${name}_net"]
-        attach $buffer X $net
-        foreach inst $group {
-            attach $inst CLK $net
-        }
-        foreach leaf [dict keys $parents] {
-            if {[lindex [dict get $parents $leaf] 0] eq $parent} {
-                dict set parents $leaf [list $parent [expr {$loads + 1}]]
-            }
-        }
-        lappend ::added $buffer
-        incr count
-    }
-    return $count
 }
+set added_gates [concat $added_gates $split_gates]
+puts "eco: [llength $split_gates] gates added where a gate's flops lie apart"
 
 foreach gate $added_gates {
     set xs {}
@@ -329,8 +318,64 @@ foreach flop $added_flops {
     }
 }
 
-set leaves [clock_leaves [concat $added_gates $ungated]]
-puts "eco: $leaves clock tree leaves added for [llength $added_gates] gates and [llength $ungated] ungated flops"
+# Each added gate and flop that runs ungated takes its clock from a buffer
+# beside the nearest leaf of the tree that drives fewer than the fanout limit
+# of 8, up to four sinks a buffer, so that it arrives with its neighbours and the
+# leaf's own loads keep their slew (106 of the partition's 200 leaves have room).
+proc nearest_leaf {inst} {
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach leaf $::tree_leaves {
+        if {[dict get $::leaf_room $leaf] <= 0} continue
+        lassign [$leaf getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set tree_leaves [lmap inst [$block getInsts] {expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]}}]
+set leaf_room {}
+foreach leaf $tree_leaves {
+    dict set leaf_room $leaf [expr {8 - ([llength [[[$leaf findITerm X] getNet] getITerms]] - 1)}]
+}
+set leaf_sinks {}
+foreach sink [concat $added_gates $ungated] {
+    set leaf {}
+    foreach candidate [dict keys $leaf_sinks] {
+        if {[llength [dict get $leaf_sinks $candidate]] < 4 && $candidate eq [nearest_leaf $sink]} {
+            set leaf $candidate
+        }
+    }
+    if {$leaf eq ""} {
+        set leaf [nearest_leaf $sink]
+        if {$leaf eq ""} {
+            stop "no leaf of the clock tree has room for [$sink getName]"
+        }
+        dict incr leaf_room $leaf -1
+    }
+    dict lappend leaf_sinks $leaf $sink
+}
+set count 0
+dict for {leaf sinks} $leaf_sinks {
+    set name "eco_clock_buffer_$count"
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    attach $buffer A [[$leaf findITerm X] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    attach $buffer X $net
+    foreach sink $sinks {
+        attach $sink CLK $net
+    }
+    lappend added $buffer
+    incr count
+}
+puts "eco: $count clock buffers beside the tree's leaves for [llength $added_gates] gates and [llength $ungated] ungated flops"
 
 # Each added flop joins a chain just ahead of the nearest flop of the start
 # database, so the chains keep their order by location.
@@ -409,6 +454,17 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+# each added gate is placed as one cluster with its flops, which it drives
+# directly within the clock slew limit
+foreach gate $added_gates {
+    set members [list [$gate getName]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend members [[$iterm getInst] getName]
+        }
+    }
+    placement_cluster [get_cells $members]
 }
 set_thread_count $place_threads
 global_placement -incremental -density $place_density -random_seed $place_seed

@@ -20,7 +20,8 @@ def main():
     text = open(args.patch).read()
     names = ['eco_*']
     names += [row[0] for row in rows(text, 'patch_flops')]
-    names += [row[0] for row in rows(text, 'patch_moves')]
+    # flops that move to a new gate, or from a gate to a buffer of the tree
+    names += [row[0] for row in rows(text, 'patch_moves') if row[1] or row[2]]
     names += [line.split()[0] for line in open(args.removed) if line.strip()]
     listed = ',\n'.join(f'    "{name}"' for name in sorted(set(names)))
     config = open(args.config).read()

@@ -396,9 +396,11 @@ def main():
                 if pins[master].get(input_pin) == 'input' and input_net:
                     stack.append(input_net)
 
-    # A changed flop keeps the gate that it has in the start database, whose enable
-    # becomes the patched one; its other flops must then share that enable. Added
-    # flops get gates of their own, at most five flops each, one enable a gate.
+    # A changed flop keeps the gate that it has in the start database where every
+    # flop of that gate shares one patched enable, which then drives the gate.
+    # Other changed flops and added flops get gates of their own, one enable a
+    # gate and at most four flops: a gate over five placed flops came 1 ps over
+    # the clock slew limit.
     def enable_of(flop):
         gate = gate_of(new, flop)
         return new.resolve(new.cells[gate][1]['GATE']) if gate else None
@@ -424,9 +426,9 @@ def main():
     added_gates = {}
     for enable, flops in sorted(by_enable.items()):
         flops = sorted(flops)
-        for start in range(0, len(flops), 5):
+        for start in range(0, len(flops), 4):
             gate = f'eco_gate_{len(added_gates)}'
-            added_gates[gate] = flops[start:start + 5]
+            added_gates[gate] = flops[start:start + 4]
             sinks.append((gate, 'GATE', enable))
     gate_of_added = {flop: gate for gate, flops in added_gates.items() for flop in flops}
     reused_gates = {}

@@ -209,7 +209,29 @@ foreach inst $locked {
     $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $locked {
+
+# A start cell that its new size pushed off its site gets its old size back in
+# its old place, and the added cells are legalized around it again.
+lassign $before start_places
+set restored 0
+foreach inst $start_cells {
+    lassign [dict get $start_places [$inst getName]] master location orient
+    if {[$inst getLocation] ne $location} {
+        $inst setPlacementStatus PLACED
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation {*}$location
+        $inst setOrient $orient
+        incr restored
+    }
+}
+puts "eco: $eco_round $restored resized start cells restored to their size and place"
+if {$restored} {
+    foreach inst $start_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+}
+foreach inst $start_cells {
     $inst setPlacementStatus PLACED
 }
 check_placement
