@@ -144,3 +144,14 @@ sources.VSS = [
     ["TopMetal2", 14.08, 1939.14], ["TopMetal2", 2627.84, 1939.14], ["TopMetal2", 14.08, 2014.74], ["TopMetal2", 14.08, 2090.34],
     ["TopMetal2", 14.08, 2165.94],
 ]
+
+# The top's ECO starts from release 1.1's routed top as make rebuilds it, with the
+# new partition views; its logic stays and no start cell moves.
+[frozen]
+start = "build/harebell_trk/10_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "the P-code ECO of release 1.2"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
