@@ -237,8 +237,9 @@ Release 1.2 P-code ECO
 
 The P-code ECO (Harebell-TRK plan, P-code ECO of release 1.2) was reviewed
 against IS-GPS-200 (Navstar GPS Space Segment / Navigation User Interfaces),
-section 3.3.2.2, and against the frozen release 1.1. The review found the
-five cases below. Each is settled in Harebell-TRK interface or in the plan.
+section 3.3.2.2, and against the frozen release 1.1, before the patch was
+written. The five cases below were found. Each is settled in Harebell-TRK
+interface or in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +298,60 @@ five cases below. Each is settled in Harebell-TRK interface or in the plan.
        partition stays in its utilization band or how much of the routed
        logic the ECO may rebuild.
      - medium
-     - The plan estimates about 465 cells and 8,190 um2 (52.8 %), and the
+     - The plan estimates the patch from the netlists before layout (about
+       2,600 cells added and 1,100 removed, about 54 % utilization), and the
        partition's ECO configuration bounds the cells added and removed at
-       twice that.
+       twice that. The utilization band is missed by the copied logic and
+       its repair, which the README lists.
      - The own utilization check on the ECO layout, and the cells-added
        goal of the ECO configuration
 
 Review of the ECO section
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One more review of the plan's ECO section is to follow. Its cases will be
-listed here.
+The plan's ECO section was reviewed once more by a reviewer who had only the
+requirements and the plan. The hold rules, the taps across halts and
+restarts, the host's start states and the turnover schedule of word 19 held
+in every case worked. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The routed partition is filled, so with every unchanged cell locked
+       the new cells find no legal site.
+     - medium
+     - Fill comes out before the patch is placed and goes back after
+       routing; sign-off's frozen placement does not count fill.
+     - The ECO's patch stage and the frozen check of
+       ``signoff/trk_group_eco.toml``
+   * - F2
+     - The flow gave the new clock gates no clock and had no timing
+       repair, so new gates could miss the skew limit and copied cones on
+       the worst path (from ``turn_step``) lose their sizing.
+     - medium
+     - New leaves of the clock tree drive the added gates, four sinks a
+       leaf, and three rounds of repair run on the routed patch.
+     - The own clock checks (skew within a partition 0.6 ns) and the slack
+       check of sign-off on the ECO layout
+   * - F3
+     - The estimate counted only new logic, not the cones that the ECO
+       copies in place of routed ones, so the cells-added goal could fail
+       on a correct ECO.
+     - medium
+     - The estimate is made by the ECO's own cone selection on the
+       netlists before layout, with the repair on top.
+     - The cells-added and cells-removed goals of the partition's ECO
+       configuration
+   * - F4
+     - ``grp_chan_sets`` does not appear among the plan's units.
+     - low
+     - The ECO section names it as the running and shadow sets of
+       ``trk_group``.
+     - The plan's ECO section

@@ -858,13 +858,17 @@ carries a 5-bit word index.
    * - unit
      - change
    * - ``grp_p_gen``
-     - start values, the hold logic, input ``p_epoch[29:0]`` and output
-       ``p_epoch_next[29:0]``
-   * - ``grp_chan_sets``
-     - a running and a shadow register of 30 bits at internal index 21
+     - start values, the hold logic, input ``p_epoch[29:0]``, outputs
+       ``p_epoch_next[29:0]`` and ``p_keep[3:0]`` (the registers that hold
+       at this step)
+   * - ``grp_chan_sets`` (the running and shadow register sets of
+       ``trk_group``)
+     - a running and a shadow register of 30 bits at internal index 21, and
+       a write enable for each bit of words 13 to 16
    * - ``grp_slot_ctrl``
-     - 20 prefetch reads, 12 write-backs, configuration writes from turn
-       step 13
+     - the read of word 19 at turn step 19, its write-back at step 12 and its
+       configuration paths, each beside the paths of words 0 to 18;
+       configuration writes from turn step 13
    * - ``trk_group``
      - wiring
 
@@ -881,7 +885,10 @@ word, so a host write to a running channel is not lost to the write-back
 
 Each turnover of the shadow set now reads one word more and writes back one
 more. It keeps its 34 steps (0 to 33), and the last state word reaches the
-shadow set at step 22.
+shadow set at step 22. Word 19 has a read issue, a write-back issue, a
+configuration path into each set and a record of a dropped read of its own,
+added beside those of words 0 to 18, which keep their logic exactly. The ECO
+then changes only the registers that these paths load.
 
 ============================= ======================= ===========================
 state SRAM access             release 1.1             release 1.2
@@ -914,7 +921,10 @@ X2B      e2 = 3749 and c2 >= 3748, except      e2 = 3749, and 3747 <= c2 <= 4090
          c2 = 4091 with pos = 37               with pos = 37, or c2 = 4091 with pos < 36
 ======== ===================================== ===================================================
 
-A register that holds at this step keeps its state and count, and its next
+A register that holds at this step keeps its state and count: its bits of
+words 13 to 16 are not written in that step (``p_keep``), so the next-state
+logic of the chip registers stays as it was apart from the start values. Its
+next
 chip is its present one. Its chip after next is its present one if it also
 holds at the next step, its ordinary next chip if it holds at this step
 only, and its next chip if it holds at the next step only. A restart needs
@@ -936,57 +946,85 @@ is not the first choice.
 Size
 ~~~~
 
-The new logic is estimated from the release 1.1 netlist. The logic that
-serves P_COUNT1 alone (two 12-bit counts with their increments and wraps,
-the input selection of both registers and their clock gates) is 227 cells
-and 2,475 um2 in synthesis. The counts of P_EPOCH are scaled from it by
-their 30 bits against its 24. The layout's scan flops are sg13g2_sdfrbpq_1
-(63.5 um2).
+The patch is sized from the netlists before any layout step, by the ECO's own
+cone selection (ECO flow, below) run on the patched synthesis and release
+1.1's routed netlist. It copies the next-state and enable logic of every
+changed register bit that the start database cannot supply, so its count is
+larger than the new function alone. The layout's scan flops are
+sg13g2_sdfrbpq_1 (63.5 um2).
 
-============================================================= ============ ===========
-part                                                          cells (est.) um2 (est.)
-============================================================= ============ ===========
-30 running and 30 shadow scan flops                           60           3,810
-e1 and e2 (12-bit) and pos (6-bit) increments, wraps and
-compares, input selection and clock gates                     285          3,100
-hold conditions at this and the next step, hold and tap
-selects                                                       70           750
-word 19 in the write-back data selection                      30           330
-prefetch order, write-back count and configuration hold-off   20           200
-total                                                         465          8,190
-============================================================= ============ ===========
+===================================================== ============ ============
+part                                                  cells (est.) um2 (est.)
+===================================================== ============ ============
+P_EPOCH running and shadow registers (2 x 30), the
+read issue, dropped-read record and written marks of
+word 19 (5)                                           65           4,130
+clock gates for added flops and flops whose enable
+changed, at most four flops a gate                    25           500
+copied logic of 357 changed and 65 added register
+bits                                                  2,002        about 19,000
+cells of the start database left without a load       -1,103       about -10,500
+repair in layout (buffers and sizes on the copies)    about 500    about 4,500
+total added / removed                                 about 2,600 / 1,100
+===================================================== ============ ============
 
 The flops alone take the partition from 51.9 % to 52.3 % by the utilization
-measure of Floorplan, and the logic to about 52.8 % (459,658 um2 of cells
-over 869,789 um2), inside the own band of 50.9 to 53.1 %. That leaves about
-2,200 um2, half the logic's estimate, for repair and for an estimate that
-falls short.
+measure of Floorplan, and the whole patch to about 54 %, above the own band of
+50.9 to 53.1 %. The logic of the words that the patch adds is about 8,000
+um2; the rest of the growth is copied logic that replaces routed logic not
+exactly, and repair of the copies. Utilization is therefore expected to
+leave the band by about 0.8 points, which is listed as a miss with its
+figure (README, Known limits).
 
 ECO flow
 ~~~~~~~~
 
 The patches in ``eco/`` (RTL, model, testbench and cases) are made with
-``git diff`` against the frozen files, which stay unchanged. The flow runs
-as follows.
+``git diff`` against the frozen files, which stay unchanged; make applies
+them with ``patch -p1`` to a copy under ``build/`` and stops if a hunk fails.
 
-1. make rebuilds the frozen design of release 1.1 to its routed databases.
-2. make applies the patches with ``patch -p1`` to a copy under ``build/``
-   and synthesizes the patched partition.
-3. The cones that differ are copied from the patched netlist into the
-   routed partition. Synthesis infers clock gates for the new flops from
-   their own load conditions, at most five flops a gate, and each gate is
-   placed with its flops. Gates left without a load are swept.
-4. The new scan flops join the partition's two chains at the nearest place
-   in each.
-5. Every unchanged cell is locked, the new cells are legalized around them,
-   and only the nets that were touched are routed.
-6. The top takes the partition's new views and repairs what they move, in
-   the same way.
+1. make rebuilds release 1.1 to its routed databases, byte for byte.
+2. The patched RTL is synthesized by the same script.
+3. The registers whose next state or enable differs are found by comparing
+   the frozen and patched RTL, elaborated without optimization, cone by cone.
+4. Their cones are copied from the patched netlist into the routed partition,
+   down to flops, ports and SRAM pins. A net of the start database is taken
+   in place of a copy where random patterns (262,144, half of them mostly
+   zeros or mostly ones) give it the same values and no added flop feeds it.
+   The proof of the finished netlist (step 9) checks every such choice; the
+   registers whose proof failed are listed in ``eco/exact_cones.txt`` and
+   copied whole.
+5. Added flops become scan flops. A flop keeps its clock gate where every
+   flop of that gate shares one enable in the patched netlist, whose logic
+   then drives the gate; other flops get gates of their own, at most four
+   flops a gate (a gate over five placed flops came 1 ps over the clock slew
+   limit), placed as one cluster with its flops, and split where its flops
+   of the start database lie more than 30 um apart. Each new gate takes its
+   clock from a buffer beside the nearest leaf of the tree that has room
+   under the fanout limit of 8, so that it arrives with its neighbours, and
+   added flops get reset and test-enable buffers of their own.
+6. Added flops join the scan chains just ahead of the nearest flop of the
+   start database. Cells left without a load are swept.
+7. Every cell of the start database is locked; the added cells are spread by
+   an incremental global placement from the middle of their neighbours and
+   legalized; only the nets whose pins changed are routed again, with antenna
+   repair.
+8. Repair runs in three rounds (shift mode, then functional mode twice) on an
+   extraction that agrees with sign-off's (below). Cells of the start
+   database are not sized in the first passes, so that none moves.
+9. Final timing, GDS and views; the ECO netlist is proved equal to the
+   patched RTL.
 
-Timing in the ECO uses the parasitics of the start database's sign-off
-extraction for the nets it does not touch. Where copied cones reach back
-past the new logic, the cells they replace count as both added and removed,
-so the goal on both counts also bounds how much routed logic is rebuilt.
+The top takes the partition's new views and GDS and runs the repair rounds
+alone on release 1.1's routed top.
+
+The extraction of release 1.1's ECO stage read every cut at a tenth of the
+technology LEF's resistance, so its partition resistance was 4.3 times below
+sign-off's, and its top setup read 0.16 ns optimistic; the top then carried
+0.35 ns of margin. The ECO's repair sets each cut to the technology LEF's
+value before extracting, which brings resistance within 1 % of sign-off's
+(run record "Functional ECO of release 1.2"), and repairs to zero slack,
+with 0.1 ns more in its second functional round only.
 
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -994,37 +1032,44 @@ Sign-off configurations
 Each level has a sign-off configuration for the ECO beside its own. Its
 ``[frozen]`` table names the start database of the rebuilt release 1.1, and
 it reads the patched RTL, model and testbench from the copy under
-``build/``. Its equivalence check proves the ECO netlist against a synthesis
-of the patched RTL.
+``build/``. Its equivalence check proves the ECO netlist against the
+synthesis of the patched RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 30 42
+   :widths: 28 34 38
 
    * - configuration
      - ``[frozen]`` keeps
      - goals
    * - ``signoff/trk_group_eco.toml``
-     - ports, pins, pin order, outline
-     - ``cells_moved`` 0, ``cells_added`` and ``cells_removed`` at most
-       930 each, twice the cells estimated
+     - ports, pins, pin order, outline, placement, clock tree; the swept
+       cells and the added or moved flops, gates and leaves are listed
+     - ``cells_moved`` 0, ``cells_added`` at most 5,200 and
+       ``cells_removed`` at most 2,200, twice the estimates
    * - ``signoff/harebell_trk_eco.toml``
-     - ports, pins, pin order, outline, logic
+     - ports, pins, pin order, outline, placement, clock tree, logic
      - ``cells_moved`` 0, ``power_mw`` at most 55.0
 
-The partition keeps no placement in ``[frozen]`` because that also forbids
-removing cells, which the ECO does where it replaces a cone. The goal of no
-moved cell holds the rest of the placement.
+The list of excepted names is written by ``flow/eco/frozen.py`` from the
+ECO's own records.
 
-================================ ============== ==============
+The ECO of the release run measured (record "Functional ECO of release
+1.2"):
+
+================================ ============== ==================================
 figure                           estimate or    measured
                                  limit
-================================ ============== ==============
-partition cells added            465            to be measured
-partition cells removed                         to be measured
-partition cells moved            0              to be measured
-partition utilization            52.8 %         to be measured
-partition setup slack, slow      0 ns or more   to be measured
-block power at the workload      55.0 mW or     to be measured
+================================ ============== ==================================
+partition cells added            about 2,600,   2,690 (2,124 by the patch, 566 by
+                                 goal 5,200     the repair)
+partition cells removed          about 1,100,   1,148
+                                 goal 2,200
+partition cells moved            0              0
+partition utilization            about 54 %,    54.0 %
+                                 band 53.1 %
+partition setup slack, slow      0 ns or more   @PSETUP@
+top cells added by the repair                   1 (a hold buffer in shift mode)
+block power at the workload      55.0 mW or     @POWER@
                                  less
-================================ ============== ==============
+================================ ============== ==================================

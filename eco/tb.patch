@@ -1,18 +1,36 @@
 diff --git a/tb/harebell_trk_tb.sv b/tb/harebell_trk_tb.sv
-index b5aba8b..357bf09 100644
+index b5aba8b..216cf6b 100644
 --- a/tb/harebell_trk_tb.sv
 +++ b/tb/harebell_trk_tb.sv
-@@ -77,7 +77,8 @@ module harebell_trk_tb;
+@@ -77,7 +77,7 @@ module harebell_trk_tb;
    );
  
    string test = "workload";
 -  string case_dir = "tests/cases";
-+  // the patched copy of the cases, as the ECO bench runs from the project root
-+  string case_dir = "build/eco/source/tests/cases";
++  string case_dir;
    int seed = 1;
    real period_ns = 8.333;
    int errors = 0;
-@@ -111,16 +112,19 @@ module harebell_trk_tb;
+@@ -88,6 +88,18 @@ module harebell_trk_tb;
+     if (errors <= 40) $display("%0t MISMATCH %s", $time, message);
+   endfunction
+ 
++  // The cases are read from the tree this file stands in, so that a patched copy of the
++  // bench under build/ reads the patched cases beside it and not the frozen ones.
++  function automatic string cases_beside(input string bench_file);
++    int cut = bench_file.len();
++    int slashes = 0;
++    while (cut > 0 && slashes < 2) begin
++      cut--;
++      if (bench_file[cut] == "/") slashes++;
++    end
++    return slashes == 2 ? {bench_file.substr(0, cut), "tests/cases"} : "tests/cases";
++  endfunction
++
+   // clocks
+   bit sclk_running = 1;
+ 
+@@ -111,16 +123,19 @@ module harebell_trk_tb;
  
    // case files
    word_t sample_words [4096];
@@ -34,7 +52,7 @@ index b5aba8b..357bf09 100644
    endfunction
  
    // samples: every complete block is logged with its data and the cycle it was complete
-@@ -244,7 +248,7 @@ module harebell_trk_tb;
+@@ -244,7 +259,7 @@ module harebell_trk_tb;
        end
        KIND_CHAN_DATA: begin
          host_image[entry.a][entry.b] = entry.data;
@@ -43,7 +61,7 @@ index b5aba8b..357bf09 100644
            trk_tracker tracker = current_tracker(entry.a);
            if (tracker != null) tracker.add_write(entry.b, entry.data, 0, at, at + PORT_MAX, 1);
          end
-@@ -289,7 +293,7 @@ module harebell_trk_tb;
+@@ -289,7 +304,7 @@ module harebell_trk_tb;
    endtask
  
    task automatic setup_channel(input int channel, input word_t image [32]);
@@ -52,7 +70,15 @@ index b5aba8b..357bf09 100644
    endtask
  
    function automatic int issue_read(input int index, input bit expect_valid, input word_t expect_value);
-@@ -374,6 +378,10 @@ module harebell_trk_tb;
+@@ -334,6 +349,7 @@ module harebell_trk_tb;
+   logic [63:0] record [8];
+   longint last_record_cycle = 0;
+   int result_count = 0;
++  int overrun_count = 0;
+ 
+   bit stream_held = 0;
+ 
+@@ -374,6 +390,10 @@ module harebell_trk_tb;
      return null;
    endfunction
  
@@ -63,15 +89,18 @@ index b5aba8b..357bf09 100644
    function automatic void take_result(input longint at);
      result_t actual;
      int channel;
-@@ -394,6 +402,7 @@ module harebell_trk_tb;
+@@ -392,8 +412,10 @@ module harebell_trk_tb;
+     gen = int'(actual[0][27:24]);
+     overrun = actual[0][23];
      result_count++;
++    if (overrun) overrun_count++;
      if (actual[0][22:21] != 0 || actual[0][15:0] != 0)
        fail($sformatf("result header %08x has stray bits", actual[0]));
 +    if (channel == power_channel) prompt_re.push_back(int'(actual[7]));
      tracker = tracker_of(channel, gen);
      if (tracker == null) begin
        fail($sformatf("result of channel %0d generation %0d, which the bench never enabled", channel, gen));
-@@ -562,14 +571,15 @@ module harebell_trk_tb;
+@@ -562,14 +584,15 @@ module harebell_trk_tb;
      end
    endtask
  
@@ -91,7 +120,7 @@ index b5aba8b..357bf09 100644
        word_t image [32];
        channel_image(c, image);
        channels[c] = new();
-@@ -577,28 +587,28 @@ module harebell_trk_tb;
+@@ -577,28 +600,28 @@ module harebell_trk_tb;
      end
      for (int b = 0; b < length; b++) begin
        block_t data;
@@ -131,7 +160,7 @@ index b5aba8b..357bf09 100644
    endtask
  
    // first beat of a block relative to the cycle it was complete, seen through BUSY_CYCLES,
-@@ -736,7 +746,7 @@ module harebell_trk_tb;
+@@ -736,7 +759,7 @@ module harebell_trk_tb;
      int block_delta;
      int wait_cycles_per_block;
  
@@ -140,7 +169,7 @@ index b5aba8b..357bf09 100644
      begin_run(1);
      // loops stay open on the longer integrations, where the block a loop write
      // lands in can stay hidden from the records
-@@ -794,29 +804,29 @@ module harebell_trk_tb;
+@@ -794,31 +817,34 @@ module harebell_trk_tb;
      return value;
    endfunction
  
@@ -183,9 +212,15 @@ index b5aba8b..357bf09 100644
        wait_next_block(index);
 -      // offsets from the slot before the channel's own to the end of the slot after it
        for (int c = 0; c < 32; c++) begin
-         int d = ((r * 32 + c) * 13) % (3 * (slot_beats + swap_gap));
+-        int d = ((r * 32 + c) * 13) % (3 * (slot_beats + swap_gap));
++        // Word 19 takes the channels by slot and then by partition, so that the first channel
++        // of every partition is written while it waits in the running set for the next block.
++        int step = epoch_only ? r * 32 + 4 * (c % 8) + c / 8 : r * 32 + c;
++        int d = (step * 13) % (3 * (slot_beats + swap_gap));
          target[c] = blocks.complete[index] + 751 + replay_offset + (slot_beats + swap_gap) * (c % 8 - 1) + d;
-@@ -831,20 +841,38 @@ module harebell_trk_tb;
+         order[c] = c;
+       end
+@@ -831,20 +857,38 @@ module harebell_trk_tb;
            end
        for (int k = 0; k < 32; k++) begin
          int c = order[k];
@@ -229,7 +264,7 @@ index b5aba8b..357bf09 100644
      for (int c = 0; c < 32; c++) begin
        foreach (trackers[c][t]) begin
          trk_tracker tracker = trackers[c][t];
-@@ -874,7 +902,7 @@ module harebell_trk_tb;
+@@ -874,7 +918,7 @@ module harebell_trk_tb;
                           write_slot[a], write_accept[a], write_block[a], write_slot[b], write_accept[b], write_block[b]));
      end
      $display("%0d writes resolved, %0d left undecided by the records", write_block.size(), unresolved);
@@ -238,7 +273,7 @@ index b5aba8b..357bf09 100644
    endtask
  
    task automatic write_at(input longint at, input int channel, input int word);
-@@ -1071,7 +1099,7 @@ module harebell_trk_tb;
+@@ -1071,7 +1115,7 @@ module harebell_trk_tb;
    task automatic run_slow_code();
      word_t mask = 32'h6666_6666;
      begin_run(0);
@@ -247,7 +282,70 @@ index b5aba8b..357bf09 100644
      $readmemh({case_dir, "/slow_channels.hex"}, config_words);
      source_index = 0;
      setup_from_cases(mask, 0, 0);
-@@ -1397,6 +1425,110 @@ module harebell_trk_tb;
+@@ -1393,10 +1437,186 @@ module harebell_trk_tb;
+     final_checks(1);
+   endtask
+ 
++  // writes to the unused words 20 to 31 keep the channel's partition busy, so no block starts
++  // and the ring fills; the stored blocks are then replayed back to back
++  task automatic hold_replay(input int channel, input int cycles);
++    longint hold_end = cycle + cycles;
++    int count = 0;
++    while (cycle < hold_end) begin
++      if (cmd_queue.size() < 8) begin
++        write_channel(channel, 20 + count % 12, $urandom);
++        count++;
++      end
++      @(posedge cclk);
++    end
++  endtask
++
++  // results overrun while the loop filter reads them, loops closed. Blocks of one slot replayed
++  // back to back close results faster than they leave, so a half-read result is abandoned. In
++  // the second part each write to the empty partition 3 holds the configuration port until the
++  // partition has woken, so both write sets fill and the abandoned result has its L1_INTEG
++  // write made and its L1_RATE write waiting.
++  task automatic run_loop_cut();
++    int wake_at [3] = '{142, 155, 168};
++    int wake_chan [3] = '{29, 30, 30};
++    int overruns;
++    longint base;
++
++    begin_run(1);
++    write_reg(LOOP_GAINS, crosscheck_words[0]);
++    write_reg(LOOP_ENABLE, 32'h0101_0101);
++    setup_from_cases(32'h0101_0101, 1, 0);
++    set_enable(32'h0101_0101);
++    wait_commands();
++    hold_replay(31, 4000);
++    wait_blocks(4);
++    drain();
++    final_checks(1);
++    overruns = overrun_count;
++    if (overruns == 0) fail("no result overrun in the replay of the stored blocks");
++
++    begin_run(1);
++    write_reg(LOOP_GAINS, crosscheck_words[0]);
++    write_reg(LOOP_ENABLE, 32'h0001_0101);
++    setup_from_cases(32'h0001_0101, 1, 0);
++    set_enable(32'h0001_0101);
++    wait_commands();
++    hold_replay(31, 4000);
++
++    // cycles after the hold
++    base = cycle;
++    foreach (wake_at[k]) begin
++      while (cycle < base + wake_at[k]) @(posedge cclk);
++      write_channel(wake_chan[k], 20 + k, $urandom);
++    end
++    wait_blocks(4);
++    drain();
++    final_checks(1);
++    if (overrun_count == overruns) fail("no result overrun while the configuration port was held");
++    $display("%0d results overrun", overrun_count);
++  endtask
++
+   function automatic longint cycle_of_last_read();
      return read_accept[read_serial - 1];
    endfunction
  
@@ -328,8 +426,13 @@ index b5aba8b..357bf09 100644
 +
 +  // word 19 written at every offset across a channel's slot and the next. The channels run at
 +  // 8 P chips a block with their X1A and X2A counts where the halts of X1B and X2B fall, so
-+  // that each write turns one of them on or off.
++  // that each write turns one of them on or off. Then the other engine words are written between
++  // blocks to the first channel of each partition while it waits in the running set for the
++  // next block. The word 19 writes leave X1B of that channel held, so a write that reaches a
++  // count or register word by mistake changes its code at once.
 +  task automatic run_p_epoch_writes();
++    int engine_words [11] = '{CA_STATE, L1_PHASE, L2_PHASE, CODE_FRAC, CA_COUNT, P_FRAC, P_X1, P_X2,
++                              P_COUNT1, P_COUNT2, INT_STATE};
 +    $readmemh({case_dir, "/samples.hex"}, sample_words);
 +    $readmemh({case_dir, "/channels.hex"}, config_words);
 +    begin_run(1);
@@ -340,7 +443,7 @@ index b5aba8b..357bf09 100644
 +      image[P_RESID] = 0;
 +      image[P_COUNT1][23:0] = {12'(3990 + c), 12'(3760 + c)};
 +      image[P_COUNT2][23:0] = {12'(3900 + c), 12'(3780 + c)};
-+      image[P_EPOCH][23:0] = {12'(c % 2 ? 3749 : c), 12'(c % 3 ? 3749 : c)};
++      image[P_EPOCH][23:0] = {12'(c % 2 ? 3749 : c), 12'(c % 3 || c % 8 == 0 ? 3749 : c)};
 +      image[INT_CONFIG] = {8'd2, 7'd0, 17'd1};
 +      setup_channel(c, image);
 +    end
@@ -349,6 +452,14 @@ index b5aba8b..357bf09 100644
 +    wait_blocks(1);
 +    measure_replay();
 +    offset_writes(7, 1);
++
++    for (int k = 0; k < 11; k++) begin
++      int index;
++      wait_next_block(index);
++      for (int p = 0; p < 4; p++)
++        write_at(slot_start(index, -1) + 751 + 8 + 16 * p, 8 * p, engine_words[(k + 3 * p) % 11]);
++    end
++
 +    wait_blocks(3);
 +    drain();
 +    final_checks(1);
@@ -358,7 +469,7 @@ index b5aba8b..357bf09 100644
    task automatic run_test(input string name);
      case (name)
        "workload": run_workload();
-@@ -1411,6 +1543,17 @@ module harebell_trk_tb;
+@@ -1411,6 +1631,20 @@ module harebell_trk_tb;
        "capture_reset": run_capture_reset();
        "dump_full": run_dump_full();
        "regs": run_regs();
@@ -366,8 +477,11 @@ index b5aba8b..357bf09 100644
 +      "x2_final_enables": run_x2_final_enables();
 +      "halt_block_ends": run_halt_block_ends();
 +      "p_epoch_writes": run_p_epoch_writes();
-+      // the four runs of the P code's epochs in one, for a design file that is short of runs
++      "loop_cut": run_loop_cut();
++      // the runs of release 1.2 in one, for a design file that is short of runs; loop_cut
++      // goes first, as it takes the case files that every run starts with
 +      "p_code": begin
++        run_loop_cut();
 +        run_p_epochs();
 +        run_x2_final_enables();
 +        run_halt_block_ends();
@@ -376,7 +490,13 @@ index b5aba8b..357bf09 100644
        default: fail($sformatf("no run named %s", name));
      endcase
    endtask
-@@ -1424,7 +1567,7 @@ module harebell_trk_tb;
+@@ -1419,12 +1653,13 @@ module harebell_trk_tb;
+     longint limit_ns = 3_000_000;
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
++    case_dir = cases_beside(`__FILE__);
+     void'($value$plusargs("casedir=%s", case_dir));
+     trace = $test$plusargs("trace");
      void'($urandom(seed));
      $readmemh({case_dir, "/samples.hex"}, sample_words);
      $readmemh({case_dir, "/channels.hex"}, config_words);

@@ -359,14 +359,26 @@ foreach sink [concat $added_gates $ungated] {
     }
     dict lappend leaf_sinks $leaf $sink
 }
+# A buffer that sits beside a leaf whose own driver net has room hangs from that
+# net, a sibling of the leaf with the leaf's cell, so its sinks arrive with the
+# leaf's; otherwise it hangs from the leaf and adds a stage.
 set count 0
+set siblings 0
 dict for {leaf sinks} $leaf_sinks {
     set name "eco_clock_buffer_$count"
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 < 8} {
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set source $parent
+        incr siblings
+    } else {
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+        set source [[$leaf findITerm X] getNet]
+    }
     lassign [$leaf getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    attach $buffer A [[$leaf findITerm X] getNet]
+    attach $buffer A $source
     set net [odb::dbNet_create $block "${name}_net"]
     attach $buffer X $net
     foreach sink $sinks {
@@ -375,7 +387,7 @@ dict for {leaf sinks} $leaf_sinks {
     lappend added $buffer
     incr count
 }
-puts "eco: $count clock buffers beside the tree's leaves for [llength $added_gates] gates and [llength $ungated] ungated flops"
+puts "eco: $count clock buffers beside the tree's leaves ($siblings of them siblings of a leaf) for [llength $added_gates] gates and [llength $ungated] ungated flops"
 
 # Each added flop joins a chain just ahead of the nearest flop of the start
 # database, so the chains keep their order by location.

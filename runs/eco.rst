@@ -1,0 +1,116 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 corrects the P code (start values and the X1 and X2 epoch halts)
+as an ECO on release 1.1's routed databases, which ``make`` rebuilds byte for
+byte from the frozen files (both routed DEFs compared with the release 1.1
+run's). The partition's patch and repair are scripted stages
+(``flow/eco/apply.tcl``, ``flow/eco/repair.tcl``); the top runs the repair
+alone with the new partition views. This record follows the trials that
+decided the method and gives the extraction correlation that replaced the
+top's blanket setup margin.
+
+Extraction against sign-off
+---------------------------
+
+Release 1.1's repair on the routed database extracted with the kit's rules
+but with the cut resistances that the database carried, a tenth of the
+technology LEF's (2 ohm for Via1 to Via4 where the LEF gives 20). Sign-off
+extracts with the LEF's values. Compared net by net on release 1.1's routed
+partition (26,553 nets, typical corner, sign-off's SPEF over the stage's):
+
+=========================== ================= ================
+ratio, sign-off over stage  before            after
+=========================== ================= ================
+resistance, sum             4.29              1.004
+resistance, median of nets  5.55              1.004
+capacitance, sum            0.979             0.979
+capacitance, median of nets 0.953             0.953
+=========================== ================= ================
+
+"After" is the ECO's extraction, with every cut set to the technology LEF's
+resistance before extracting. Capacitance stays 2 % above sign-off's, which
+errs on the safe side. The resistance that the old stage left out is what
+made the top's regional enable path read 0.16 ns early at release 1.1, and
+the 0.35 ns margin of that stage. The ECO repairs to zero slack on the
+corrected extraction, with 0.1 ns more in its second functional round only,
+where its own reroute moved the partition's worst slack by -0.07 to +0.03 ns
+in the trials below.
+
+Choosing the cones
+------------------
+
+The registers whose next state or enable differs are found by comparing the
+frozen and the patched RTL, both elaborated without optimization, register by
+register down to other registers and ports. With the RTL patch written so
+that word 19 has its own read issue, write-back issue and configuration paths
+beside those of words 0 to 18, the comparison names 357 register bits of the
+running and shadow sets, the P generator's taps and the state SRAM's ports,
+and 65 added bits.
+
+=== ===================================================== ========= ======= ===========
+try method                                                copied    swept   utilization
+=== ===================================================== ========= ======= ===========
+1   whole cones of the changed registers                  2,586     1,486   54.2 %
+2   nets of the start database taken where 131,072        1,154     665     53.7 %
+    random patterns agree
+3   as 2, word 19 written back beside the old write-back  1,167     731     53.2 %
+    data and the start cells kept out of the repair
+4   as 3, the halts as write enables of the held bits     1,207     630     53.4 %
+5   as 4, nets that an added flop feeds never taken,      2,002     1,149   53.9 %
+    biased patterns, proof failures copied whole
+=== ===================================================== ========= ======= ===========
+
+Tries 2 to 4 failed the equivalence proof of sign-off (258, then 164, then 77
+registers): a net whose value differs only under a rare count (the X1 or X2
+halt needs a 12-bit cycle count at 3,749) looked equal under even random
+patterns, and a bug took the added flops' fan-in as empty, so nets fed by
+them were taken too. Try 5 excludes every net that an added flop feeds,
+draws half of its 262,144 patterns mostly zero or mostly one, and copies the
+cones of the eight registers whose proof still failed whole
+(``eco/exact_cones.txt``). Its netlist passes the proof.
+
+Clock connection of the new gates
+---------------------------------
+
+The partition's tree has 200 leaves; 94 drive the fanout limit of 8, and the
+61 nets above them have 18 free loads between them. Sign-off's clock checks
+(slew 150 ps at the typical corner, each port register within 0.5 ns of the
+mean arrival) and the own skew check (0.6 ns in a partition) decided the
+connection:
+
+=== =============================================== ==========================================
+try connection                                      result
+=== =============================================== ==========================================
+1   the leaf net of the nearest gate                leaves at fanouts up to 18
+2   new leaves of eight sinks in order along the    own skew 0.68 ns at the slow corner
+    partition, driven from the level above
+3   new leaves of four sinks within 60 um           port skew 0.89 ns: the free nets above lie
+                                                    far away
+4   sinks on the nearest leaf with room             slew 213 ps at a flop of that leaf
+5   a buffer beside the nearest leaf with room,     every clock check passes
+    gates of at most four added flops placed as
+    clusters, gates split where their start flops
+    lie more than 30 um apart
+=== =============================================== ==========================================
+
+The first layouts also failed sign-off's parasitics check on 198 nets: the
+added flops were named with plain brackets where the database keeps a flop's
+brackets escaped, so the extraction named their pins one way and the timing
+session another. They are now created under the escaped name.
+
+Utilization
+-----------
+
+The own band is 50.9 to 53.1 %. The added flops take the partition from
+51.9 % to 52.3 %; the copies of logic that the start database holds in
+another form, and their repair, take it above the band in every try. The
+target stays open with its best correct figure (try 5) in
+``signoff/pending`` and the README.
+
+Not run
+-------
+
+The copy chooses nets by simulation and relies on the proof to reject a
+wrong choice; the list in ``eco/exact_cones.txt`` comes from the proof of a
+previous run and is not derived anew by the flow.
