@@ -26,7 +26,7 @@ harebell_trk_eco,exceptions,10
 harebell_trk_eco,hold_slack_ns,0.041753
 harebell_trk_eco,max_delays_ns,8.333
 harebell_trk_eco,period_ns,8.333
-harebell_trk_eco,power_mw,11.5678
+harebell_trk_eco,power_mw,54.2994
 harebell_trk_eco,setup_slack_ns,0.313697
 harebell_trk_eco,synth_cells,8797
 harebell_trk_eco,timed_endpoints,11393
