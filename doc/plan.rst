@@ -1068,8 +1068,8 @@ partition cells removed          about 1,100,   1,148
 partition cells moved            0              0
 partition utilization            about 54 %,    54.0 %
                                  band 53.1 %
-partition setup slack, slow      0 ns or more   @PSETUP@
+partition setup slack, slow      0 ns or more   +0.171 ns (sign-off)
 top cells added by the repair                   1 (a hold buffer in shift mode)
-block power at the workload      55.0 mW or     @POWER@
+block power at the workload      55.0 mW or     54.30 mW
                                  less
 ================================ ============== ==================================

@@ -269,3 +269,33 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 227,384
      - ``release.rst``
+   * - 25
+     - trk_group (ECO)
+     - whole sign-off of the first ECO layout, FAIL (frozen: 7 start cells moved; parasitics: 198 nets; bench: cases not found; clock slew)
+     - +0.127
+     - 0
+     - +0.043
+     - 0
+     - 0, 0
+     - 469,177
+     - ``eco.rst``
+   * - 26
+     - trk_group (ECO)
+     - sign-off of all checks but coverage, mutants, gate-level simulation, DRC and LVS, recorded; PASS
+     - +0.171
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 469,627
+     - ``eco.rst``
+   * - 27
+     - harebell_trk (ECO)
+     - the same checks with power and IR, recorded; PASS
+     - +0.314
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 227,391
+     - ``eco.rst``

@@ -37,6 +37,20 @@ corrected extraction, with 0.1 ns more in its second functional round only,
 where its own reroute moved the partition's worst slack by -0.07 to +0.03 ns
 in the trials below.
 
+On the ECO's own layouts the repair's last reading and sign-off's agree
+within 0.08 ns and on the safe side (runs 26 and 27):
+
+============================ ============== ============== ======================
+level, slow corner           repair reads   sign-off reads at release 1.1
+============================ ============== ============== ======================
+partition setup              +0.097 ns      +0.171 ns
+top setup                    +0.264 ns      +0.314 ns      0.16 ns early, so a
+                                                           0.35 ns margin
+============================ ============== ============== ======================
+
+The top's repair needed no setup repair at all on the new views; it added one
+hold buffer in shift mode, against the 298 cells of release 1.1's margin.
+
 Choosing the cones
 ------------------
 
@@ -107,6 +121,16 @@ The own band is 50.9 to 53.1 %. The added flops take the partition from
 another form, and their repair, take it above the band in every try. The
 target stays open with its best correct figure (try 5) in
 ``signoff/pending`` and the README.
+
+Skew and flat hold
+------------------
+
+With sign-off's clock checks passing, the own checks still read the cclk
+skew at the slow corner at 0.776 ns in a partition (limit 0.6) and 0.907 ns
+across the block (limit 0.8), at the added flops behind the buffer beside
+their leaf, and flat timing reads hold at the output ``meas_data[61]`` at
+-0.013 ns, where release 1.1 read +0.033 ns and the top's views read +0.189
+ns. Both stand in ``signoff/pending``; neither was repaired.
 
 Not run
 -------
