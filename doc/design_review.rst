@@ -259,9 +259,9 @@ interface or in the plan.
      - high
      - The start values are given as the first 12 output chips and as
        stages 1 to 12, and the RTL takes 0x248, 0x554, 0x925 and 0x554.
-     - The model's self-test of the first 12 chips of PRN 1 to 10, and
-       ``+test=p_epochs`` with L2 samples from a generator in the case
-       generator that is independent of the model
+     - The model's self-test of the first 12 chips of PRN 1 to 10, and the
+       bench run ``p_code`` (its part ``p_epochs``) with L2 samples from a
+       generator in the case generator that is independent of the model
    * - E2
      - A halt count of 0 to 36 has 37 values for the 38 chips that share
        X2's final state, so two of them look alike. A block that ends on
@@ -271,7 +271,8 @@ interface or in the plan.
      - The position runs from 0 to 37. Position 0 is X2A's own final chip
        and also the value outside the final state, and 1 to 37 are the
        added chips.
-     - ``+test=x2_final_enables`` and ``+test=halt_block_ends``
+     - The bench run ``p_code`` (its parts ``x2_final_enables`` and
+       ``halt_block_ends``)
    * - E3
      - The new flops hung on the clock gates of their neighbours get no
        edge at their own loads: the shadow fill of word 19 at turn step 22
@@ -281,8 +282,8 @@ interface or in the plan.
      - Synthesis infers gates for the new flops from their own load
        conditions, at most five flops a gate, and each gate is placed with
        its flops.
-     - ``+test=p_epoch_writes``, and the equivalence proof of the ECO
-       netlist against the patched RTL
+     - The bench run ``p_code`` (its part ``p_epoch_writes``), and the
+       equivalence proof of the ECO netlist against the patched RTL
    * - E4
      - Rewriting a running channel with the new week's states cannot be
        done consistently, because each word takes effect from the first or

@@ -299,3 +299,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0
      - 227,391
      - ``eco.rst``
+   * - 28
+     - trk_group (ECO)
+     - release 1.2 run, make signoff from a clean checkout, PASS
+     - +0.171
+     - 0
+     - +0.056
+     - 0
+     - 0, 0
+     - 469,627
+     - ``release.rst``
+   * - 29
+     - harebell_trk (ECO)
+     - release 1.2 run, make signoff from a clean checkout, PASS
+     - +0.314
+     - 0
+     - +0.042
+     - 0
+     - 0, 0
+     - 227,391
+     - ``release.rst``

@@ -122,6 +122,44 @@ another form, and their repair, take it above the band in every try. The
 target stays open with its best correct figure (try 5) in
 ``signoff/pending`` and the README.
 
+Tests of the change
+-------------------
+
+The ECO's bench adds one run, ``p_code``, which runs ``loop_cut``,
+``p_epochs``, ``x2_final_enables``, ``halt_block_ends`` and
+``p_epoch_writes`` in turn, since the bench takes twelve runs at most. On the
+final RTL patch every run of the ECO's bench passes (17 items, 145 s in the
+release run). Each test was run on a broken copy (``eco/mutants/``, applied
+on top of the final ``eco/rtl.patch``), the whole bench each time:
+
+====================== ============================= ===========================================
+test                   broken copy                   how it failed
+====================== ============================= ===========================================
+model's own test       the frozen model              X1A start value, all ten octal chip checks,
+                                                     both epoch lengths
+``p_epochs``           ``no_halts``                  at 156.7 us, channel 0 result 0 matches no
+                                                     candidate; PRN 7's RE below the floor of
+                                                     589,824 (half the ideal)
+``p_epochs``           ``position_stops_36``         at 194.8 us, channel 9 result 6
+``p_epochs``           ``write_back_skips_epoch``    at 194.8 us, channel 9 result 6
+``p_epoch_writes``     ``epoch_write_not_marked``    at 668.3 us, channel 9 result 4
+``loop_cut``           ``value_gate_header``         passed: no run reaches the cut (README,
+                                                     Known limits)
+held-value probe       ``held_value_no_reset``       ports equal in 36 of 36 runs (12 runs, three
+                                                     start states); only the loop write data
+                                                     differs, never while it is valid
+====================== ============================= ===========================================
+
+``x2_final_enables`` and ``halt_block_ends`` failed on ``position_stops_36``
+and ``write_back_skips_epoch`` with the RTL patch of the first pass (channels
+24 to 28, blocks 2 and 3); on the final patch ``p_epochs`` catches both
+first. Two mutants of the top that survived the first ECO bench (a write of
+P_FRAC landing in P_COUNT1 of the waiting channel, and a write of word 19
+that skips the waiting running set) are caught since ``p_epoch_writes``
+writes every engine word to the first channel of each partition while it
+waits. The release run caught 29 of 30 mutants (18 of 20 in control logic)
+at the partition and 28 of 30 (16 of 20) at the top.
+
 Skew and flat hold
 ------------------
 

@@ -1,6 +1,60 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit f33d6f6. Main was cloned at commit 0db1d89 into a fresh
+folder beside the folder of the locked files, whose ``build/`` linked to an
+empty folder, and ``make signoff`` ran once as one command on 2026-12-21,
+from 02:04:50 to 03:16:23 UTC (1 h 11 min 33 s), with the flow's pinned
+thread counts and six jobs for each sign-off run. The clone was brought to
+f33d6f6, which changes ``runs/signoff.csv`` alone (the top's recorded block
+power), before the top's sign-off began. It rebuilt
+release 1.1 from the frozen files, applied the ECO at both levels, ran
+``signoff run --release`` on both ECO configurations, each in its own folder,
+and every own check on the ECO's layouts::
+
+    SIGNOFF PASS trk_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk_eco: 32 passed; not applicable: rebuilt, faults
+    trk_group_eco: PASS
+    harebell_trk_eco: PASS
+    eco: check-skew fails, listed in signoff/pending
+    eco: check-utilization fails, listed in signoff/pending
+    eco: check-flat-timing fails, listed in signoff/pending
+    sign-off: 0, own checks: 0 (0 passes)
+
+Both of release 1.1's routed DEFs, rebuilt in the clone, are byte for byte
+those of the release 1.1 run, and both ECO DEFs are those of development runs
+26 and 27.
+
+The lock compared the 37 locked files. The record check compared 17 of 17
+figures at each level, within 2 % of runs 26 and 27 and of the block power
+recorded beside them. Every other own check passed: cclk insertion (4.59 ns
+slow), trunk spread (23 / 11 ps), sclk, regional enables, gating shares
+(96.8 % and 73.7 %), the partition's clock cells (250), channels, scan shift
+through both partition chains (1,799 and 1,865 flops) and the eight block
+chains, the four-state reset of the patched RTL and both routed netlists, and
+the trace of the top's chains.
+
+============================== ================== ==================
+figure                         ``trk_group_eco``  ``harebell_trk_eco``
+============================== ================== ==================
+setup / hold slack             +0.171 / +0.056 ns +0.314 / +0.042 ns
+cells added / removed          2,690 / 1,148      1 / 0
+cells of the start moved       0                  0
+nets routed again              5,545              2
+placed cells, cell area        28,031, 469,627    12,468, 227,391
+                               um2                um2
+power at the workload          10.68 mW           54.30 mW (block)
+IR drop                        0.040 %            0.081 %
+mutants, all / control         96.7 / 90 %        93.3 / 80 %
+coverage, lines / branches     98.3 / 97.8 %      98.7 / 98.4 %
+DRC markers, LVS               0, pass            0, pass
+============================== ================== ==================
+
+``make handoff`` then collected the ECO layouts' views (below).
+
 Release 1.1
 -----------
 
