@@ -53,7 +53,14 @@ coverage, lines / branches     98.3 / 97.8 %      98.7 / 98.4 %
 DRC markers, LVS               0, pass            0, pass
 ============================== ================== ==================
 
-``make handoff`` then collected the ECO layouts' views (below).
+``make handoff`` then ran in the same clone (exit 0): GDS, LEF, netlists,
+Liberty and SPEF at three corners, SDC of both modes, clock latencies and the
+trunk plan of the ECO's layouts, in ``build/handoff/``, with a manifest that
+names commit f33d6f6. The partition's slow Liberty view agreed with its flat
+timing within 3 ps on the ports checked. CI (``.ci/run`` with an empty HOME, ``make ci`` with its new
+step for the patched copy) passed on another clean clone of f33d6f6 in 21 min
+47 s, beside the release run. The later commits change documents and run
+records only.
 
 Release 1.1
 -----------
