@@ -1,7 +1,7 @@
 G1_TAPS = (3, 10)
 G2_TAPS = (2, 3, 6, 8, 9, 10)
 
-# name, period, feedback stages, start value by stage 1..12
+# name, period, feedback stages, first 12 output chips
 P_REGISTERS = (
     ("X1A", 4092, (6, 8, 11, 12), "001001001000"),
     ("X1B", 4093, (1, 2, 5, 8, 9, 10, 11, 12), "010101010100"),
@@ -10,13 +10,40 @@ P_REGISTERS = (
 )
 
 
-def stages_to_value(stages):
-    return sum(int(bit) << n for n, bit in enumerate(stages))
+def chips_to_value(chips):
+    # stage 12 (bit 11) gives the first chip
+    return sum(int(bit) << (11 - n) for n, bit in enumerate(chips))
 
 
-P_START = tuple(stages_to_value(reg[3]) for reg in P_REGISTERS)
+P_START = tuple(chips_to_value(reg[3]) for reg in P_REGISTERS)
 P_PERIOD = tuple(reg[1] for reg in P_REGISTERS)
 P_TAPS = tuple(reg[2] for reg in P_REGISTERS)
+
+# epochs of 3,750 X1A (X2A) cycles, the X1A (X2A) count at the final chip of X1B (X2B) in the
+# last one, and the chips that X2 adds in its final state
+LAST_CYCLE = 3749
+HALT_FROM = LAST_CYCLE * P_PERIOD[1] - 1 - LAST_CYCLE * P_PERIOD[0]
+X2_ADDED = 37
+
+
+def epoch_fields(word):
+    """X1A cycles, X2A cycles and the position in X2's final state from P_EPOCH."""
+    return word & 0xFFF, (word >> 12) & 0xFFF, (word >> 24) & 0x3F
+
+
+def epoch_word(x1_cycle, x2_cycle, position):
+    return (x1_cycle & 0xFFF) | ((x2_cycle & 0xFFF) << 12) | ((position & 0x3F) << 24)
+
+
+def p_holds(counts, x1_cycle, x2_cycle, position):
+    """Which of X1A, X1B, X2A, X2B keep their state at this chip, from the state before it."""
+    x1_end = x1_cycle == LAST_CYCLE
+    x2_end = x2_cycle == LAST_CYCLE
+    x2_final = x2_end and counts[2] == P_PERIOD[2] - 1
+    return (False,
+            x1_end and HALT_FROM <= counts[0] < P_PERIOD[0] - 1,
+            x2_final and position != X2_ADDED,
+            x2_end and counts[2] >= HALT_FROM and not (x2_final and position == X2_ADDED))
 
 
 def shift(value, taps, width):
@@ -34,21 +61,44 @@ def g2_state_for_delay(delay):
     return state
 
 
+def p_advance(regs, counts, x1_cycle, x2_cycle, position, holds):
+    """Advance the registers and counts by one chip in place; return the new P_EPOCH fields."""
+    if x2_cycle == LAST_CYCLE and counts[2] == P_PERIOD[2] - 1:
+        position = 0 if position == X2_ADDED else (position + 1) & 0x3F
+    if counts[2] == P_PERIOD[2] - 1 and not holds[2]:
+        x2_cycle = 0 if x2_cycle == LAST_CYCLE else (x2_cycle + 1) & 0xFFF
+    if counts[0] == P_PERIOD[0] - 1:
+        x1_cycle = 0 if x1_cycle == LAST_CYCLE else (x1_cycle + 1) & 0xFFF
+    for n in range(4):
+        if holds[n]:
+            continue
+        if counts[n] == P_PERIOD[n] - 1:
+            regs[n] = P_START[n]
+            counts[n] = 0
+        else:
+            regs[n] = shift(regs[n], P_TAPS[n], 12)
+            counts[n] += 1
+    return x1_cycle, x2_cycle, position
+
+
+def p_next_chips(regs, counts, holds):
+    """Output of each register after the next chip."""
+    chips = []
+    for n in range(4):
+        if holds[n]:
+            chips.append((regs[n] >> 11) & 1)
+        elif counts[n] == P_PERIOD[n] - 1:
+            chips.append((P_START[n] >> 11) & 1)
+        else:
+            chips.append((regs[n] >> 10) & 1)
+    return chips
+
+
 def p_register_state(index, count):
     state = P_START[index]
     for _ in range(count):
         state = shift(state, P_TAPS[index], 12)
     return state
-
-
-def p_words_for_prn(prn):
-    """P_X1, P_X2, P_COUNT1, P_COUNT2 for X2 delayed by prn chips at the start of an X1 epoch."""
-    x1a, x1b = P_START[0], P_START[1]
-    count_x2a = (P_PERIOD[2] - prn) % P_PERIOD[2]
-    count_x2b = (P_PERIOD[3] - prn) % P_PERIOD[3]
-    x2a = p_register_state(2, count_x2a)
-    x2b = p_register_state(3, count_x2b)
-    return (x1a | (x1b << 12), x2a | (x2b << 12), 0, count_x2a | (count_x2b << 12))
 
 
 # G2 delay in chips and the two G2 phase selector stages, PRN 1 to 32

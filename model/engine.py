@@ -1,4 +1,4 @@
-from .codes import G1_TAPS, G2_TAPS, P_PERIOD, P_START, P_TAPS, shift
+from .codes import G1_TAPS, G2_TAPS, epoch_fields, epoch_word, p_advance, p_holds, p_next_chips, shift
 
 MASK32 = 0xFFFFFFFF
 MASK16 = 0xFFFF
@@ -12,10 +12,10 @@ L1_PHASE, L1_RATE, L1_BASE, L1_INTEG = 0, 1, 2, 3
 L2_PHASE, L2_BASE, L2_RESID = 4, 5, 6
 CODE_FRAC, CODE_RATE, CA_STATE, CA_COUNT = 7, 8, 9, 10
 P_FRAC, P_RESID, P_X1, P_X2, P_COUNT1, P_COUNT2 = 11, 12, 13, 14, 15, 16
-INT_CONFIG, INT_STATE = 17, 18
+INT_CONFIG, INT_STATE, P_EPOCH = 17, 18, 19
 
 ENGINE_WORDS = (L1_PHASE, L2_PHASE, CODE_FRAC, CA_STATE, CA_COUNT, P_FRAC,
-                P_X1, P_X2, P_COUNT1, P_COUNT2, INT_STATE)
+                P_X1, P_X2, P_COUNT1, P_COUNT2, INT_STATE, P_EPOCH)
 
 
 def signed32(value):
@@ -103,6 +103,7 @@ class Channel:
         counts = [w[P_COUNT1] & 0xFFF, (w[P_COUNT1] >> 12) & 0xFFF,
                   w[P_COUNT2] & 0xFFF, (w[P_COUNT2] >> 12) & 0xFFF]
         p_prev = (w[P_X1] >> 24) & 1
+        x1_cycle, x2_cycle, position = epoch_fields(w[P_EPOCH])
         int_count = w[INT_STATE] & MASK16
         window_count = (w[INT_STATE] >> 16) & 0xFF
         l1 = self.l1
@@ -135,14 +136,10 @@ class Channel:
             l1[5] += lq * rl
 
             # P taps
-            p_cur = 0
-            p_next = 0
-            for n in range(4):
-                p_cur ^= (regs[n] >> 11) & 1
-                if counts[n] == P_PERIOD[n] - 1:
-                    p_next ^= (P_START[n] >> 11) & 1
-                else:
-                    p_next ^= (regs[n] >> 10) & 1
+            holds = p_holds(counts, x1_cycle, x2_cycle, position)
+            p_cur = ((regs[0] ^ regs[1] ^ regs[2] ^ regs[3]) >> 11) & 1
+            chips = p_next_chips(regs, counts, holds)
+            p_next = chips[0] ^ chips[1] ^ chips[2] ^ chips[3]
             half = p_frac >> 31
             p_early = p_next if half else p_cur
             p_late = p_cur if half else p_prev
@@ -178,13 +175,7 @@ class Channel:
             if p_frac > MASK32:
                 p_frac &= MASK32
                 p_prev = p_cur
-                for n in range(4):
-                    if counts[n] == P_PERIOD[n] - 1:
-                        regs[n] = P_START[n]
-                        counts[n] = 0
-                    else:
-                        regs[n] = shift(regs[n], P_TAPS[n], 12)
-                        counts[n] += 1
+                x1_cycle, x2_cycle, position = p_advance(regs, counts, x1_cycle, x2_cycle, position, holds)
                 window_count = (window_count + 1) & 0xFF
                 if window_count == window_chips:
                     wie, wqe, wip, wqp, wil, wql = (signed16(x) for x in win)
@@ -206,6 +197,7 @@ class Channel:
         w[P_X2] = (w[P_X2] & ~0xFFFFFF & MASK32) | regs[2] | (regs[3] << 12)
         w[P_COUNT1] = (w[P_COUNT1] & ~0xFFFFFF & MASK32) | counts[0] | (counts[1] << 12)
         w[P_COUNT2] = (w[P_COUNT2] & ~0xFFFFFF & MASK32) | counts[2] | (counts[3] << 12)
+        w[P_EPOCH] = epoch_word(x1_cycle, x2_cycle, position)
 
         # integration count
         advance = epochs if (config >> 16) & 1 else 1

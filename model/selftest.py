@@ -8,6 +8,13 @@ from .engine import Channel
 CA_FIRST_CHIPS_OCTAL = (0o1440, 0o1620, 0o1710, 0o1744, 0o1133,
                         0o1455, 0o1131, 0o1454, 0o1626, 0o1504)
 
+# first 12 P chips in octal from the start of a week, PRN 1 to 10 (IS-GPS-200, section 3.3.2.2)
+P_FIRST_CHIPS_OCTAL = (0o4444, 0o4000, 0o4222, 0o4333, 0o4377,
+                       0o4355, 0o4344, 0o4340, 0o4342, 0o4343)
+X1_EPOCH_CHIPS = 15345000
+X2_EPOCH_CHIPS = 15345037
+P_EPOCH = 19
+
 L1_MHZ = 1575.42
 L2_MHZ = 1227.6
 
@@ -35,6 +42,50 @@ def engine_prompt_chips(words, count):
         assert abs(prompt) == 60, prompt
         chips.append(0 if prompt > 0 else 1)
     return chips
+
+
+def p_words(x1_chip, x2_chip=None, position=0):
+    """A channel at chip x1_chip of an X1 epoch and chip x2_chip of an X2 epoch, both ahead of the
+    halts, or with X2 in its final state at the given position; a P chip every four samples."""
+    words = [0] * 20
+    if x2_chip is None:
+        x2_counts, x2_cycles = (4091, 4092), 3749
+    else:
+        x2_counts, x2_cycles = (x2_chip % 4092, x2_chip % 4093), x2_chip // 4092
+    x1_counts = (x1_chip % 4092, x1_chip % 4093)
+    words[engine.P_X1] = codes.p_register_state(0, x1_counts[0]) | (codes.p_register_state(1, x1_counts[1]) << 12)
+    words[engine.P_X2] = codes.p_register_state(2, x2_counts[0]) | (codes.p_register_state(3, x2_counts[1]) << 12)
+    words[engine.P_COUNT1] = x1_counts[0] | (x1_counts[1] << 12)
+    words[engine.P_COUNT2] = x2_counts[0] | (x2_counts[1] << 12)
+    words[P_EPOCH] = (x1_chip // 4092) | (x2_cycles << 12) | (position << 24)
+    words[engine.CODE_RATE] = 1 << 30
+    return words
+
+
+def p_chips(channel, count):
+    """The next count P chips of a channel, each read as the previous chip once it has passed."""
+    chips = []
+    for _ in range(count):
+        channel.run_block([0] * 4)
+        chips.append((channel.words[engine.P_X1] >> 24) & 1)
+    return chips
+
+
+def epoch_chips(first, count):
+    """Chips of the X1 and X2 epochs at which X1 and X2 are first back at their start, stepping count
+    chips from chip first of both epochs."""
+    channel = Channel(p_words(first, first))
+    x1_start = codes.P_START[0] | (codes.P_START[1] << 12)
+    x2_start = codes.P_START[2] | (codes.P_START[3] << 12)
+    x1_epoch = x2_epoch = None
+    for chip in range(first + 1, first + count + 1):
+        p_chips(channel, 1)
+        w = channel.words
+        if x1_epoch is None and (w[engine.P_X1] & 0xFFFFFF, w[engine.P_COUNT1], w[P_EPOCH] & 0xFFF) == (x1_start, 0, 0):
+            x1_epoch = chip
+        if x2_epoch is None and (w[engine.P_X2], w[engine.P_COUNT2], w[P_EPOCH] >> 12) == (x2_start, 0, 0):
+            x2_epoch = chip
+    return x1_epoch, x2_epoch
 
 
 def run(inject):
@@ -82,8 +133,24 @@ def run(inject):
     result = channel.run_block([0])
     check("wipe-off at phase 0", (engine.signed32(result[3]), engine.signed32(result[4])), (3, 1))
 
-    # X1A start 001001001000 by stage 1..12
-    check("X1A start from stages", codes.P_START[0], 0b000100100100)
+    # X1A start: first chips 001001001000
+    check("X1A start from its first chips", codes.P_START[0], 0x248)
+
+    # P code of PRN 1 to 10 from the start of a week, X2 held in its final state at position 38 - prn
+    for prn in range(1, 11):
+        expected = [(P_FIRST_CHIPS_OCTAL[prn - 1] >> (11 - n)) & 1 for n in range(12)]
+        check(f"PRN {prn} first P chips", p_chips(Channel(p_words(0, None, 38 - prn)), 12), expected)
+
+    # X1 and X2 epochs, from 400 chips ahead of the X1 epoch with X2 not delayed
+    check("X1 and X2 epoch lengths", epoch_chips(X1_EPOCH_CHIPS - 400, 500), (X1_EPOCH_CHIPS, X2_EPOCH_CHIPS))
+
+    # no halt in an earlier cycle, with the counts where the halts fall in the last one
+    start = 1874 * 4092 + 3700
+    channel = Channel(p_words(start, start))
+    p_chips(channel, 500)
+    expected = p_words(start + 500, start + 500)
+    check("no halt before the last cycle", [channel.words[w] for w in (13, 14, 15, 16, P_EPOCH)],
+          [expected[w] for w in (13, 14, 15, 16, P_EPOCH)])
 
     # loop filter with zero shifts: d1 = QP when IP >= 0
     result = [0] * 16
