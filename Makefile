@@ -258,4 +258,3 @@ include ci.mk
 include checks/checks.mk
 include checks/ports/ports.mk
 include release.mk
-include eco/eco.mk

@@ -1,14 +1,12 @@
 # The checks that run at every landing, in this order: the lock, the model's
 # own test, the bench with its coverage and mutants at both levels, the
 # partition's flow through timing-driven placement with its floorplan check,
-# early sign-off and equivalence, the top's synthesis with its early sign-off,
-# and release 1.2's patched copy: its model's own test and the bench of the
-# ECO's configuration.
-.PHONY: ci ci-function ci-partition ci-top ci-eco
+# early sign-off and equivalence, and the top's synthesis with its early sign-off.
+.PHONY: ci ci-function ci-partition ci-top
 
 CI_OUT := build/ci
 
-ci: ci-function ci-partition ci-top ci-eco
+ci: ci-function ci-partition ci-top
 	@echo "ci: every check passed"
 
 ci-function:
@@ -25,7 +23,3 @@ ci-top:
 	$(MAKE) DESIGN=harebell_trk synth
 	signoff run signoff/harebell_trk.toml --early build/harebell_trk/synth.v --out $(CI_OUT)/harebell_trk_early
 
-ci-eco:
-	$(MAKE) eco-source
-	cd build/eco/source && python3 -m model.selftest
-	signoff run signoff/harebell_trk_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/harebell_trk_eco_bench

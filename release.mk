@@ -1,33 +1,28 @@
 # Sign-off of every level from a clean checkout, and the hand-off views.
-.PHONY: signoff signoff-frozen handoff handoff-views
+.PHONY: signoff handoff handoff-views
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?= --release
 HANDOFF := build/handoff
 
-# Release 1.2: release 1.1 rebuilt from the frozen files, the P-code ECO at both
-# levels, both ECO configurations under the release bars and every own check on
-# the ECO's layouts. The release bars leave nothing open.
+# Both levels from RTL, the partition first since the top's levels check reads
+# its verdict, then every own check on the routed layouts and the trace of the
+# top's scan chains. Each part runs whatever the one before it gave, and the
+# target fails if any of them did. The release bars leave nothing open.
 signoff:
-	$(MAKE) DESIGN=trk_group layout
-	$(MAKE) DESIGN=harebell_trk abstract final gds views
-	$(MAKE) eco-layout
-	$(MAKE) eco-signoff; verdicts=$$?; $(MAKE) eco-checks; checks=$$?; \
-		echo "sign-off: $$verdicts, own checks: $$checks (0 passes)"; test $$verdicts -eq 0 -a $$checks -eq 0
-
-# Release 1.1's own sign-off, on the frozen design.
-signoff-frozen:
 	$(MAKE) DESIGN=trk_group layout
 	$(MAKE) DESIGN=harebell_trk abstract final gds views
 	-signoff run signoff/trk_group.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/trk_group
 	-signoff run signoff/harebell_trk.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/harebell_trk
-	$(MAKE) checks
-	$(MAKE) DESIGN=harebell_trk check-chains
-	@for level in trk_group harebell_trk; do \
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory DESIGN=harebell_trk check-chains || status=1; \
+	for level in trk_group harebell_trk; do \
 		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json) || exit 1; \
 		echo "$$level: $$verdict"; \
 		test "$$verdict" = PASS || status=1; \
-	done; exit $${status:-0}
+	done; \
+	echo "own checks and chains: $$( [ $$status -eq 0 ] && echo pass || echo see above)"; exit $$status
 
 # GDS, LEF, netlists, Liberty and SPEF for each corner and SDC for each mode of
 # both levels, their clock latencies, the trunk plan and a check of each Liberty
@@ -35,7 +30,7 @@ signoff-frozen:
 handoff:
 	$(MAKE) DESIGN=trk_group layout
 	$(MAKE) DESIGN=harebell_trk abstract final gds views
-	$(MAKE) eco-handoff
+	$(MAKE) handoff-views
 
 HANDOFF_BUILD ?= build
 HANDOFF_LEVELS := trk_group harebell_trk

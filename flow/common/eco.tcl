@@ -25,8 +25,42 @@ set block [ord::get_db_block]
 set eco_dir $build/eco
 file mkdir $eco_dir
 
-# parasitics of each corner: the nominal extraction with its capacitance scaled
+# Parasitics of each corner: the nominal extraction with its capacitance scaled
+# and every cut at the technology LEF's resistance. The database carries the
+# cuts at a tenth of that, from the flow platform's wire estimates, and with them
+# this stage read the routed partition's resistance 4.3 times low against
+# sign-off's extraction; with the LEF's cuts the two agree within 1 % (run record
+# "Functional ECO of release 1.2", extraction correlation).
+proc lef_cut_resistances {} {
+    set in [open $::platform/lef/sg13g2_tech.lef]
+    set resistances {}
+    set layer {}
+    set cut 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer {}
+            set cut 0
+        }
+    }
+    close $in
+    if {![dict size $resistances]} {
+        stop "the technology LEF gave no cut resistance"
+    }
+    return $resistances
+}
+
 proc read_extracted {name} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::eco_dir/$name.spef
     set in [open $::eco_dir/$name.spef]

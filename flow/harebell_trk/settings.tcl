@@ -92,6 +92,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set level_scripts {flow/harebell_trk/partition.tcl flow/harebell_trk/clocks.tcl}
 set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
 set eco_hold_margin 0.05
-# Sign-off read the enable path of a regional gate 0.16 ns later than this
-# stage's extraction, which scales capacitance alone at the slow corner.
-set eco_setup_margin 0.35
+# No setup margin: with the technology LEF's cut resistances this stage's
+# extraction read the top's worst setup 0.05 ns below sign-off's on release
+# 1.2's layouts (+0.264 against +0.314 ns), on the safe side. Release 1.1 held
+# 0.35 ns here for the 0.16 ns that its extraction, with the database's cuts,
+# read optimistic.
+set eco_setup_margin 0.0

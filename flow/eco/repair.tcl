@@ -1,304 +1,0 @@
-source flow/common/setup.tcl
-source flow/common/report.tcl
-foreach script $level_scripts {
-    source $script
-}
-
-set eco_hold_options {}
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-    source $::env(LAYOUT_HOOKS)
-}
-
-# the round of repair; the constraints set a variable "mode" of their own
-set eco_round $::env(ECO_MODE)
-if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
-}
-# Functional mode takes two rounds: the second repairs what the first one's
-# routes moved, read from their own extraction.
-set input [dict get {shift 9_patch func 10_eco_shift settle 10_eco_func} $eco_round]
-set output [dict get {shift 10_eco_shift func 10_eco_func settle 10_eco} $eco_round]
-set constraint_mode [expr {$eco_round eq "shift" ? "shift" : "func"}]
-load_stage $input
-set_routing_layers {*}$eco_routing_layers
-foreach {layer share} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
-
-set block [ord::get_db_block]
-set eco_dir $build/eco
-file mkdir $eco_dir
-
-# Parasitics of each corner: the nominal extraction with its capacitance scaled
-# and every cut at the technology LEF's resistance. The database carries the
-# cuts at a tenth of that, from the flow platform's wire estimates, and the
-# extraction then read the routed partition's resistance 4.3 times low against
-# sign-off's; with the LEF's cuts the two agree within 1 % (run record
-# "Extraction against sign-off").
-proc lef_cut_resistances {} {
-    set in [open $::platform/lef/sg13g2_tech.lef]
-    set resistances {}
-    set layer {}
-    set cut 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            dict set resistances $layer $ohms
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer {}
-            set cut 0
-        }
-    }
-    close $in
-    if {![dict size $resistances]} {
-        stop "the technology LEF gave no cut resistance"
-    }
-    return $resistances
-}
-
-proc read_extracted {name} {
-    set tech [ord::get_db_tech]
-    dict for {layer ohms} [lef_cut_resistances] {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::eco_dir/$name.spef
-    set in [open $::eco_dir/$name.spef]
-    set text [read $in]
-    close $in
-    foreach corner $::flow_corners {
-        set capacitance [lindex [dict get $::corner_conditions $corner] 2]
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance PF" scaled]} {
-            stop "the extraction gave no capacitance unit of 1 PF"
-        }
-        set out [open $::eco_dir/${name}_$corner.spef w]
-        puts -nonewline $out $scaled
-        close $out
-        read_spef -corner $corner $::eco_dir/${name}_$corner.spef
-    }
-}
-
-proc summary {label} {
-    puts [format "eco: %s %s setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
-        $::eco_round $label [worst_slack -max] [worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
-
-# master, place and orientation of every cell, and the pins of every net
-proc snapshot {} {
-    set cells {}
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    set nets {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins [lmap iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-        }]
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
-
-# cells added, resized and removed since a snapshot
-proc changes {before} {
-    lassign $before cells
-    set added {}
-    set resized {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells $name]} {
-            lappend added $name
-        } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-            lappend resized $name
-        }
-    }
-    set removed [lmap name [dict keys $cells] {expr {[$::block findInst $name] eq "NULL" ? $name : [continue]}}]
-    return [list $added $resized $removed]
-}
-
-proc report_class {class before} {
-    lassign [changes $before] added resized removed
-    puts [format "eco: %s %s repair added %d cells, resized %d, removed %d" $::eco_round $class \
-        [llength $added] [llength $resized] [llength $removed]]
-    set masters {}
-    foreach name $added {
-        dict incr masters [[[$::block findInst $name] getMaster] getName]
-    }
-    foreach {master count} $masters {
-        puts "eco: $::eco_round $class   $count $master"
-    }
-}
-
-read_extracted ${output}_before
-set ::clock_tree_built 1
-read_constraints $constraint_mode
-summary before
-set reports $build/reports
-file mkdir $reports
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_hold_before.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_setup_before.rpt
-
-# Fill comes out so that new cells find room. The cells of the start database
-# are neither moved nor sized: the repair sizes and buffers the patch's cells
-# and its own.
-set started [clock seconds]
-remove_fillers
-set start_list $build/eco_start_cells.txt
-if {![file exists $start_list]} {
-    set out [open $start_list w]
-    puts $out [join [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}}] \n]
-    close $out
-}
-set in [open $start_list]
-set start_cells [lmap inst [split [string trim [read $in]] \n] {
-    set inst [$block findInst $inst]
-    expr {$inst eq "NULL" ? [continue] : $inst}
-}]
-close $in
-set start_names [lmap inst $start_cells {$inst getName}]
-set before [snapshot]
-global_route -start_incremental
-
-# each class repaired only where it misses
-set_dont_touch [get_cells $start_names]
-set step [snapshot]
-if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options -skip_pin_swap -skip_gate_cloning -skip_cell_moves
-}
-report_class hold $step
-
-set step [snapshot]
-# With the extraction as sign-off's, setup is repaired to zero and not to a
-# blanket margin. The second functional round aims 0.1 ns higher on the few
-# paths that it still repairs, since its own new wires moved the partition's
-# worst slack by -0.07 to +0.03 ns in the trials (run record "Functional ECO of
-# release 1.2").
-set eco_setup_margin [expr {$eco_round eq "settle" ? 0.1 : 0.0}]
-if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
-}
-report_class setup $step
-
-set step [snapshot]
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
-    repair_design
-}
-report_class electrical $step
-
-unset_dont_touch [get_cells $start_names]
-
-# Where buffers and the patch's cells were not enough, cells of the start
-# database are sized too, in place; the detailed placement then keeps every
-# start cell that was not resized where it is.
-if {[worst_slack -max] < $eco_setup_margin} {
-    set step [snapshot]
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
-    report_class sizing $step
-}
-
-lassign [changes $before] added resized removed
-set locked [lmap inst $start_cells {expr {[$inst getName] in $resized ? [continue] : $inst}}]
-foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-
-# A start cell that its new size pushed off its site gets its old size back in
-# its old place, and the added cells are legalized around it again.
-lassign $before start_places
-set restored 0
-foreach inst $start_cells {
-    lassign [dict get $start_places [$inst getName]] master location orient
-    if {[$inst getLocation] ne $location} {
-        $inst setPlacementStatus PLACED
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setLocation {*}$location
-        $inst setOrient $orient
-        incr restored
-    }
-}
-puts "eco: $eco_round $restored resized start cells restored to their size and place"
-if {$restored} {
-    foreach inst $start_cells {
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-}
-foreach inst $start_cells {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# only the nets whose pins changed or moved lose their wires
-lassign $before cells nets
-set after [lindex [snapshot] 1]
-set touched {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [dict get $after $name]} {
-        lappend touched $net
-    }
-}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts [format "eco: %s %d cells added, %d resized, %d removed, %d nets routed again" $eco_round \
-    [llength $added] [llength $resized] [llength $removed] [llength $touched]]
-global_route -end_incremental
-
-if {[llength $touched]} {
-    set_thread_count $route_threads
-    detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
-
-    # new wires can break the antenna rules again
-    for {set round 1} {[check_antennas] > 0} {incr round} {
-        if {$round > 3} {
-            stop "antenna violations remain after three repairs"
-        }
-        repair_antennas $diode_cell -ratio_margin $antenna_margin
-        detailed_placement
-        detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
-    }
-    set_thread_count $thread_count
-
-    utl::teeStringBegin
-    detailed_route -check_only -output_drc $reports/${output}_check.rpt
-    set text [utl::teeStringEnd]
-    if {![regexp {Number of violations = (\d+)} $text -> violations]} {
-        stop "the router's check gave no count of violations"
-    }
-    puts "eco: $eco_round router violations $violations"
-    if {$violations > 0} {
-        stop "$violations router violations, listed in $reports/${output}_check.rpt"
-    }
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supply_pins
-check_antennas -report_file $reports/${output}_antenna.rpt
-puts [format "eco: %s took %d s" $eco_round [expr {[clock seconds] - $started}]]
-
-# the database and DEF first, since an extraction drops the router's patches
-save_stage $output
-if {$output eq "10_eco"} {
-    write_def $build/$output.def
-    write_verilog $build/$output.v
-    write_verilog -include_pwr_gnd $build/${output}_pg.v
-}
-
-read_extracted ${output}_after
-summary after
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_hold_after.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_setup_after.rpt
