@@ -11,8 +11,6 @@ CHECKS_BAD := $(CHECKS)/bad
 CHECKS_TOP_BUILD := build/harebell_trk
 CHECKS_PARTITION_BUILD := build/trk_group
 CHECKS_CORNERS := slow fast
-# design files of the RTL that the four-state reset run reads: _eco for release 1.2's patched copy
-CHECKS_DESIGNS ?=
 CHECKS_MODES := func shift
 
 # the partition's routed netlist and the parasitics that its views were written from
@@ -136,7 +134,7 @@ check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
 # $(call checks_reset_x,LEVEL,FILE LIST ARGUMENTS)
 define checks_reset_x
 @mkdir -p $(CHECKS)/reset_x
-@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(2) --design-suffix "$(CHECKS_DESIGNS)" --out $(CHECKS)/reset_x/$(1).f
+@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(2) --out $(CHECKS)/reset_x/$(1).f
 @$(call checks_reset_x_run,$(1),$(CHECKS)/reset_x/$(1).f,$(CHECKS)/reset_x/$(1).log)
 endef
 

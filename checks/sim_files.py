@@ -36,11 +36,8 @@ def models(out):
         listing.write("\n".join(lines) + "\n")
 
 
-DESIGN_SUFFIX = ""
-
-
 def design_files(name):
-    with open(os.path.join("designs", f"{name}{DESIGN_SUFFIX}.json")) as design:
+    with open(os.path.join("designs", f"{name}.json")) as design:
         return json.load(design)["files"]
 
 
@@ -77,14 +74,11 @@ def main():
     command.add_argument("--models", required=True)
     command.add_argument("--partition-netlist")
     command.add_argument("--top-netlist")
-    command.add_argument("--design-suffix", default="", help="design files of a variant, such as _eco")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "models":
         models(args.out)
     else:
-        global DESIGN_SUFFIX
-        DESIGN_SUFFIX = args.design_suffix
         reset(args.level, args.models, args.partition_netlist, args.top_netlist, args.out)
 
 
