@@ -57,7 +57,8 @@
       "+test=rst_midtraffic",
       "+test=capture_reset",
       "+test=dump_full",
-      "+test=regs"
+      "+test=regs",
+      "+test=p_code"
     ]
   },
   "macros": [
