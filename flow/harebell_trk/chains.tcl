@@ -49,9 +49,30 @@ proc clock_root {iterm} {
     return ""
 }
 
+# whether a net is test_mode's, through buffers
+proc from_test_mode {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "test_mode"} {
+                return 1
+            }
+        }
+        set source [driver $net]
+        if {$source eq ""} {
+            return 0
+        }
+        set input [single_input [$source getInst]]
+        if {$input eq ""} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # The next element of a chain on a net, through buffers and inverter pairs that
-# repair may have added: a scan flop's SCD, a lockup latch, a partition's scan
-# input or a scan output port.
+# repair may have added and the AND with test_mode at a scan output: a scan
+# flop's SCD, a lockup latch, a partition's scan input or a scan output port.
 proc next_links {net inversions} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -65,6 +86,10 @@ proc next_links {net inversions} {
             lappend found [list lockup $inst $inversions]
         } elseif {$master eq $::partition && [string match scan_in* $pin]} {
             lappend found [list partition $iterm $inversions]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+            if {[from_test_mode [[$inst findITerm B] getNet]]} {
+                lappend found {*}[next_links [[$inst findITerm X] getNet] $inversions]
+            }
         } elseif {$master ni $::scan_masters && $master ne $::lockup_cell && $master ne $::partition &&
                   [single_input $inst] ne "" && [llength [$inst getITerms]] <= 4} {
             set output ""

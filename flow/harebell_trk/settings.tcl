@@ -91,7 +91,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # repair on the routed database, shift mode first
 set level_scripts {flow/harebell_trk/partition.tcl flow/harebell_trk/clocks.tcl}
 set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
-set eco_hold_margin 0.05
+# Flat timing read the hold of the command inputs' paths (cmd_data to u_cmd)
+# 0.06 to 0.08 ns below this stage, which times the partitions by their views
+# and so takes the input delays' reference pins at the views' latency.
+set eco_hold_margin 0.12
 # No setup margin: with the technology LEF's cut resistances this stage's
 # extraction read the top's worst setup 0.05 ns below sign-off's on release
 # 1.2's layouts (+0.264 against +0.314 ns), on the safe side. Release 1.1 held

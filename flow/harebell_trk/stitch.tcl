@@ -162,6 +162,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 set buffer [$db findMaster $scan_out_buffer]
+set scan_out_gate [$db findMaster sg13g2_and2_2]
+set test_mode [[$block findBTerm test_mode] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $partitions [expr {$chain / $partition_chains}]]
     set local [expr {$chain % $partition_chains}]
@@ -211,8 +213,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The RTL ties the scan outputs low. The tie goes, and a buffer at the port
-    # takes the end of the chain.
+    # The RTL ties the scan outputs low. The tie goes, and an AND with test_mode
+    # at the port takes the end of the chain, so that the port stays low in
+    # functional mode as in the RTL: a chain can end on a data flop that loads
+    # unknown SRAM data after reset.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     foreach iterm [$net getITerms] {
@@ -229,8 +233,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbInst_destroy $driver
         }
     }
-    set end [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+    set end [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
     [$end findITerm A] connect $previous
+    [$end findITerm B] connect $test_mode
     [$end findITerm X] connect $net
     set box [[lindex [$port getBPins] 0] getBBox]
     place_near $end [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 1}]]
