@@ -235,11 +235,16 @@ gates do.
 Release 1.2 P-code ECO
 ----------------------
 
-The P-code ECO (Harebell-TRK plan, P-code ECO of release 1.2) was reviewed
-against IS-GPS-200 (Navstar GPS Space Segment / Navigation User Interfaces),
-section 3.3.2.2, and against the frozen release 1.1, before the patch was
-written. The five cases below were found. Each is settled in Harebell-TRK
-interface or in the plan.
+The P-code ECO was reviewed against IS-GPS-200 (Navstar GPS Space Segment /
+Navigation User Interfaces), section 3.3.2.2, and against the frozen release
+1.1, before the patch was written. The five cases below were found. Each is
+settled in Harebell-TRK interface or in the plan, whose section on the change
+is now Harebell-TRK plan, Release 2.0. Release 2.0 carries the same function
+in its RTL and is built from it, so the last column names what covers each
+case there. The bench runs are those of the main testbench, where
+``+test=p_code`` runs ``loop_cut``, ``p_epochs``, ``x2_final_enables``,
+``halt_block_ends`` and ``p_epoch_writes`` in turn, and each of them also
+runs alone under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +264,8 @@ interface or in the plan.
      - high
      - The start values are given as the first 12 output chips and as
        stages 1 to 12, and the RTL takes 0x248, 0x554, 0x925 and 0x554.
-     - The model's self-test of the first 12 chips of PRN 1 to 10, and the
-       bench run ``p_code`` (its part ``p_epochs``) with L2 samples from a
+     - The model's self-test of the first 12 chips of PRN 1 to 10, and
+       ``+test=p_code`` (its part ``p_epochs``) with L2 samples from a
        generator in the case generator that is independent of the model
    * - E2
      - A halt count of 0 to 36 has 37 values for the 38 chips that share
@@ -271,7 +276,7 @@ interface or in the plan.
      - The position runs from 0 to 37. Position 0 is X2A's own final chip
        and also the value outside the final state, and 1 to 37 are the
        added chips.
-     - The bench run ``p_code`` (its parts ``x2_final_enables`` and
+     - ``+test=p_code`` (its parts ``x2_final_enables`` and
        ``halt_block_ends``)
    * - E3
      - The new flops hung on the clock gates of their neighbours get no
@@ -282,8 +287,9 @@ interface or in the plan.
      - Synthesis infers gates for the new flops from their own load
        conditions, at most five flops a gate, and each gate is placed with
        its flops.
-     - The bench run ``p_code`` (its part ``p_epoch_writes``), and the
-       equivalence proof of the ECO netlist against the patched RTL
+     - ``+test=p_code`` (its part ``p_epoch_writes``), and sign-off's
+       equivalence check of each level's netlist with its RTL. At release
+       1.2 the ECO netlist was proved against the patched RTL.
    * - E4
      - Rewriting a running channel with the new week's states cannot be
        done consistently, because each word takes effect from the first or
@@ -303,9 +309,12 @@ interface or in the plan.
        2,600 cells added and 1,100 removed, about 54 % utilization), and the
        partition's ECO configuration bounds the cells added and removed at
        twice that. The utilization band is missed by the copied logic and
-       its repair, which the README lists.
-     - The own utilization check on the ECO layout, and the cells-added
-       goal of the ECO configuration
+       its repair, which the README lists. Release 2.0 sizes the
+       partition's outline from the synthesis of the merged RTL.
+     - The own utilization check on the routed partition, and the
+       partition's die-area goal in sign-off. At release 1.2 these were the
+       utilization check on the ECO layout and the cells-added goal of the
+       ECO configuration.
 
 Review of the ECO section
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,9 +338,10 @@ in every case worked. Four faults were found.
        the new cells find no legal site.
      - medium
      - Fill comes out before the patch is placed and goes back after
-       routing; sign-off's frozen placement does not count fill.
-     - The ECO's patch stage and the frozen check of
-       ``signoff/trk_group_eco.toml``
+       routing, and sign-off's frozen placement does not count fill.
+     - At release 1.2, the ECO's patch stage and the frozen check of the
+       partition's ECO configuration. Release 2.0 places every cell
+       afresh from the RTL's netlist, so the case does not arise.
    * - F2
      - The flow gave the new clock gates no clock and had no timing
        repair, so new gates could miss the skew limit and copied cones on
@@ -340,7 +350,9 @@ in every case worked. Four faults were found.
      - New leaves of the clock tree drive the added gates, four sinks a
        leaf, and three rounds of repair run on the routed patch.
      - The own clock checks (skew within a partition 0.6 ns) and the slack
-       check of sign-off on the ECO layout
+       check of sign-off, at release 1.2 on the ECO layout. Release 2.0
+       builds the partition's tree once over every gate, added ones
+       included, and the same checks run on its routed layouts.
    * - F3
      - The estimate counted only new logic, not the cones that the ECO
        copies in place of routed ones, so the cells-added goal could fail
@@ -348,11 +360,13 @@ in every case worked. Four faults were found.
      - medium
      - The estimate is made by the ECO's own cone selection on the
        netlists before layout, with the repair on top.
-     - The cells-added and cells-removed goals of the partition's ECO
-       configuration
+     - At release 1.2, the cells-added and cells-removed goals of the
+       partition's ECO configuration. Release 2.0 copies no cone, and its
+       size is the synthesis of the merged RTL, which the own utilization
+       check judges on the routed partition.
    * - F4
      - ``grp_chan_sets`` does not appear among the plan's units.
      - low
      - The ECO section names it as the running and shadow sets of
        ``trk_group``.
-     - The plan's ECO section
+     - Harebell-TRK plan, Release 2.0, which names it

@@ -2,11 +2,12 @@ Harebell-TRK integration notes
 ==============================
 
 Harebell-TRK is delivered as one hard block, ``harebell_trk``, of
-2,641.92 x 2,237.76 um, with the four ``trk_group`` partitions and the ten
-SRAMs inside it. ``make handoff`` brings both levels up to date and collects
-their views in ``build/handoff/``, which are listed under Hand-off views
-below. ``make handoff-views`` collects them from layouts that are already
-built and runs no layout step.
+2,641.92 x 2,237.76 um, with the four ``trk_group`` partitions of
+2,132.64 x 525.42 um and the ten SRAMs inside it. ``make handoff`` builds both
+levels from the RTL, or brings them up to date, and collects their views in
+``build/handoff/``, which are listed under Hand-off views below. ``make
+handoff-views`` collects them from layouts that are already built and runs
+no layout step.
 
 Pins and edges
 --------------
@@ -56,8 +57,8 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``, each through one
 partition chain and then through the top's flops, with lockup latches where
 a chain leaves a partition or the sclk domain. With ``test_mode`` = 1 the
 root muxes pass ``tclk`` to both clock trees and resets are held inactive.
-``scan_en`` = 1 opens every clock gate. The chain lengths are 2,053 to 2,055
-flops.
+``scan_en`` = 1 opens every clock gate. The run record "Release run" gives
+the chain lengths of each release.
 
 SRAMs
 -----
@@ -70,11 +71,12 @@ Hand-off views
 --------------
 
 Every view is made from the routed database of its level after the repair on
-the extracted wires. The hand-off of release 1.0 was made by its release
-run (runs 18 and 19 in the table of runs), and the run record "Hand-off
-views" names the layouts and the commit that its files came from. ``build/handoff/MANIFEST`` lists each file
-with its level, kind, corner and mode, the commit of the checkout that made
-it (marked ``+modified`` where the working tree differed) and its SHA-256.
+the extracted wires. Release 2.0's hand-off is made by ``make handoff`` on
+the build of its release run, in which both levels come from the RTL, and
+the run record "Release run" names the commit and the layouts of each
+release's hand-off. ``build/handoff/MANIFEST`` lists each file with its
+level, kind, corner and mode, the commit of the checkout that made it
+(marked ``+modified`` where the working tree differed) and its SHA-256.
 In the file names below, ``<level>`` stands for ``trk_group`` and for
 ``harebell_trk``.
 
@@ -199,11 +201,13 @@ its corner alone loaded, from the constraints without their driving cells.
 Their setup and hold arcs hold the block's 5 % derates, while the clock to
 output arcs take the chip's. A chip that derates cell and net delays by 5 %,
 as the block's constraints do, therefore times the ports as the block's flat
-timing does, within 6 ps at the slow corner. A derate on timing checks would
-count the block's twice. The block's view takes the partitions as cells
-without timing, so its clock tree arcs end at the top's own registers and
-lockup latches and leave out the partitions' flops. Shift mode has no Liberty
-view and is timed with a netlist, the parasitics and the shift constraints.
+timing does. ``liberty_check.rst`` gives the difference for each port (at most
+6 ps at the slow corner at release 1.0, run record "Hand-off views"). A derate
+on timing checks would count the block's twice. The block's view takes the
+partitions as cells without timing, so its clock tree arcs end at the top's
+own registers and lockup latches and leave out the partitions' flops. Shift
+mode has no Liberty view and is timed with a netlist, the parasitics and the
+shift constraints.
 
 ``clock_latency.rst`` gives, for each clock, mode and corner, the shortest,
 longest and mean latency from the level's clock pin to its flop and SRAM clock

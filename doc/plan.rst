@@ -305,15 +305,15 @@ or not.
 
 In the partition, synthesis turns register enables into gates. The gate has a
 single drive strength, so synthesis puts at most five flops behind each gate
-(704 gates for 3,304 of the 3,599 flops). Each gate and its flops are placed
-as one cluster, so that the gate drives them directly within the clock slew
-limit. The tree builder first builds the nets behind the gates, and only a
-gate that falls short of the slew aim gets a buffer. It then builds the tree
-on cclk to the gates, the ungated flops and the SRAM clock pins, and counts the
-delay behind each gate as part of that sink's insertion. This replaces the
-earlier tree, in which the builder put an inverter pair behind every gate and
-used 2,179 buffers and inverters. The partition's tree is held to 1,000
-buffers and inverters by an own check.
+(704 gates for 3,304 of the 3,599 flops at release 1.1). Each gate and its
+flops are placed as one cluster, so that the gate drives them directly within
+the clock slew limit. The tree builder first builds the nets behind the gates,
+and only a gate that falls short of the slew aim gets a buffer. It then builds
+the tree on cclk to the gates, the ungated flops and the SRAM clock pins, and
+counts the delay behind each gate as part of that sink's insertion. This
+replaces the earlier tree, in which the builder put an inverter pair behind
+every gate and used 2,179 buffers and inverters. The partition's tree is held
+to 1,000 buffers and inverters by an own check.
 
 At the top, synthesis cannot turn enables into gates, because the reset
 bypass puts ``test_mode`` into every asynchronous reset of the top. The top's
@@ -488,33 +488,35 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is set from the first synthesis with scan flops, whose
-cell area A is 425,426 um2. The plan allowed 15 to 20 % for layout growth,
+The floorplan stage sets the partition outline from the synthesis, whose
+cell area with scan flops is A. The plan allowed 15 to 20 % for layout growth,
 but the first routed partition grew by about 10 % (tree, repair and port
-buffers), and at 17.5 % it came out at 48.5 %. The flow therefore takes 10 %,
+buffers), and at 17.5 % it came out at 48.5 %. The flow therefore took 10 %,
 and the cells after layout must fill 52 % of the core less the two SRAMs
-(96,267 um2 each)::
+(192,533 um2 together)::
 
-    core area = (1 + g) A / 0.52 + 192,534 um2
+    core area = (1 + g) A / 0.52 + 192,533 um2
 
 Utilization is the area of all placed standard cells, fill, decap and tap
 cells aside, over the core area less the macros' area. The layout growth g
 was planned as 0.10, and the aspect ratio, which brings the die to 1.2:1,
-came to about 4.2. With the measured A the core was 2,142.24 x 510.30 um, and
-that height is frozen. Release 1.1 removed the inverter pairs of the
-partition's tree, which brought the growth to 0.063, so the core keeps its
-height and narrows to 2,081.76 um (1,062,322 um2). With margins of 4.8 um east
-and west and 7.56 um north and south the outline is 2,091.36 x 525.42 um, and
-the routed partition fills 51.9 % of it by the measure above. The planned 370,000 um2 of cells (est.) would have given
-1,955 x 480 um.
+came to about 4.2. With the frozen RTL's synthesis (A of 425,426 um2) the
+core was 2,142.24 x 510.30 um, and that height is frozen, so the width alone
+follows the cell area. It is rounded up to the 0.48 um site, and margins of 4.8 um
+east and west and 7.56 um north and south give the outline. Release 1.1
+removed the inverter pairs of the partition's tree, which brought the growth
+to 0.063, and the core narrowed to 2,081.76 um (1,062,322 um2). The routed
+partition of release 1.1 filled 51.9 % of it by the measure above. Release
+2.0's outline is derived in Release 2.0, Outline. The planned 370,000 um2 of
+cells (est.) would have given 1,955 x 480 um.
 
 The two 256x32 SRAMs stand side by side in R0 along the north edge from the
 west end, with a 10 um halo, 20 um between them and a 20 um row cut below
 their pins, which face south towards the logic. They take 1,436 um of the
-width, so the east 510 um of the core are left to logic at full height,
-nearest the pins. All signal pins and the clock pin are on the east edge on
-Metal3, within 220 um centred on the edge, grouped by interface with cclk in
-the centre. There are 107 + 8P pins, 139 at P = 4.
+width, so the east part of the core beyond them is left to logic at full
+height, nearest the pins. All signal pins and the clock pin are on the east
+edge on Metal3, within 220 um centred on the edge, grouped by interface with
+cclk in the centre. There are 107 + 8P pins, 139 at P = 4.
 
 Arrangement
 ~~~~~~~~~~~
@@ -562,18 +564,21 @@ The die is as wide as a partition, the top column and two 10 um margins, and
 as high as four partitions, three channels and two margins. At the estimates
 above it was about 2,455 x 2,060 um (1.19:1). With the measured partition of
 2,151.84 x 525.42 um and channels of 37.80 um it came to 2,641.92 x 2,237.76 um
-(1.18:1, 5.912 mm2). Since release 1.1 the partition is 60.48 um narrower, and
-the top's strip beside the partitions is that much wider, so the die is
-unchanged. The top's own cells (12,200 after layout, 225,000 um2) fill about
-22 % of the column.
+(1.18:1, 5.912 mm2). The die stays at that size, and the top's logic strip
+beside the partitions takes whatever width the partition leaves within its
+bound. Release 1.1's partition was 60.48 um narrower than the bound, and
+release 2.0's is 19.20 um narrower. At release 1.1 the top's own cells
+(12,467 placed, 227,384 um2) filled about 22 % of the column.
 
-The RTL is frozen at commit 7d0b88a, and the outline above is frozen with
-it. The specification's limits now hold both outlines as die-area bounds of
-5,912,000 um2 for ``harebell_trk`` and 1,130,700 um2 for ``trk_group``
-(2,151.84 x 525.42 um, a maximum), which sign-off compares as goals. Later RTL changes need a reason from a report, a review or a failing
-test, and the same review as the plan. The floorplan check of the flow holds each placed level to this
-section (utilization, keep-out, pin sides, macro orientation, scan chains and
-routing layers).
+The RTL was frozen at commit 7d0b88a, and the die and the partition's height
+were frozen with it. The specification's limits hold both outlines as
+die-area bounds of 5,912,000 um2 for ``harebell_trk`` and 1,130,700 um2 for
+``trk_group`` (2,151.84 x 525.42 um, a maximum), which sign-off compares as
+goals. Later RTL changes need a reason from a report, a review or a failing
+test, and the same review as the plan. Release 2.0's change of the P code
+was reviewed as Harebell-TRK design review, E1 to E5. The floorplan check of
+the flow holds each placed level to this section (utilization, keep-out, pin
+sides, macro orientation, scan chains and routing layers).
 
 ============= ================================================ ======= =========
 edge          ports                                            pins    layer
@@ -839,17 +844,18 @@ reaches it. The codes refer to Harebell-TRK design review.
        the command and measurement ports depend on the cclk reset only.
      - R5, R7
 
-P-code ECO of release 1.2
--------------------------
+Release 2.0
+-----------
 
-Release 1.2 corrects the P code to IS-GPS-200 (Navstar GPS Space Segment /
-Navigation User Interfaces), section 3.3.2.2. The start values of X1A, X1B,
-X2A and X2B were read the wrong way round, and X1B and X2 did not halt at the
-ends of the X1 and X2 epochs. The halts need counts that live with the
-channel, the new engine word P_EPOCH (Harebell-TRK interface, Epochs of the P
-code). Release 1.1 (commit 30fc5c5) is frozen, so the change is an ECO on its
-routed partition. The top's RTL does not change, because CHAN_WRITE already
-carries a 5-bit word index.
+Release 2.0 carries release 1.2's correction of the P code to IS-GPS-200
+(Navstar GPS Space Segment / Navigation User Interfaces), section 3.3.2.2, in
+the RTL itself, and both levels are built from the RTL by the project's flow.
+Up to release 1.1 the start values of X1A, X1B, X2A and X2B were read the
+wrong way round, and X1B and X2 did not halt at the ends of the X1 and X2
+epochs. The halts need counts that live with the channel, the new engine word
+P_EPOCH (Harebell-TRK interface, Epochs of the P code). The top's RTL does
+not change, because CHAN_WRITE already carries a 5-bit word index. The
+partition's units change as follows.
 
 .. list-table::
    :header-rows: 1
@@ -878,20 +884,19 @@ Counts
 P_EPOCH is word 19 of each channel in the state SRAM. In the register sets
 it is the pair at internal index 21, which configuration writes and shadow
 fills of word 19 address. Internal indices 19 and 20 stay the derived L2
-carrier and code steps, so no register of the frozen netlist changes its
-name. The written marks of both sets cover word 19 like any other engine
-word, so a host write to a running channel is not lost to the write-back
-(R1, S4).
+carrier and code steps, so every register of release 1.1 keeps its name.
+The written marks of both sets cover word 19 like any other engine word, so
+a host write to a running channel is not lost to the write-back (R1, S4).
 
 Each turnover of the shadow set now reads one word more and writes back one
 more. It keeps its 34 steps (0 to 33), and the last state word reaches the
 shadow set at step 22. Word 19 has a read issue, a write-back issue, a
 configuration path into each set and a record of a dropped read of its own,
-added beside those of words 0 to 18, which keep their logic exactly. The ECO
-then changes only the registers that these paths load.
+added beside those of words 0 to 18, which keep their logic exactly. The
+change therefore reaches only the registers that these paths load.
 
 ============================= ======================= ===========================
-state SRAM access             release 1.1             release 1.2
+state SRAM access             release 1.1             release 1.2 and 2.0
 ============================= ======================= ===========================
 prefetch reads, port A        19, turn steps 0 to 18  20, steps 0 to 19, word 19
                                                       at step 19 and in the shadow
@@ -924,9 +929,8 @@ X2B      e2 = 3749 and c2 >= 3748, except      e2 = 3749, and 3747 <= c2 <= 4090
 A register that holds at this step keeps its state and count: its bits of
 words 13 to 16 are not written in that step (``p_keep``), so the next-state
 logic of the chip registers stays as it was apart from the start values. Its
-next
-chip is its present one. Its chip after next is its present one if it also
-holds at the next step, its ordinary next chip if it holds at this step
+next chip is its present one. Its chip after next is its present one if it
+also holds at the next step, its ordinary next chip if it holds at this step
 only, and its next chip if it holds at the next step only. A restart needs
 nothing more, since it is the ordinary reload at count T-1.
 
@@ -937,139 +941,90 @@ the slow corner, on the path from ``turn_step`` to the accumulator write
 data in ``grp_slot_ctrl``. Stage 2 had more margin, +1.21 ns at the chip
 registers and counts, whose worst path starts at the enable mask, and
 +1.87 ns at the taps. The state write-back data, which takes one more word,
-had +0.68 ns. If stage 2 still misses setup after the ECO, the fallback is a
-hold flag set one chip ahead, so the stage reads a flop instead of the
-comparators. The flag belongs to the channel's state and would have to be
-formed again at every set load and host write of the counts, which is why it
-is not the first choice.
+had +0.68 ns. If stage 2 misses setup in layout, the fallback is a hold flag
+set one chip ahead, so the stage reads a flop instead of the comparators. The
+flag belongs to the channel's state and would have to be formed again at
+every set load and host write of the counts, which is why it is not the first
+choice.
 
-Size
-~~~~
+Clock gates
+~~~~~~~~~~~
 
-The patch is sized from the netlists before any layout step, by the ECO's own
-cone selection (ECO flow, below) run on the patched synthesis and release
-1.1's routed netlist. It copies the next-state and enable logic of every
-changed register bit that the start database cannot supply, so its count is
-larger than the new function alone. The layout's scan flops are
-sg13g2_sdfrbpq_1 (63.5 um2).
+The clock structure is that of release 1.1 (Local clock gates). The change
+adds 65 flops to the partition, the running and shadow registers of P_EPOCH
+(2 x 30) and the read issue, dropped-read record and written marks of word 19
+(5). Synthesis infers their gates from their own load conditions, at most
+five flops a gate, and each gate is placed as one cluster with its flops like
+every other gate. The tree builder then builds the partition's tree once,
+over all gates, ungated flops and SRAM clock pins.
 
-===================================================== ============ ============
-part                                                  cells (est.) um2 (est.)
-===================================================== ============ ============
-P_EPOCH running and shadow registers (2 x 30), the
-read issue, dropped-read record and written marks of
-word 19 (5)                                           65           4,130
-clock gates for added flops and flops whose enable
-changed, at most four flops a gate                    25           500
-copied logic of 357 changed and 65 added register
-bits                                                  2,002        about 19,000
-cells of the start database left without a load       -1,103       about -10,500
-repair in layout (buffers and sizes on the copies)    about 500    about 4,500
-total added / removed                                 about 2,600 / 1,100
-===================================================== ============ ============
+Outline
+~~~~~~~
 
-The flops alone take the partition from 51.9 % to 52.3 % by the utilization
-measure of Floorplan, and the whole patch to about 54 %, above the own band of
-50.9 to 53.1 %. The logic of the words that the patch adds is about 8,000
-um2; the rest of the growth is copied logic that replaces routed logic not
-exactly, and repair of the copies. Utilization is therefore expected to
-leave the band by about 0.8 points, which is listed as a miss with its
-figure (README, Known limits).
+The floorplan stage derives the outline from the synthesis of the merged RTL
+as Floorplan describes, with the layout growth of 0.063 that release 1.1
+measured from its scan netlist to its routed partition, where the gates
+drive their flops directly. The partition synthesizes to 23,621 cells and
+3,664 registers, 575,014 um2 with the two SRAMs. With scan flops its cells
+take 435,768 um2::
 
-ECO flow
-~~~~~~~~
+    core area = 435,768 um2 x 1.063 / 0.52 + 192,533 um2 = 1,083,343 um2
 
-The patches in ``eco/`` (RTL, model, testbench and cases) are made with
-``git diff`` against the frozen files, which stay unchanged; make applies
-them with ``patch -p1`` to a copy under ``build/`` and stops if a hunk fails.
+At the frozen height of 510.30 um the core is 2,122.95 um wide, or 2,123.04 um
+on the 0.48 um site. The outline is then 2,132.64 x 525.42 um
+(1,120,522 um2), within the bound of 1,130,700 um2.
 
-1. make rebuilds release 1.1 to its routed databases, byte for byte.
-2. The patched RTL is synthesized by the same script.
-3. The registers whose next state or enable differs are found by comparing
-   the frozen and patched RTL, elaborated without optimization, cone by cone.
-4. Their cones are copied from the patched netlist into the routed partition,
-   down to flops, ports and SRAM pins. A net of the start database is taken
-   in place of a copy where random patterns (262,144, half of them mostly
-   zeros or mostly ones) give it the same values and no added flop feeds it.
-   The proof of the finished netlist (step 9) checks every such choice; the
-   registers whose proof failed are listed in ``eco/exact_cones.txt`` and
-   copied whole.
-5. Added flops become scan flops. A flop keeps its clock gate where every
-   flop of that gate shares one enable in the patched netlist, whose logic
-   then drives the gate; other flops get gates of their own, at most four
-   flops a gate (a gate over five placed flops came 1 ps over the clock slew
-   limit), placed as one cluster with its flops, and split where its flops
-   of the start database lie more than 30 um apart. Each new gate takes its
-   clock from a buffer beside the nearest leaf of the tree that has room
-   under the fanout limit of 8, so that it arrives with its neighbours, and
-   added flops get reset and test-enable buffers of their own.
-6. Added flops join the scan chains just ahead of the nearest flop of the
-   start database. Cells left without a load are swept.
-7. Every cell of the start database is locked; the added cells are spread by
-   an incremental global placement from the middle of their neighbours and
-   legalized; only the nets whose pins changed are routed again, with antenna
-   repair.
-8. Repair runs in three rounds (shift mode, then functional mode twice) on an
-   extraction that agrees with sign-off's (below). Cells of the start
-   database are not sized in the first passes, so that none moves.
-9. Final timing, GDS and views; the ECO netlist is proved equal to the
-   patched RTL.
+================================= ===================== =====================
+figure                            release 1.1           release 2.0
+================================= ===================== =====================
+partition cells at synthesis      22,895                23,621
+partition registers at synthesis  3,599                 3,664
+cell area with scan flops, A      425,426 um2           435,768 um2
+layout growth, g                  0.063                 0.063
+utilization target                52 %                  52 %
+core                              2,081.76 x 510.30 um  2,123.04 x 510.30 um
+outline                           2,091.36 x 525.42 um  2,132.64 x 525.42 um
+outline area                      1,098,842 um2         1,120,522 um2
+================================= ===================== =====================
 
-The top takes the partition's new views and GDS and runs the repair rounds
-alone on release 1.1's routed top.
+The partition keeps its height, so the channels between partitions stay at
+37.8 um and the die keeps its size. The top's logic strip beside the
+partitions is 41.28 um narrower than at release 1.1. The flow places the
+top's floorplan, pins and trunk from the partition's abstract, so they follow
+the new width. The top's RTL synthesizes to 8,803 cells and 2,036 registers.
 
-The extraction of release 1.1's ECO stage read every cut at a tenth of the
-technology LEF's resistance, so its partition resistance was 4.3 times below
-sign-off's, and its top setup read 0.16 ns optimistic; the top then carried
-0.35 ns of margin. The ECO's repair sets each cut to the technology LEF's
-value before extracting, which brings resistance within 1 % of sign-off's
-(run record "Functional ECO of release 1.2"), and repairs to zero slack,
-with 0.1 ns more in its second functional round only.
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off configurations
-~~~~~~~~~~~~~~~~~~~~~~~
+The repair on the routed database (``make eco``) sets every cut layer to the
+technology LEF's resistance before it extracts. The database carries a tenth
+of that, and with it the stage read the routed partition's resistance 4.3
+times below sign-off's and the top's setup 0.16 ns optimistic. Release 1.1
+therefore repaired the top to a setup margin of 0.35 ns. With the LEF's
+values the two extractions agree within 1 % in resistance, and on
+release 1.2's layouts the stage read the top's setup 0.05 ns below
+sign-off's, on the safe side (run record "Functional ECO of release 1.2",
+Extraction against sign-off). Both levels now repair setup to zero slack.
+The top repairs hold to 0.12 ns, because flat timing of release 2.0's first
+build read the hold of the paths from ``cmd_data`` into ``u_cmd`` 0.06 to
+0.08 ns below this stage, which times the partitions by their views.
 
-Each level has a sign-off configuration for the ECO beside its own. Its
-``[frozen]`` table names the start database of the rebuilt release 1.1, and
-it reads the patched RTL, model and testbench from the copy under
-``build/``. Its equivalence check proves the ECO netlist against the
-synthesis of the patched RTL.
+ECO of release 1.2
+~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 34 38
-
-   * - configuration
-     - ``[frozen]`` keeps
-     - goals
-   * - ``signoff/trk_group_eco.toml``
-     - ports, pins, pin order, outline, placement, clock tree; the swept
-       cells and the added or moved flops, gates and leaves are listed
-     - ``cells_moved`` 0, ``cells_added`` at most 5,200 and
-       ``cells_removed`` at most 2,200, twice the estimates
-   * - ``signoff/harebell_trk_eco.toml``
-     - ports, pins, pin order, outline, placement, clock tree, logic
-     - ``cells_moved`` 0, ``power_mw`` at most 55.0
-
-The list of excepted names is written by ``flow/eco/frozen.py`` from the
-ECO's own records.
-
-The ECO of the release run measured (record "Functional ECO of release
-1.2"):
-
-================================ ============== ==================================
-figure                           estimate or    measured
-                                 limit
-================================ ============== ==================================
-partition cells added            about 2,600,   2,690 (2,124 by the patch, 566 by
-                                 goal 5,200     the repair)
-partition cells removed          about 1,100,   1,148
-                                 goal 2,200
-partition cells moved            0              0
-partition utilization            about 54 %,    54.0 %
-                                 band 53.1 %
-partition setup slack, slow      0 ns or more   +0.171 ns (sign-off)
-top cells added by the repair                   1 (a hold buffer in shift mode)
-block power at the workload      55.0 mW or     54.30 mW
-                                 less
-================================ ============== ==================================
+Release 1.2 (commit f33d6f6) delivered the same function as a functional ECO
+on release 1.1's routed databases, which stayed frozen. Patches of the RTL,
+model, testbench and cases were applied to a copy, the cones of the changed
+registers were copied from the patched netlist into the routed partition
+with every start cell locked, and the added flops got gates of at most four
+flops, clocked from buffers beside the nearest tree leaf with room. Its
+sign-off configurations kept every start cell in place and bounded the cells
+added and removed at 5,200 and 2,200, twice the plan's estimates. The ECO
+added 2,690 cells and removed 1,148, and its netlist was proved equal to the
+patched RTL. Three targets were missed on its layouts: the partition's
+utilization (54.0 % against the band of 50.9 to 53.1 %), cclk skew at the
+added flops (0.776 ns in a partition and 0.907 ns across the block at the
+slow corner) and flat hold at ``meas_data[61]`` (-0.013 ns). The run record
+"Functional ECO of release 1.2" gives the method and its trials. The four
+patches were later merged into the RTL, model, testbench and cases
+unchanged, and the ECO's scripts and configurations left main.
