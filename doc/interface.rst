@@ -36,7 +36,8 @@ scan_out       out   8      tclk  scan chain outputs
 
 Both streams transfer a word in every cclk cycle in which valid and ready are
 both high. A source never withdraws a valid word, and ready may depend on
-valid. In functional mode `test_mode` and `scan_en` are 0.
+valid. In functional mode `test_mode` and `scan_en` are 0, and `scan_out`
+is 0.
 
 Samples
 ~~~~~~~

@@ -761,7 +761,10 @@ each of the eight chains. In shift mode the partitions' flops, the top's
 cclk flops and the sclk-domain flops all take tclk, but through different
 trees, so a lockup latch (sg13g2_dllrq_1) sits wherever a chain leaves a
 partition or the sclk domain. The scan ports stand in the RTL with their
-outputs tied low until stitching. A partition chain holds about 1,400 flops
+outputs tied low until stitching. At the top each scan output is then the
+AND of its chain's last flop with ``test_mode``, so that it stays low in
+functional mode as in the RTL, since a chain can end on a data flop that
+loads unknown SRAM data after reset. A partition chain holds about 1,400 flops
 (est.). Clock gates are opened by ``scan_en`` and resets are held inactive
 by ``test_mode``, and a shift simulation passes a pattern through each
 chain.
