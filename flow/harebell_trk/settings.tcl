@@ -95,9 +95,11 @@ set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
 # 0.06 to 0.08 ns below this stage, which times the partitions by their views
 # and so takes the input delays' reference pins at the views' latency.
 set eco_hold_margin 0.12
-# No setup margin: with the technology LEF's cut resistances this stage's
-# extraction read the top's worst setup 0.05 ns below sign-off's on release
-# 1.2's layouts (+0.264 against +0.314 ns), on the safe side. Release 1.1 held
-# 0.35 ns here for the 0.16 ns that its extraction, with the database's cuts,
-# read optimistic.
-set eco_setup_margin 0.0
+# With the technology LEF's cut resistances this stage's extraction read the
+# top's worst setup 0.05 ns below sign-off's on release 1.2's layouts (+0.264
+# against +0.314 ns), on the safe side, so the 0.35 ns that release 1.1 held
+# here for its optimistic extraction goes. Flat timing read the paths from
+# cmd_data 0.10 ns below this stage: the ports' budgets count from the mean
+# cclk arrival, which flat timing takes over the partitions' flops as well,
+# so the top repairs to a margin of 0.15 ns.
+set eco_setup_margin 0.15

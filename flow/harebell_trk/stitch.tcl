@@ -214,9 +214,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # The RTL ties the scan outputs low. The tie goes, and an AND with test_mode
-    # at the port takes the end of the chain, so that the port stays low in
-    # functional mode as in the RTL: a chain can end on a data flop that loads
-    # unknown SRAM data after reset.
+    # takes the end of the chain, so that the port stays low in functional mode
+    # as in the RTL: a chain can end on a data flop that loads unknown SRAM data
+    # after reset. A buffer drives the port, since the port buffering leaves
+    # out outputs that are constant in functional mode.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     foreach iterm [$net getITerms] {
@@ -233,12 +234,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbInst_destroy $driver
         }
     }
-    set end [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
-    [$end findITerm A] connect $previous
-    [$end findITerm B] connect $test_mode
+    set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated
+    set end [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+    [$end findITerm A] connect $gated
     [$end findITerm X] connect $net
     set box [[lindex [$port getBPins] 0] getBBox]
-    place_near $end [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 1}]]
+    set place [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 1}]]
+    place_near $gate $place
+    place_near $end $place
     puts "stitch: chain $chain from scan_in\[$chain\] through [$inst getName]/scan_in\[$local\], then $count top flops[expr {$chain == $sample_chain ? " with the [llength $sample_flops] sclk flops" : ""}]"
 }
 global_connect
