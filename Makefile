@@ -257,4 +257,5 @@ clean-build:
 include ci.mk
 include checks/checks.mk
 include checks/ports/ports.mk
+include checks/p_code.mk
 include release.mk

@@ -3,7 +3,7 @@ include tools/checks.mk
 .PHONY: checks check-insertion check-skew check-trunk check-sclk check-enables check-gating \
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing \
 	checks-bad check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
-	check-bad-scan check-bad-reset-x check-bad-flat-timing
+	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-p-code-mutants
 
 CHECKS := build/checks
 CHECKS_LOGS := $(CHECKS)/logs
@@ -60,7 +60,7 @@ checks: check-insertion check-skew check-trunk check-sclk check-enables check-ga
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
-	check-bad-scan check-bad-reset-x check-bad-flat-timing
+	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-p-code-mutants
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)

@@ -1,10 +1,13 @@
 #!/bin/bash
-# build.sh FOLDER COPY: the testbench with the port monitor, on one RTL copy
+# build.sh FOLDER COPY [plain]: the testbench on one RTL copy, with the port
+# monitor unless plain is given
 set -e
 folder=$1/$2
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+monitor=checks/ports/port_monitor.sv
+test "$3" = plain && monitor=
 rm -rf "$folder/obj"
-echo "ports: building the testbench on $2"
+echo "building the testbench on $folder"
 
 verilator --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench --top-module harebell_trk_tb -o bench \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -14,7 +17,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench --top-m
   $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   checks/ports/cells.sv -f "$folder/files.f" tb/trk_model_pkg.sv tb/harebell_trk_tb.sv \
-  checks/ports/port_monitor.sv > "$folder/verilate.log" 2>&1 || { tail -n 20 "$folder/verilate.log"; exit 1; }
+  $monitor > "$folder/verilate.log" 2>&1 || { tail -n 20 "$folder/verilate.log"; exit 1; }
 
 # The testbench's main process becomes one C++ function of about 300,000 lines,
 # which takes over 20 minutes at -O1. Its file is moved to the classes that are

@@ -99,10 +99,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--states", nargs="+", required=True)
+    parser.add_argument("--run", action="append", default=[], help="a run that the design file may lack")
     args = parser.parse_args()
 
     passed = failed = cycles = 0
-    for name, _ in bench_runs():
+    for name, _ in bench_runs(args.run):
         for state in args.states:
             problems = []
             records = {}

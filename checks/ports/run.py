@@ -9,10 +9,12 @@ COPIES = ("release", "current")
 DESIGN = "designs/harebell_trk.json"
 
 
-def bench_runs():
-    """Each run of the testbench as its name (test=workload) and its plusargs."""
+def bench_runs(extra=()):
+    """Each run of the testbench as its name (test=workload) and its plusargs, with
+    the extra runs that the design file does not list."""
     with open(DESIGN) as design:
         plusargs = json.load(design)["bench"]["plusargs"]
+    plusargs += [entry for entry in extra if entry not in plusargs]
     return [(entry.replace("+", "").replace(" ", ","), entry.split()) for entry in plusargs]
 
 
@@ -37,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--states", nargs="+", required=True)
+    parser.add_argument("--run", action="append", default=[], help="a run that the design file may lack")
     args = parser.parse_args()
 
     with open(DESIGN) as design:
@@ -44,7 +47,7 @@ def main():
     for copy in COPIES:
         os.makedirs(os.path.join(args.folder, copy, "runs"), exist_ok=True)
 
-    jobs = [(copy, name, plusargs, state) for name, plusargs in bench_runs() for state in args.states for copy in COPIES]
+    jobs = [(copy, name, plusargs, state) for name, plusargs in bench_runs(args.run) for state in args.states for copy in COPIES]
     print(f"ports: {len(jobs)} runs of the testbench, 4 at a time")
     with ThreadPoolExecutor(4) as pool:
         for line in pool.map(lambda job: simulate(args.folder, *job, period), jobs):
