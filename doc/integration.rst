@@ -57,8 +57,9 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``, each through one
 partition chain and then through the top's flops, with lockup latches where
 a chain leaves a partition or the sclk domain. With ``test_mode`` = 1 the
 root muxes pass ``tclk`` to both clock trees and resets are held inactive.
-``scan_en`` = 1 opens every clock gate. The run record "Release run" gives
-the chain lengths of each release.
+``scan_en`` = 1 opens every clock gate. Each scan output is gated by
+``test_mode`` and reads 0 in functional mode. The run record "Release run"
+gives the chain lengths of each release.
 
 SRAMs
 -----

@@ -975,7 +975,7 @@ take 435,768 um2::
 
 At the frozen height of 510.30 um the core is 2,122.95 um wide, or 2,123.04 um
 on the 0.48 um site. The outline is then 2,132.64 x 525.42 um
-(1,120,522 um2), within the bound of 1,130,700 um2.
+(1,120,532 um2), within the bound of 1,130,700 um2.
 
 ================================= ===================== =====================
 figure                            release 1.1           release 2.0
@@ -987,7 +987,7 @@ layout growth, g                  0.063                 0.063
 utilization target                52 %                  52 %
 core                              2,081.76 x 510.30 um  2,123.04 x 510.30 um
 outline                           2,091.36 x 525.42 um  2,132.64 x 525.42 um
-outline area                      1,098,842 um2         1,120,522 um2
+outline area                      1,098,842 um2         1,120,532 um2
 ================================= ===================== =====================
 
 The partition keeps its height, so the channels between partitions stay at

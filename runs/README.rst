@@ -319,3 +319,63 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 227,391
      - ``release.rst``
+   * - 30
+     - trk_group
+     - whole sign-off, FAIL (record only; bench without p_code)
+     - +0.145
+     - 0
+     - +0.096
+     - 8 tracks
+     - 0, 0
+     - 462,465
+     - ``release2.rst``
+   * - 31
+     - trk_group
+     - whole sign-off with --record, PASS
+     - +0.145
+     - 0
+     - +0.096
+     - 8 tracks
+     - 0, 0
+     - 462,465
+     - ``release2.rst``
+   * - 32
+     - harebell_trk
+     - own checks, FAIL (scan_out[3] unknown after reset)
+     - +0.220
+     - 0
+     - +0.085
+     - 99 tracks
+     - 0
+     - 224,904
+     - ``release2.rst``
+   * - 33
+     - harebell_trk
+     - own checks, PASS (scan outputs behind AND with test_mode)
+     - +0.318
+     - 0
+     - +0.084
+     - 99 tracks
+     - 0
+     - 226,512
+     - ``release2.rst``
+   * - 34
+     - harebell_trk
+     - own checks PASS; whole sign-off with --record, FAIL (port buffers at scan outputs)
+     - +0.113
+     - 0
+     - +0.116
+     - 99 tracks
+     - 0, 0
+     - 226,967
+     - ``release2.rst``
+   * - 35
+     - harebell_trk
+     - own checks and whole sign-off with --record, PASS
+     - +0.146
+     - 0
+     - +0.099
+     - 88 tracks
+     - 0, 0
+     - 225,062
+     - ``release2.rst``
