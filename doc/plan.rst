@@ -1007,10 +1007,12 @@ therefore repaired the top to a setup margin of 0.35 ns. With the LEF's
 values the two extractions agree within 1 % in resistance, and on
 release 1.2's layouts the stage read the top's setup 0.05 ns below
 sign-off's, on the safe side (run record "Functional ECO of release 1.2",
-Extraction against sign-off). Both levels now repair setup to zero slack.
-The top repairs hold to 0.12 ns, because flat timing of release 2.0's first
-build read the hold of the paths from ``cmd_data`` into ``u_cmd`` 0.06 to
-0.08 ns below this stage, which times the partitions by their views.
+Extraction against sign-off). The partition repairs setup to zero slack.
+The top repairs setup to 0.15 ns and hold to 0.12 ns, because flat timing of
+release 2.0's first builds read the paths from ``cmd_data`` into ``u_cmd``
+0.10 ns (setup) and 0.06 to 0.08 ns (hold) below this stage, which times the
+partitions by their views: the command ports' budgets count from the mean
+cclk arrival, which flat timing takes over the partitions' flops as well.
 
 ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~

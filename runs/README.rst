@@ -379,3 +379,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 225,062
      - ``release2.rst``
+   * - 36
+     - trk_group
+     - release 2.0 run, make signoff from a clean checkout, PASS
+     - +0.145
+     - 0
+     - +0.096
+     - 8 tracks
+     - 0, 0
+     - 462,465
+     - ``release.rst``
+   * - 37
+     - harebell_trk
+     - release 2.0 run, make signoff from a clean checkout, PASS
+     - +0.146
+     - 0
+     - +0.099
+     - 88 tracks
+     - 0, 0
+     - 225,062
+     - ``release.rst``

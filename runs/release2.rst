@@ -82,8 +82,8 @@ mode, and the AND made the scan outputs so. The stitch now puts a buffer
 (sg13g2_buf_2) between each AND and its port. Every other check of run 34
 passed, the levels check and DRC and LVS of the top included.
 
-Flat hold at the command inputs
--------------------------------
+Flat timing at the command inputs
+---------------------------------
 
 Run 33's flat timing passed, but with little hold margin at the fast corner:
 
@@ -136,13 +136,17 @@ Extraction against sign-off
 ---------------------------
 
 The repair stage now sets every cut to the technology LEF's resistance before
-it extracts, and the top carries no setup margin (release 1.1: 0.35 ns).
+it extracts, and the top's setup margin is 0.15 ns, from the flat check's
+difference above, instead of release 1.1's 0.35 ns.
 
-=============== =================== ===================
-level           repair stage setup  sign-off setup
-=============== =================== ===================
-``trk_group``   +0.116 ns           +0.145 ns (run 30)
-=============== =================== ===================
+================ =================== ===================
+level            repair stage setup  sign-off setup
+================ =================== ===================
+``trk_group``    +0.116 ns           +0.145 ns (runs 30, 31, 36)
+``harebell_trk`` +0.139 ns           +0.146 ns (runs 35, 37)
+================ =================== ===================
 
-The stage read the partition 0.03 ns below sign-off, on the safe side, as on
-release 1.2's layouts.
+The stage read the partition 0.03 ns and the top 0.01 ns below sign-off, on
+the safe side, as on release 1.2's layouts. The top's figure is the stage's
+after its repair to a 0.15 ns margin, which the flat check, not sign-off,
+asked for (Flat timing at the command inputs, above).
