@@ -80,7 +80,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/harebell_trk/func.sdc",
-      "constraints/harebell_trk/shift.sdc"
+      "constraints/harebell_trk/shift.sdc",
+      "constraints/harebell_trk/capture.sdc"
     ]
   },
   "inc": [],

@@ -68,7 +68,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/trk_group/func.sdc",
-      "constraints/trk_group/shift.sdc"
+      "constraints/trk_group/shift.sdc",
+      "constraints/trk_group/capture.sdc"
     ]
   },
   "inc": [],

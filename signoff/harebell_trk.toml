@@ -15,6 +15,10 @@ sdc = ["constraints/harebell_trk/func.sdc"]
 name = "shift"
 sdc = ["constraints/harebell_trk/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/harebell_trk/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -38,7 +42,7 @@ figure = "power_mw"
 max = 55.0
 
 # Outside their own mode the ports keep the budgets of the interface beside them,
-# so that no port is unconstrained in either mode.
+# so that no port is unconstrained in any mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -47,18 +51,18 @@ output_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = "smp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 11.0]
 
 [[timing.port]]
 name = "cmd_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = "meas_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 4.2]
 

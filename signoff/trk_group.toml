@@ -14,6 +14,10 @@ sdc = ["constraints/trk_group/func.sdc"]
 name = "shift"
 sdc = ["constraints/trk_group/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/trk_group/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -55,7 +59,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 

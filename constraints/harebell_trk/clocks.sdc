@@ -1,5 +1,6 @@
 # The trk_clock_mux at the root of each tree selects tclk when test_mode is 1, so
-# in shift mode tclk alone is defined and reaches every register through both muxes.
+# in shift and capture modes tclk alone is defined and reaches every register
+# through both muxes, and the two trees are one clock.
 if {$mode eq "func"} {
     create_clock -name cclk -period 8.333 [get_ports cclk]
     create_clock -name sclk -period 24.437 [get_ports sclk]

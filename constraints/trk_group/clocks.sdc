@@ -1,4 +1,5 @@
-# in shift mode the root mux of the top sends tclk down the cclk tree, so tclk enters on the cclk port
+# in shift and capture modes the root mux of the top sends tclk down the cclk tree,
+# so tclk enters on the cclk port
 if {$mode eq "func"} {
     set clock cclk
     create_clock -name cclk -period 8.333 [get_ports cclk]
