@@ -122,19 +122,32 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key
 
 $(BUILD)/9_route.def $(BUILD)/9_route.v: $(BUILD)/9_route.odb
 
-# Repair on the routed database with extracted wires, shift mode first and then
-# functional mode. Only new and resized cells move, and only their nets are
-# routed again. Outside the release, a margin may be given for a trial.
+# Repair on the routed database with extracted wires, a round for each mode:
+# shift, capture, then functional. Only new and resized cells move, and only
+# their nets are routed again. The result is then read in every mode, so that no
+# round leaves another mode missing. Outside the release, a margin may be given
+# for a trial.
 ECO_HOLD_MARGIN ?=
+ECO_MODES := shift capture func
 $(BUILD)/10_eco.key: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/common/eco.tcl $(LAYOUT_HOOKS),$(ECO_HOLD_MARGIN) $(TOOL_VERSIONS))
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/common/eco.tcl flow/common/modes.tcl $(LAYOUT_HOOKS),$(ECO_HOLD_MARGIN) $(TOOL_VERSIONS))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.key
-	@rm -f $(BUILD)/10_eco_shift.odb
-	$(call run,ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/common/eco.tcl,$(LOGS)/10_eco_shift.log),10_eco_shift)
-	@grep -E '^eco:' $(LOGS)/10_eco_shift.log
-	$(call run,ECO_MODE=func ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/common/eco.tcl,$(LOGS)/10_eco_func.log),10_eco_func)
-	@grep -E '^eco:' $(LOGS)/10_eco_func.log
+	@rm -f $(foreach mode,$(filter-out func,$(ECO_MODES)),$(BUILD)/10_eco_$(mode).odb)
+	$(foreach mode,$(ECO_MODES),$(call eco_round,$(mode)))
+	$(foreach mode,$(ECO_MODES),$(call eco_modes,$(mode)))
+
+define eco_round
+$(call run,ECO_MODE=$(1) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/common/eco.tcl,$(LOGS)/10_eco_$(1).log),10_eco_$(1))
+@grep -E '^eco:' $(LOGS)/10_eco_$(1).log
+
+endef
+
+define eco_modes
+$(call run,ECO_MODE=$(1) $(call layout,flow/common/modes.tcl,$(LOGS)/10_eco_modes_$(1).log),10_eco_modes_$(1))
+@grep -E '^modes:' $(LOGS)/10_eco_modes_$(1).log
+
+endef
 
 $(BUILD)/10_eco.def $(BUILD)/10_eco.v: $(BUILD)/10_eco.odb
 

@@ -13,8 +13,8 @@ set mode $::env(ECO_MODE)
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set input [dict get {shift 9_route func 10_eco_shift} $mode]
-set output [dict get {shift 10_eco_shift func 10_eco} $mode]
+set input [dict get {shift 9_route capture 10_eco_shift func 10_eco_capture} $mode]
+set output [dict get {shift 10_eco_shift capture 10_eco_capture func 10_eco} $mode]
 load_stage $input
 set_routing_layers {*}$eco_routing_layers
 foreach {layer share} $layer_adjustments {
@@ -82,6 +82,37 @@ proc summary {label} {
     puts [format "eco: %s %s setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
         $::mode $label [worst_slack -max] [worst_slack -min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    foreach corner $::flow_corners {
+        puts [format "eco: %s %s %s corner setup %.3f ns, hold %.3f ns" $::mode $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+
+# Capture mode alone times scan_en, so its paths to the clock gates' test enables
+# are written out before and after repair, the regional gates' first.
+proc report_scan_enable {label} {
+    if {$::mode ne "capture"} return
+    set gates [get_pins -quiet {u_clock_gate*.u_icg/SCE}]
+    set all [get_pins -quiet -hierarchical */SCE]
+    set out $::reports/${::output}_scan_enable_$label.rpt
+    file delete $out
+    foreach corner $::flow_corners {
+        foreach {delay pins} [list max $gates min $gates max $all min $all] {
+            if {![llength $pins]} continue
+            report_checks -path_delay $delay -corner $corner -from [get_ports scan_en] -to $pins \
+                -format full_clock_expanded -digits 3 >> $out
+        }
+    }
+    if {[llength $gates]} {
+        foreach corner $::flow_corners {
+            set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner \
+                -from [get_ports scan_en] -to $gates] 0] slack]
+            set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner \
+                -from [get_ports scan_en] -to $gates] 0] slack]
+            puts [format "eco: capture %s %s corner scan_en to the regional gates setup %.3f ns, hold %.3f ns" \
+                $label $corner $setup $hold]
+        }
+    }
 }
 
 # master, place and orientation of every cell, and the pins of every net
@@ -140,6 +171,11 @@ set reports $build/reports
 file mkdir $reports
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_hold_before.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_setup_before.rpt
+report_scan_enable before
+
+# the endpoints that the hold repair will pad
+report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 -endpoint_path_count 1 \
+    -format end -digits 3 > $reports/${output}_hold_endpoints.rpt
 
 # Fill comes out so that new cells find room, and every cell that is there stays
 # where it is unless the repair resizes it.
@@ -246,5 +282,6 @@ if {$mode eq "func"} {
 
 read_extracted ${output}_after
 summary after
+report_scan_enable after
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_hold_after.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${output}_setup_after.rpt

@@ -48,6 +48,12 @@ proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
 
+# scan_en is held only by the level above, which times it in capture mode, so the
+# views carry its arcs to the scan enables and clock gates
+if {[llength [get_ports -quiet scan_en]]} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 report_clock_latency -digits 3
 report_worst_slack -max -digits 3

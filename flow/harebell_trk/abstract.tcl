@@ -36,8 +36,10 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$partition.lef
 }
 
-# from the partition's own constraints and its placed or routed wires
+# from the partition's own constraints, with scan_en free as in the routed views,
+# and its placed or routed wires
 read_sdc constraints/$partition/func.sdc
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $abstract_dir/${partition}_$corner.lib
