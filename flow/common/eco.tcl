@@ -89,11 +89,12 @@ proc summary {label} {
 }
 
 # Capture mode alone times scan_en, so its paths to the clock gates' test enables
-# are written out before and after repair, the regional gates' first.
+# and the partitions' scan enables are written out before and after repair, the
+# regional gates' first.
 proc report_scan_enable {label} {
     if {$::mode ne "capture"} return
     set gates [get_pins -quiet {u_clock_gate*.u_icg/SCE}]
-    set all [get_pins -quiet -hierarchical */SCE]
+    set all [concat [get_pins -quiet -hierarchical */SCE] [get_pins -quiet */scan_en]]
     set out $::reports/${::output}_scan_enable_$label.rpt
     file delete $out
     foreach corner $::flow_corners {
