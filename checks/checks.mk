@@ -11,7 +11,7 @@ CHECKS_BAD := $(CHECKS)/bad
 CHECKS_TOP_BUILD := build/harebell_trk
 CHECKS_PARTITION_BUILD := build/trk_group
 CHECKS_CORNERS := slow fast
-CHECKS_MODES := func shift
+CHECKS_MODES := func shift capture
 
 # the partition's routed netlist and the parasitics that its views were written from
 CHECKS_PARTITION_NETLIST := $(CHECKS_PARTITION_BUILD)/10_eco.v
@@ -57,10 +57,10 @@ $(CHECKS)/harebell_trk_%.v: check-inputs
 	@CHECK_DB=$(CHECKS_TOP_BUILD)/$*.odb CHECK_NETLIST=$@ CHECK_SPEF=$(CHECKS)/harebell_trk_$*.spef $(call checks_layout,checks/write_netlist.tcl,$(CHECKS_LOGS)/netlist_$*.log)
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
-	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing
+	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
-	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-p-code-mutants
+	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)
@@ -270,3 +270,5 @@ $(CHECKS_BAD)/timing/flat_%.tsv: $(CHECKS_BAD)/top_clock.v
 
 check-bad-flat-timing: $(CHECKS_BAD_TIMING) $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS)/timing/views_$(run).tsv)
 	$(call checks_expect_failure,python3 checks/timing_report.py $^,$(CHECKS_BAD)/flat_timing.log)
+	@grep -q '^FAIL flat_timing scan_en slow' $(CHECKS_BAD)/flat_timing.log || { echo "the check failed, but not on the scan enable"; exit 1; }
+include checks/capture.mk

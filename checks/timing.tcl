@@ -59,9 +59,38 @@ proc total_negative {delay} {
     return $total
 }
 
+# scan_en is timed in capture mode alone: its worst setup and hold at the regional
+# gates' test enables, and at every scan enable and test enable
+proc worst_from_scan_enable {delay pins} {
+    if {![llength $pins]} {
+        return [list NaN none]
+    }
+    set ends [find_timing_paths -path_delay $delay -from [get_ports scan_en] -to $pins \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return [list NaN none]
+    }
+    set end [lindex $ends 0]
+    list [format %.4f [sta::time_sta_ui [$end slack]]] [get_full_name [$end pin]]
+}
+
+set scan_enable {}
+if {$mode eq "capture"} {
+    set regional [get_pins -quiet {u_clock_gate*.u_icg/SCE}]
+    set enables [get_pins -quiet -hierarchical */SCE]
+    if {$side eq "views"} {
+        set enables [concat $enables [get_pins -quiet [lmap copy $partitions {string cat $copy /scan_en}]]]
+    }
+    foreach pins [list $regional $enables] {
+        lappend scan_enable {*}[worst_from_scan_enable max $pins] {*}[worst_from_scan_enable min $pins]
+    }
+    report_checks -path_delay min_max -from [get_ports scan_en] -to $regional -format full_clock_expanded \
+        -digits 3 > $reports/${name}_scan_enable.rpt
+}
+
 set out [open $::env(CHECK_OUT) w]
 puts $out [join [list $side $mode $corner \
     [format %.4f [worst_slack -max]] [format %.4f [total_negative max]] [worst_endpoint max] \
     [format %.4f [worst_slack -min]] [format %.4f [total_negative min]] [worst_endpoint min] \
-    {*}[worst_through max $boundary] {*}[worst_through min $boundary]] \t]
+    {*}[worst_through max $boundary] {*}[worst_through min $boundary] {*}$scan_enable] \t]
 close $out

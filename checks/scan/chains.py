@@ -8,6 +8,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 LATCH = re.compile(r"sg13g2_dl[lh]\w+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
+AND_GATE = re.compile(r"sg13g2_and2_\w+")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
 
@@ -179,6 +180,73 @@ class Tracer:
         return {"flops": forward + backward, "inverted": inverted, "complete": complete, "fault": fault}
 
 
+class Order(Tracer):
+    """Chain elements in shift order, with the partitions' chains spliced in."""
+
+    def __init__(self, modules):
+        super().__init__(modules)
+        self.orders = {}
+
+    def from_port(self, module, net, port):
+        while net != port:
+            if net not in module.drivers:
+                return False
+            instance, pin = module.drivers[net]
+            if not BUFFER.fullmatch(module.instances[instance]["cell"]):
+                return False
+            net = module.instances[instance]["pins"].get("A")
+        return True
+
+    # the top's scan outputs pass an AND with test_mode
+    def chain_loads(self, module, net, inverted=False):
+        found = super().chain_loads(module, net, inverted)
+        for instance, pin in module.loads.get(net, []):
+            cell = module.instances[instance]["cell"]
+            pins = module.instances[instance]["pins"]
+            if AND_GATE.fullmatch(cell) and pin in ("A", "B"):
+                other = pins.get("B" if pin == "A" else "A")
+                if other and self.from_port(module, other, "test_mode") and pins.get("X"):
+                    found += Tracer.chain_loads(self, module, pins["X"], inverted)
+        return found
+
+    def elements(self, module_name, chain):
+        key = (module_name, chain)
+        if key in self.orders:
+            return self.orders[key]
+        module = self.modules[module_name]
+        flops = []
+        net = f"scan_in[{chain}]"
+        inverted = False
+        seen = set()
+        while True:
+            loads = self.chain_loads(module, net, inverted)
+            if len(loads) != 1:
+                raise ValueError(f"{module_name} chain {chain}: {net} feeds {len(loads)} chain elements")
+            kind, element, inverted = loads[0]
+            if kind == "out":
+                if element != f"scan_out[{chain}]":
+                    raise ValueError(f"{module_name} chain {chain}: ends at {element}")
+                break
+            if element in seen:
+                raise ValueError(f"{module_name} chain {chain}: loops at {element}")
+            seen.add(element)
+            if kind == "partition":
+                instance, pin = element
+                index = int(pin[len("scan_in["):-1])
+                inner, inner_inverted = self.elements(module.instances[instance]["cell"], index)
+                flops += [(f"{instance}/{name}", parity ^ inverted) for name, parity in inner]
+                inverted ^= inner_inverted
+                net = module.instances[instance]["pins"][f"scan_out[{index}]"]
+                continue
+            if kind == "flop":
+                flops.append((element, inverted))
+            net = module.instances[element]["pins"].get("Q")
+            if net is None:
+                raise ValueError(f"{module_name} chain {chain}: {element} has no Q")
+        self.orders[key] = (flops, inverted)
+        return self.orders[key]
+
+
 def prepare(args):
     modules = parse(args.netlist)
     tracer = Tracer(modules)
@@ -195,6 +263,28 @@ def prepare(args):
     print(f"chains: {chains}, {counted} of {total} scan flops")
     with open(args.out + ".total", "w") as summary:
         summary.write(f"{chains} {counted} {total}\n")
+
+
+def order(args):
+    modules = parse(args.netlist)
+    if args.top not in modules or "scan_in" not in modules[args.top].ports:
+        print(f"FAIL scan_order: {args.top} has no scan_in port")
+        return 1
+    chains = (modules[args.top].ports["scan_in"][1] or 0) + 1
+    walker = Order(modules)
+    with open(args.out, "w") as listing:
+        listing.write("chain\tposition\tload_inverted\tunload_inverted\tflop\n")
+        for chain in range(chains):
+            try:
+                flops, inverted = walker.elements(args.top, chain)
+            except ValueError as fault:
+                print(f"FAIL scan_order: {fault}")
+                return 1
+            for position, (name, parity) in enumerate(flops):
+                flop = name.replace("\\", "")
+                listing.write(f"{chain}\t{position}\t{int(parity)}\t{int(parity ^ inverted)}\t{flop}\n")
+            print(f"chain {chain}: {len(flops)} flops in order")
+    return 0
 
 
 def judge(args):
@@ -225,6 +315,10 @@ def main():
     command.add_argument("--top", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("netlist", nargs="+")
+    command = commands.add_parser("order")
+    command.add_argument("--top", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("netlist", nargs="+")
     command = commands.add_parser("judge")
     command.add_argument("--level", required=True)
     command.add_argument("--summary", required=True)
@@ -233,6 +327,8 @@ def main():
     if args.command == "prepare":
         prepare(args)
         return 0
+    if args.command == "order":
+        return order(args)
     return judge(args)
 
 

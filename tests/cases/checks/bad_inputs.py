@@ -71,11 +71,13 @@ def regional_gate(netlist, partition):
 
 def top_clock(args):
     """The trunk to the third partition's gate made 6 delay cells longer, the
-    second gate's enable 12 longer, and one sclk flop's clock 6 longer."""
+    second gate's enable 12 longer, the fourth gate's test enable 120 longer, and
+    one sclk flop's clock 6 longer."""
     netlist = Netlist(args.top, "harebell_trk", [args.partition])
     copies = netlist.partitions()
     netlist.delay(regional_gate(netlist, copies[2]), "CLK", 6, "bad_trunk")
     netlist.delay(regional_gate(netlist, copies[1]), "GATE", 12, "bad_enable")
+    netlist.delay(regional_gate(netlist, copies[3]), "SCE", 120, "bad_scan_enable")
     for name, instance in sorted(netlist.module.instances.items()):
         if not SCAN_FLOP.fullmatch(instance["cell"]) and not instance["cell"].startswith("sg13g2_df"):
             continue
