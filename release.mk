@@ -35,7 +35,7 @@ handoff:
 HANDOFF_BUILD ?= build
 HANDOFF_LEVELS := trk_group harebell_trk
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_SLEWS := 0.1 0.4
 HANDOFF_LOGS := $(HANDOFF)/logs
 

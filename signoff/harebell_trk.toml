@@ -85,7 +85,7 @@ from = ["u_capture.sclk_toggle", "u_capture.overrun_toggle"]
 reason = "toggle flops of sclk activity and capture overruns, read by their changes"
 
 # rst_n is asserted asynchronously and released through a synchronizer in each
-# domain. test_mode bypasses them in shift mode, so the entry holds in func alone.
+# domain. test_mode bypasses them in the test modes, so the entry holds in func alone.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

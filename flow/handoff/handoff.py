@@ -11,7 +11,7 @@ from pathlib import Path
 
 LEVELS = ("trk_group", "harebell_trk")
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 PHYSICAL_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna|tap)\w*")
 
 
@@ -208,7 +208,7 @@ def describe(level, name):
     if name.endswith(".sdc"):
         return "constraints", "-", stem.rsplit("_", 1)[1]
     if name == "clock_latency.rst":
-        return "clock latency", "slow, typ, fast", "func, shift"
+        return "clock latency", "slow, typ, fast", "func, shift, capture"
     if name == "trunk_latency.rst":
         return "trunk latency at the regional gates", "slow, fast", "func"
     if name == "liberty_check.rst":
