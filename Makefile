@@ -149,6 +149,15 @@ $(call run,ECO_MODE=$(1) $(call layout,flow/common/modes.tcl,$(LOGS)/10_eco_mode
 
 endef
 
+# The read-back must stop on the routed database before repair, which misses
+# hold in shift mode at the top.
+.PHONY: eco-modes-bad
+eco-modes-bad: $(BUILD)/10_eco.odb
+	@if ECO_MODE=shift MODES_STAGE=9_route MODES_PARASITICS=eco/10_eco_shift_before \
+		$(call layout,flow/common/modes.tcl,$(LOGS)/modes_bad.log); then \
+		echo "the read-back passed the unrepaired database"; exit 1; fi
+	@grep -E '^(modes:|FLOW-ERROR)' $(LOGS)/modes_bad.log
+
 $(BUILD)/10_eco.def $(BUILD)/10_eco.v: $(BUILD)/10_eco.odb
 
 # timing on the extracted routes

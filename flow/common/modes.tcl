@@ -7,9 +7,15 @@ foreach script $level_scripts {
 # every mode at both corners, on the parasitics of the last round, and a mode
 # that a later round left missing stops the flow.
 set mode $::env(ECO_MODE)
-load_stage 10_eco
+set stage 10_eco
+set parasitics eco/10_eco_after
+if {[info exists ::env(MODES_STAGE)]} {
+    set stage $::env(MODES_STAGE)
+    set parasitics $::env(MODES_PARASITICS)
+}
+load_stage $stage
 foreach corner $flow_corners {
-    read_spef -corner $corner $build/eco/10_eco_after_$corner.spef
+    read_spef -corner $corner $build/${parasitics}_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints $mode
@@ -25,6 +31,6 @@ foreach corner $flow_corners {
 }
 if {[llength $missed]} {
     report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -digits 3 \
-        > $build/reports/10_eco_modes_$mode.rpt
-    stop "the repaired database misses in $mode mode at the [join $missed { and }] corner, see $build/reports/10_eco_modes_$mode.rpt"
+        > $build/reports/${stage}_modes_$mode.rpt
+    stop "$stage misses in $mode mode at the [join $missed { and }] corner, see $build/reports/${stage}_modes_$mode.rpt"
 }

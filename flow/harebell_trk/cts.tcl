@@ -146,10 +146,33 @@ while 1 {
     estimate_parasitics -placement
 }
 puts [format "trunk: %d buffers ahead of the tap, the top's leaves %.3f ns from the partitions' at the slow corner" $padding $gap]
+
+# In the test modes tclk reaches the sclk tree through its root mux at the west
+# edge, well ahead of the cclk tree's leaves. With scan_en timed in capture mode
+# every flop is a port register, which must lie within 3 % of tclk's period
+# (1.2 ns) of their mean arrival. The sclk tree therefore starts behind a few
+# buffers past its root mux, never at the mux. Their number is set from the
+# routed reading, because this stage's estimate of tclk's long route to the mux
+# is 1.1 ns off.
+set sample_mux [$block findInst u_sclk_mux.u_mux]
+for {set count 0} {$count < $sample_delay_buffers} {incr count} {
+    set loads [lmap iterm [[[$sample_mux findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    lassign [[$sample_mux findITerm X] getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
+        -buffer_name sample_delay -net_name sample_delayed \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]]
+}
+estimate_parasitics -placement
+puts "sclk: $sample_delay_buffers buffers past the root mux"
 detailed_placement
 
 # the trunk kept from repair, up to the tap, whose net now carries the tree
 set_dont_touch [get_cells trunk_*]
+if {$sample_delay_buffers} {
+    set_dont_touch [get_cells sample_delay*]
+}
 set_dont_touch [get_nets [concat [$root_net getName] [lrange $trunk_nets 0 end-1]]]
 estimate_parasitics -placement
 report_clock_targets tree

@@ -72,6 +72,11 @@ set trunk_offset 20.0
 set trunk_layers Metal5-TopMetal1
 set delay_buffer sg13g2_buf_2
 set trunk_padding_limit 40
+# Buffers past the sclk root mux. Sign-off read the sclk leaves 1.27 ns ahead of
+# the mean tclk arrival at the top's port registers without them (bound 1.2 ns),
+# and two routed builds of the same flow read this 0.21 ns apart, so the tree
+# waits about 0.3 ns at the slow corner.
+set sample_delay_buffers 3
 
 # clock trees below the trunk
 set cts_cluster_size 8
