@@ -370,3 +370,76 @@ in every case worked. Four faults were found.
      - The ECO section names it as the running and shadow sets of
        ``trk_group``.
      - Harebell-TRK plan, Release 2.0, which names it
+
+Release 2.1 review
+------------------
+
+The plan's section on the scan capture mode (Harebell-TRK plan, Release 2.1:
+scan capture mode) was reviewed once before the work began, by one reviewer
+who had the requirements, the plan, and read access to release 2.0's
+constraints, RTL and sign-off configurations, and who looked for faults at
+mode changes, limits and errors. Three faults were found, and the plan was
+fixed for each. The reviewer also found these sound: each crossing timed as a
+tclk path with no exception, the resets held inactive by ``test_mode`` so that
+capture has no recovery or removal path, the regional enable path unchanged
+from functional mode, the partition's capture mode as its functional paths on
+tclk, and leaving launch-on-capture out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - With ``scan_en`` held at 0 by case analysis in capture mode, as it is
+       held at 1 in shift mode, its net is timed in no mode. A late fall at
+       a regional gate's test enable passes the capture pulse to a whole
+       partition, and an early rise after the pulse lets the latest leaves
+       (4.3 ns behind the pin at the slow corner) take their scan input.
+     - high
+     - In capture mode only ``test_mode`` is held. ``scan_en`` is a timed
+       input with the scan ports' budget of 10 ns from the mean tclk
+       arrival, to each scan enable and clock gate test enable.
+     - Sign-off in capture mode at both levels (runs 38
+       and 40), and the flat timing check in capture mode at
+       both corners, which reports the worst setup and hold from
+       ``scan_en`` at the regional gates' test enables and fails on a
+       netlist whose fourth regional gate's test enable is 120 delay cells
+       late
+   * - G2
+     - Shift loads the SRAMs' enables and addresses at random, so in capture
+       the 352 registers beside the read ports (ring, dump buffer, the
+       partitions' state and accumulator words) take unknown data. A
+       capture simulation whose expected values come from anywhere but the
+       netlist then cannot pass honestly.
+     - medium
+     - The SRAM outputs are unknown in test mode, and the registers at the
+       read ports are masked in the capture simulation. Holding the macros
+       idle in test mode needs an RTL change and is listed as a known
+       limit.
+     - The capture simulation on each level's routed netlist (runs
+       38 and 40), with those registers masked and every other
+       flop compared with the RTL, and the README's known limits
+   * - G3
+     - Delay at the test input of the sclk root mux, as first planned, moves
+       shift mode too. With the trees balanced, the chain hops from cclk to
+       sclk, which have no lockup latch, and the synchronizer inputs from
+       cclk to sclk lose 0.1 to 0.5 ns of hold at the slow corner. The
+       planned gap of 2.9 ns also left out tclk's route to the sclk mux.
+     - medium
+     - No delay at a root mux. The synchronizers' first stages are not scan
+       flops, so the crossings are already timed for hold in shift mode and
+       padded there by the repair stage (run record "Hold in shift mode").
+       The repair stage reads capture mode beside the other two.
+     - Sign-off in shift and capture modes at the top at both corners (run
+       40), the flat timing check in both test modes, and the
+       repair stage's read-back of each mode at both corners. The sclk tree
+       starts behind three buffers past its root mux, not at the mux, so
+       that its leaves stay within sign-off's 1.2 ns of the mean tclk
+       arrival in the test modes (0.84 ns in run 40, 1.27 ns without them
+       in run 39); shift hold before repair improved with them (record
+       "Capture mode of release 2.1")

@@ -20,8 +20,8 @@ the top's logic, on Metal2. The port timing that the block was closed
 against is given in Harebell-TRK plan, Timing budgets: samples 11.0 ns
 maximum and 1.0 ns minimum at the pins against the forwarded ``sclk``,
 command inputs 3.8 ns and measurement outputs 4.2 ns from the mean cclk
-arrival, scan ports 10 ns on ``tclk``, each driven by a ``sg13g2_buf_4`` and
-loaded with 20 fF.
+arrival, scan ports 10 ns on ``tclk`` (``scan_en`` among them in capture
+mode), each driven by a ``sg13g2_buf_4`` and loaded with 20 fF.
 
 Keep-out
 --------
@@ -50,34 +50,101 @@ is forwarded by the RF front end with the samples and is asynchronous to
 ``cclk``. ``rst_n`` is asserted asynchronously and released inside the block
 through a synchronizer in each domain.
 
-Scan
-----
+Scan test
+---------
 
-Eight chains run from ``scan_in[n]`` to ``scan_out[n]``, each through one
-partition chain and then through the top's flops, with lockup latches where
-a chain leaves a partition or the sclk domain. With ``test_mode`` = 1 the
-root muxes pass ``tclk`` to both clock trees and resets are held inactive.
-``scan_en`` = 1 opens every clock gate. Each scan output is gated by
-``test_mode`` and reads 0 in functional mode. The run record "Release run"
-gives the chain lengths of each release.
+The block is tested through eight scan chains on ``tclk``. A pattern is
+shifted in, one capture cycle is applied and the result is shifted out, as
+Harebell-TRK interface, Scan test specifies. With ``test_mode`` at 1 the root
+muxes pass ``tclk`` to both clock trees and the resets are held inactive, so
+``rst_n`` has no effect. Each mode is timed by constraints of its own, which
+are handed off.
+
+======= ============= =========== ==================== ===========================
+mode    ``test_mode`` ``scan_en`` clocks               constraints
+======= ============= =========== ==================== ===========================
+func    0             0           ``cclk``, ``sclk``   ``<level>_func.sdc``
+shift   1             1           ``tclk``, both trees ``<level>_shift.sdc``
+capture 1             timed       ``tclk``, both trees ``<level>_capture.sdc``
+======= ============= =========== ==================== ===========================
+
+In shift mode ``scan_en`` is held at 1. In capture mode it is timed like
+``scan_in``, 10 ns from the mean ``tclk`` arrival, to each scan enable and
+clock gate test enable, the four regional gates included. The functional
+ports keep their budgets on ``tclk`` in both test modes.
+
+================= ===== ===================================================
+port              dir   use
+================= ===== ===================================================
+``tclk``          in    test clock, 25 MHz
+``test_mode``     in    1 throughout the test
+``scan_en``       in    1 to shift, 0 in the capture cycle
+``scan_in[7:0]``  in    chain inputs
+``scan_out[7:0]`` out   chain outputs, each the AND of its chain's last
+                        element with ``test_mode``, so 0 in functional mode
+================= ===== ===================================================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 2g and 2g+1 pass
+through the two chains of partition ``u_group<g>`` and then through the
+top's flops, with lockup latches where a chain leaves a partition or the
+sclk domain.
+
+=================== ========================= ==================
+chain               count                     length (flops)
+=================== ========================= ==================
+block               8                         2,086 or 2,087
+partition           2 in each ``trk_group``   1,832
+=================== ========================= ==================
+
+The SRAMs' enables and addresses come from scan-loaded flops, so in both test
+modes the macros are read and written at random, including a read and a
+write of one address on a two-port macro, and their contents are lost.
+Their read data are unknown to any pattern, so the registers beside the read
+ports capture unknown values and must be masked in the expected values. The
+capture simulation of each level's routed netlist masks them.
+
+=============================== ====== ============================== =============
+register                        bits   read port                      masked flops
+=============================== ====== ============================== =============
+``u_slot_ctrl.state_capture``   32     ``u_state_sram``, a partition  4 x 32
+``u_slot_ctrl.acc_capture``     32     ``u_acc_sram``, a partition    4 x 32
+``u_ring_reader.ring_word_q``   32     ``u_ring``                     32
+``u_dump.buffer_word_q``        64     ``u_dump_buffer``              64
+=============================== ====== ============================== =============
+
+That is 64 flops in each partition and 352 in the block, of its 16,692. A
+flop is masked where an SRAM output reaches it through logic alone, and the
+simulation finds no other flop left unknown by the SRAMs (Harebell-TRK own
+checks, Capture).
+
+The macros are not held idle in test mode, since that would need a change
+of the RTL, and the README lists this among the known limits. A scan test
+leaves the registers and SRAMs in arbitrary states, so functional use
+begins with a reset (Harebell-TRK interface, Resets).
+
+There is no launch-on-capture (at-speed) mode, because the specification
+gives no clock for one. The capture cycle runs at the 25 MHz of ``tclk``, so
+transition faults are not tested.
 
 SRAMs
 -----
 
 The SRAMs are the kit's RM_IHPSG13 macros. Their BIST ports are tied off and
 their delay pins are tied to 1, so no memory test reaches them from the
-block's ports.
+block's ports. In the scan test they are read and written at random (Scan
+test).
 
 Hand-off views
 --------------
 
 Every view is made from the routed database of its level after the repair on
-the extracted wires. Release 2.0's hand-off is made by ``make handoff`` on
-the build of its release run, in which both levels come from the RTL, and
-the run record "Release run" names the commit and the layouts of each
-release's hand-off. ``build/handoff/MANIFEST`` lists each file with its
-level, kind, corner and mode, the commit of the checkout that made it
-(marked ``+modified`` where the working tree differed) and its SHA-256.
+the extracted wires. From release 2.0 on, a release's hand-off is made by
+``make handoff`` on the build of its release run, in which both levels come
+from the RTL, and the run record "Release run" names the commit and the
+layouts of each release's hand-off. ``build/handoff/MANIFEST`` lists each
+file with its level, kind, corner and mode, the commit of the checkout that
+made it (marked ``+modified`` where the working tree differed) and its
+SHA-256.
 In the file names below, ``<level>`` stands for ``trk_group`` and for
 ``harebell_trk``.
 
@@ -119,17 +186,17 @@ In the file names below, ``<level>`` stands for ``trk_group`` and for
      - both
      - slow
      - func
-     - timing view
+     - timing view, ``scan_en`` free
    * - ``<level>/<level>_typ.lib``
      - both
      - typical
      - func
-     - timing view
+     - timing view, ``scan_en`` free
    * - ``<level>/<level>_fast.lib``
      - both
      - fast
      - func
-     - timing view
+     - timing view, ``scan_en`` free
    * - ``<level>/<level>_slow.spef``
      - both
      - slow
@@ -155,10 +222,15 @@ In the file names below, ``<level>`` stands for ``trk_group`` and for
      - slow
      - shift
      - constraints as the timer resolved them
+   * - ``<level>/<level>_capture.sdc``
+     - both
+     - slow
+     - capture
+     - constraints as the timer resolved them
    * - ``<level>/clock_latency.rst``
      - both
      - slow, typical, fast
-     - func, shift
+     - func, shift, capture
      - clock latency from the pin to the leaves
    * - ``<level>/liberty_check.rst``
      - both
@@ -188,34 +260,40 @@ the top's diodes at the partitions' pins. The parasitics name the diodes'
 pins, so timing with them reads ``<level>_physical.v``, and
 ``<level>_pg.v`` adds the supply pins for LVS.
 
-The constraints are the level's own, read into a session on the routed
-database at the slow corner and written back by the timer, so they source no
-other file. The port delays count from the clock arrival at one leaf of the
-level (``-reference_pin``), the one nearest the mean arrival. They therefore
-apply to the level's netlist and not to its Liberty view. They keep the
-``sg13g2_buf_4`` drivers and 20 fF loads of the port budgets. Read back on the
-layout, each gives the same worst setup and hold slack as the constraints it
-came from.
+The constraints are the level's own, one file for each of the three modes,
+read into a session on the routed database at the slow corner and written back
+by the timer, so they source no other file. The port delays count from the
+clock arrival at one leaf of the level (``-reference_pin``), the one nearest
+the mean arrival. They therefore apply to the level's netlist and not to its
+Liberty view. They keep the ``sg13g2_buf_4`` drivers and 20 fF loads of the
+port budgets. Read back on the layout, each gives the same worst setup and
+hold slack as the constraints it came from.
 
-The Liberty views are of functional mode. Each was written in a session with
-its corner alone loaded, from the constraints without their driving cells.
-Their setup and hold arcs hold the block's 5 % derates, while the clock to
-output arcs take the chip's. A chip that derates cell and net delays by 5 %,
-as the block's constraints do, therefore times the ports as the block's flat
-timing does. ``liberty_check.rst`` gives the difference for each port (at most
-6 ps at the slow corner at release 1.0, run record "Hand-off views"). A derate
-on timing checks would count the block's twice. The block's view takes the
-partitions as cells without timing, so its clock tree arcs end at the top's
-own registers and lockup latches and leave out the partitions' flops. Shift
-mode has no Liberty view and is timed with a netlist, the parasitics and the
-shift constraints.
+The Liberty views are of functional mode with ``scan_en`` free. Each was
+written in a session with its corner alone loaded, from the functional
+constraints without their driving cells and without the case analysis on
+``scan_en``. A view therefore carries a setup and a hold arc of ``scan_en``
+against ``cclk``, two arcs more than at release 2.0, and its other arcs are
+those of functional mode. The top times ``scan_en`` into the partitions
+through these arcs in capture mode, where ``tclk`` reaches the partitions'
+``cclk`` pins. The setup and hold arcs hold the block's 5 % derates, while the
+clock to output arcs take the chip's. A chip that derates cell and net delays
+by 5 %, as the block's constraints do, therefore times the ports as the
+block's flat timing does. ``liberty_check.rst`` gives the difference for each
+port (at most 6 ps at the slow corner at release 1.0, run record "Hand-off
+views"). A derate on timing checks would count the block's twice. The block's
+view is written with the partitions' views of the same corner loaded, so that
+its arcs count the clock and the paths inside them (run record "Hand-off
+views"). Shift and capture modes have no Liberty view of their own and are
+timed with a netlist, the parasitics and the mode's constraints.
 
 ``clock_latency.rst`` gives, for each clock, mode and corner, the shortest,
 longest and mean latency from the level's clock pin to its flop and SRAM clock
 pins, at the rising edge, without derates and with an ``sg13g2_buf_4``
 driving the pin. The block's figures are flat and count the partitions'
-leaves. In shift mode ``tclk`` enters the block at its own pin and reaches
-both trees through the root muxes, and it enters the partition at ``cclk``.
+leaves. In shift and capture modes ``tclk`` enters the block at its own pin
+and reaches both trees through the root muxes, and it enters the partition
+at ``cclk``.
 
 ``build/handoff/logs`` holds the sessions' logs and figures, which are not
 handed off.

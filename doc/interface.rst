@@ -27,9 +27,9 @@ cmd_ready      out   1      cclk  the block accepts cmd_data in this cycle
 meas_data      out   64     cclk  measurement word
 meas_valid     out   1      cclk  meas_data is valid
 meas_ready     in    1      cclk  the host accepts meas_data in this cycle
-tclk           in    1            scan shift clock, 25 MHz
-test_mode      in    1            1 in scan shift, 0 in functional mode
-scan_en        in    1            scan enable
+tclk           in    1            scan test clock, 25 MHz
+test_mode      in    1            1 in the scan test, 0 in functional mode
+scan_en        in    1      tclk  scan enable, 1 to shift and 0 to capture
 scan_in        in    8      tclk  scan chain inputs
 scan_out       out   8      tclk  scan chain outputs
 ============== ===== ====== ===== =====================================================
@@ -451,12 +451,43 @@ affected.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-Scan shift
-----------
+Scan test
+---------
 
-With `test_mode` = 1 and `scan_en` = 1, tclk clocks every flip-flop, reset is
-held inactive, and chain n shifts from `scan_in[n]` to `scan_out[n]`. Chains
-2g and 2g+1 pass through partition g.
+The scan test has two modes beside functional mode. `test_mode` selects tclk
+at the root muxes of both clock trees and holds all resets inactive, and
+`scan_en` selects between shifting and capturing.
+
+======= ========= ======= ========= ========= ================================ ====================
+mode    test_mode scan_en cclk tree sclk tree flip-flops                       clock gates
+======= ========= ======= ========= ========= ================================ ====================
+func    0         0       cclk      sclk      take their functional input      follow their enables
+shift   1         1       tclk      tclk      take their scan input            open
+capture 1         0       tclk      tclk      take their functional input      follow their enables
+======= ========= ======= ========= ========= ================================ ====================
+
+Chain n runs from `scan_in[n]` to `scan_out[n]`, and chains 2g and 2g+1 pass
+through partition g. Their lengths are given in Harebell-TRK integration
+notes, Scan test. `scan_en`, `scan_in` and `scan_out` are synchronous to tclk
+in both test modes, so `scan_en` changes after a rising edge of tclk in the
+same window as `scan_in` (Harebell-TRK plan, Timing budgets). A pattern is
+applied as follows:
+
+1. With `test_mode` and `scan_en` at 1, the pattern is shifted in at tclk,
+   one bit a cycle on each chain, for the length of the longest chain.
+2. `scan_en` falls after the last shift edge.
+3. One tclk pulse is the capture cycle. Each flip-flop takes its functional
+   input, except that a flip-flop behind a clock gate whose enable is 0, or
+   in a partition whose regional gate is off, keeps its shifted-in value.
+4. `scan_en` rises after the capture edge.
+5. The captured state is shifted out on `scan_out` at tclk while the next
+   pattern is shifted in.
+
+`scan_en` is therefore 0 for one tclk cycle, and tclk can run continuously
+at 25 MHz. In both test modes the SRAMs are read and written at random, and
+the flip-flops that take their read data capture unknown values. There is no
+capture at functional speed. In the partition tclk arrives on `cclk` in both
+test modes, and `scan_en`, `scan_in` and `scan_out` act as at the block.
 
 Partition ports
 ---------------

@@ -221,7 +221,8 @@ tclk  pin ``tclk``              40 ns       0.25 ns           0.05 ns
 
 cclk clocks everything except capture. sclk, forwarded by the RF front end
 with the samples and asynchronous to cclk, clocks the capture, the packing
-and ring port A. tclk clocks all flops in scan shift and nothing else.
+and ring port A. tclk clocks all flops in the scan test, in shift and capture,
+and nothing else.
 Setup is checked at the slow corner and hold at the slow and fast corners,
 with 5 % OCV.
 
@@ -233,18 +234,21 @@ are synchronized.
 Modes
 ~~~~~
 
-====== ========= ======= ==============
-mode   test_mode scan_en clocks timed
-====== ========= ======= ==============
-func   0         0       cclk, sclk
-shift  1         1       tclk
-====== ========= ======= ==============
+======= ========= ======= ==============
+mode    test_mode scan_en clocks timed
+======= ========= ======= ==============
+func    0         0       cclk, sclk
+shift   1         1       tclk
+capture 1         timed   tclk
+======= ========= ======= ==============
 
 A ``trk_clock_mux`` at the root of cclk, beside the cclk pin, and another at
 the root of sclk, beside the sclk pin, select tclk when ``test_mode`` is 1.
-In shift mode tclk therefore drives both trees, and each partition sees tclk
-on its cclk pin. The mode is set in the constraints by case analysis on
-``test_mode`` and ``scan_en``.
+In shift and capture modes tclk therefore drives both trees, and each
+partition sees tclk on its cclk pin. The mode is set in the constraints by
+case analysis on ``test_mode``, and in func and shift also on ``scan_en``.
+In capture mode ``scan_en`` is a timed input (Release 2.1: scan capture
+mode).
 
 Trunk
 ~~~~~
@@ -383,8 +387,8 @@ alone. The ring reader first finishes the block it is replaying, then passes
 the reset to sclk, waits for the acknowledgement, clears its pointers and
 restarts with the next complete block. The command and measurement ports
 depend on the cclk reset only, so a capture reset or a stopped sclk never
-blocks them. In shift mode ``test_mode`` holds all resets inactive and
-bypasses the reset synchronizers.
+blocks them. In shift and capture modes ``test_mode`` holds all resets
+inactive and bypasses the reset synchronizers.
 
 Clock budget
 ------------
@@ -737,14 +741,15 @@ side, rounded up.
      - joined with the other partitions' before the sequencer's register
      -
      - 4.0 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``, shift mode
+   * - ``scan_en``, ``scan_in``, ``scan_out``, shift and capture modes
      - the top's scan budget on tclk
      - 10 ns
      - 10 ns
    * - ``scan_in``, ``scan_out``, func mode
-     - as the results
+     - ``scan_in`` as the results; ``scan_out`` into the top's lockup latch,
+       which opens at the falling edge at the regional gate
      - 3.5 ns
-     - 3.5 ns
+     - 6.8 ns
 
 All minimum delays are 0. The top repairs hold on the boundary against the
 partition's timing model, and a flat timing run across both levels checks
@@ -764,10 +769,11 @@ partition or the sclk domain. The scan ports stand in the RTL with their
 outputs tied low until stitching. At the top each scan output is then the
 AND of its chain's last flop with ``test_mode``, so that it stays low in
 functional mode as in the RTL, since a chain can end on a data flop that
-loads unknown SRAM data after reset. A partition chain holds about 1,400 flops
-(est.). Clock gates are opened by ``scan_en`` and resets are held inactive
-by ``test_mode``, and a shift simulation passes a pattern through each
-chain.
+loads unknown SRAM data after reset. At release 2.0 a partition chain holds
+1,832 flops and a block chain 2,086 or 2,087. Clock gates are opened by
+``scan_en`` and resets are held inactive by ``test_mode``, and a shift
+simulation passes a pattern through each chain. The capture cycle between
+shifts is described under Release 2.1: scan capture mode.
 
 Hazards
 -------
@@ -1033,3 +1039,191 @@ slow corner) and flat hold at ``meas_data[61]`` (-0.013 ns). The run record
 "Functional ECO of release 1.2" gives the method and its trials. The four
 patches were later merged into the RTL, model, testbench and cases
 unchanged, and the ECO's scripts and configurations left main.
+
+Release 2.1: scan capture mode
+------------------------------
+
+A scan test shifts a pattern into the chains, applies a capture cycle and
+shifts the result out. In the capture cycle ``test_mode`` is 1 and
+``scan_en`` is 0, and one tclk pulse reaches the registers through both root
+muxes. Each scan flop takes its functional D, and each clock gate follows its
+functional enable, since its test enable is ``scan_en``. Release 2.0 timed
+func and shift only, so neither this cycle nor the change of ``scan_en``
+between shift and capture was timed, and the hand-off gave no timed capture
+mode. Release 2.1 adds the mode ``capture`` at both levels. The RTL and the
+function do not change.
+
+Scan enable
+~~~~~~~~~~~
+
+In capture mode only ``test_mode`` is held by case analysis. ``scan_en`` is
+an input with the scan ports' budget, at most 10 ns and at least 0 after the
+mean tclk arrival, so the mode times the functional and the scan D paths on
+tclk and the net from the ``scan_en`` port to each scan flop's scan enable and
+each clock gate's test enable. The other ports keep the budgets that shift
+mode gives them on tclk, and shift mode still holds ``scan_en`` at 1.
+
+The net matters most at the four regional gates, whose clock pins are the
+earliest in the block. A late fall at a regional gate's test enable would
+pass the capture pulse to a partition whose regional enable is off, and an
+early rise after the pulse would let the latest leaves, about 4.3 ns behind
+the pin at the slow corner, take their scan input in place of D. A regional
+gate's clock arrives about one gate-to-leaf latency before the mean, so setup
+leaves the net 40 - 10 - 0.25 - 2.55 = 27.2 ns (est.) less the pin's setup
+time. Hold is the tighter check. The least input delay counts from the mean
+arrival, so at a leaf whose clock comes later than the mean the net must be
+slower than that difference, the pin's hold time and the hold uncertainty of
+0.05 ns together.
+
+In the partition tclk enters on the cclk port in both test modes, and
+``scan_en`` is already timed in shift mode, since the partition's shift
+constraints put no case analysis on it. The partition's capture constraints
+are therefore its shift constraints under the other mode name.
+
+One clock over both trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test modes both trees run on tclk, so a path between them is a
+synchronous path with setup and hold checks, and capture mode has no
+exception between the trees. Each crossing ends in the first stage of a
+synchronizer, which is not a scan flop and takes its D in shift mode as well.
+The crossing paths are therefore the same in both test modes, and shift mode
+already times them for hold, where the repair stage pads them (run record
+"Hold in shift mode").
+
+No delay is added at either root mux. A delay at the test input of the sclk
+root mux, as first planned, would move shift mode too. With the trees
+balanced, the chain hops from cclk to sclk, which have no lockup latch, and
+the synchronizer inputs from cclk to sclk would lose 0.1 to 0.5 ns of hold at
+the slow corner (Harebell-TRK design review, G3).
+
+The trees are not balanced, but one bound still ties them in the test modes.
+Sign-off holds the registers on port paths within 3 % of tclk's period
+(1.2 ns) of their mean arrival, and in capture mode ``scan_en`` makes every
+flop such a register. tclk reaches the sclk tree through its root mux at the
+west edge, about 1.7 ns after it enters, and the sclk leaves then come some
+1.3 ns ahead of the cclk leaves. The first top of release 2.1 read 1.27 ns
+there at the slow corner, in shift mode as in capture mode, where release
+2.0's layout had read 1.06 ns in shift mode. The sclk tree therefore starts
+behind three ``sg13g2_buf_2`` past its root mux, which set it about 0.3 ns
+later in every mode. Sign-off then read 0.83 ns. In functional mode the sclk
+insertion rises from 1.3 to 1.6 ns (limit 2.7 ns), and in shift mode the
+crossings from sclk to cclk gain the same 0.3 ns of hold while those from
+cclk to sclk lose it, which still leaves them the 0.8 ns by which the sclk
+leaves lead. The number of buffers is set from the routed reading, because
+the clock tree stage estimates tclk's long route to the mux 1.1 ns too
+slow.
+
+Resets in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is ORed into each reset, so ``rst_n`` reaches no register in
+shift or capture mode, and capture has no recovery or removal path. At the
+top ``rst_n`` is constrained in functional mode only, and its exceptions (the
+bound of one cclk period to the synchronizers and the removed hold check)
+stand in that mode alone. Each exception of a mode thus matches paths in that
+mode.
+
+Timing views
+~~~~~~~~~~~~
+
+The partition's Liberty views are written from its functional constraints
+with the case analysis on ``scan_en`` removed, and the early abstracts,
+written from the partition's latest stage before its routed views exist, are
+made in the same way. A view carries a setup and a hold arc from ``scan_en``
+to cclk, two arcs more than at release 2.0, and its other arcs are unchanged.
+The top times ``scan_en`` into the partitions through these arcs in capture
+mode. The top's own views also leave ``scan_en`` free.
+
+Repair rounds
+~~~~~~~~~~~~~
+
+The repair on the routed database takes one round a mode, shift first, then
+capture, then func, each on the database that the round before left. A round
+repairs hold, setup and the electrical rules only where they miss the
+margins given under Repair on the routed database, and prints the worst setup
+and hold slack of each corner before and after. It writes the endpoints that
+it pads, and the capture round writes the paths from ``scan_en`` to the
+regional gates' test enables and to all scan and test enables. A later round
+can spend the margin of an earlier one, so the repaired database is then read
+again in each mode at both corners, on the parasitics of the last round, and
+the flow stops if any mode misses.
+
+The capture round on release 2.1's layouts (slack in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - partition, before
+     - partition, after
+     - top, before
+     - top, after
+   * - setup, slow corner
+     - +23.310
+     - +23.310
+     - +16.526
+     - +16.526
+   * - hold, slow corner
+     - +0.263
+     - +0.263
+     - +0.249
+     - +0.249
+   * - hold, fast corner
+     - +0.096
+     - +0.096
+     - +0.088
+     - +0.121
+   * - ``scan_en`` at the regional gates' test enables, setup, slow corner
+     -
+     -
+     - +20.308
+     - +20.153
+   * - ``scan_en`` at the regional gates' test enables, hold, fast corner
+     -
+     -
+     - +1.367
+     - +1.418
+
+The partition has no regional gate. Its figures come from run 38 and the
+top's from run 40, both read by the repair stage on its own extraction. The
+partition's round found nothing to repair. At the top, nine scan enables of
+the ring reader's bus register (``u_ring_reader.g_group_bus[0].data_q``) met
+hold by 0.088 to 0.103 ns at the fast corner, under the top's margin of
+0.12 ns, and the round changed one buffer of that branch of the ``scan_en``
+tree from ``sg13g2_buf_2`` to ``sg13g2_dlygate4sd1_1``. The regional gates'
+test enables have 3.3 ns of hold at the slow corner and 1.4 ns at the fast
+one, because the ``scan_en`` tree reaches them well after the early clock.
+
+SRAMs in test mode
+~~~~~~~~~~~~~~~~~~
+
+In both test modes the SRAMs' enables and addresses come from scan-loaded
+flops, so the macros are read and written at random, and a 2P macro can see a read and a write of one address in one cycle. Their
+contents are lost, and their read data are unknown to any pattern. The
+registers beside the read ports (ring port B's, the dump buffer's and each
+partition's state and accumulator words) therefore capture unknown values,
+and the capture simulation masks them. Holding the macros idle in test mode
+would need an RTL change, which release 2.1 leaves out, and the README lists
+it among the known limits. The BIST ports stay tied off.
+
+Checks
+~~~~~~
+
+Sign-off runs in all three modes at both levels under the release bars. The
+own check of flat timing times the block across the hierarchy in all three
+modes at both corners, and in capture mode it also reports the worst setup
+and hold slack from ``scan_en`` at the regional gates' test enables and at
+all scan and test enables. It was seen to fail on a broken netlist in which
+the test enable of the fourth regional gate is 120 delay cells late. A
+capture simulation on each level's routed netlist loads a pattern through
+the chains, applies one capture cycle and shifts the result out. It compares
+each flop except the masked ones with the values that the RTL gives from the
+same loaded state, so that no expected value comes from the netlist under
+test. The hand-off adds the capture constraints and the clock latencies in
+capture mode (Harebell-TRK integration notes, Hand-off views).
+
+A launch-on-capture cycle at cclk speed, which would test transition faults,
+needs a clock that the specification does not give, so release 2.1 has no
+at-speed mode and the scan test runs on tclk alone.
