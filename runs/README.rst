@@ -399,3 +399,33 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 225,062
      - ``release.rst``
+   * - 38
+     - trk_group
+     - release 2.1 development: own checks and whole sign-off in three modes with --record, PASS
+     - +0.145
+     - 0
+     - +0.096
+     - 8 tracks
+     - 0, 0
+     - 462,465
+     - ``capture.rst``
+   * - 39
+     - harebell_trk
+     - release 2.1 first build: whole sign-off with --record, FAIL (port registers 1.27 ns from the mean tclk arrival in the test modes)
+     - +0.173
+     - 0
+     - +0.113
+     - 174 tracks
+     - 0, 0
+     - 225,143
+     - ``capture.rst``
+   * - 40
+     - harebell_trk
+     - sclk tree behind three buffers: own checks and whole sign-off with --record, PASS
+     - +0.210
+     - 0
+     - +0.114
+     - 155 tracks
+     - 0, 0
+     - 225,147
+     - ``capture.rst``
