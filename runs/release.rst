@@ -1,6 +1,42 @@
 Release run
 ===========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 6dace8e. Main was cloned into a fresh folder beside
+the folder of the locked files, whose ``build/`` linked to an empty folder,
+and ``make signoff`` ran once as one command on 2026-12-21, from 06:04:05 to
+07:07:09 UTC (1 h 3 min 4 s), with the flow's pinned thread counts and six
+jobs for each sign-off run. It built both levels from RTL, ran ``signoff run
+--release`` on each in its own folder, every own check and the trace of the
+top's chains, and ended with exit 0::
+
+    SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 31 passed; not applicable: frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+    own checks and chains: pass
+
+The lock compared the 46 locked files, and the record check 17 of 17 and 18
+of 18 figures against runs 31 and 35, whose DEFs the release run's equal
+byte for byte. Among the own checks::
+
+    PASS cclk_insertion slow: 4.298 ns at u_group2/u_sets.g_state[16].shadow_q[1]$_DFFE_PN0P_/CLK, limit 5.1 ns
+    PASS cclk_skew_block slow: 0.481 ns (...), limit 0.8 ns
+    PASS trunk_spread slow: 48 ps from 1.303 to 1.351 ns, limit 150 ps
+    PASS sclk_insertion slow: 1.440 ns at u_capture.u_read_block_sync.stage1[1]$_DFF_PP0_/CLK, limit 2.7 ns
+    PASS gating_share: 96.8 % (16156 of 16692 flops behind a clock gate), limit 95 %
+    PASS utilization: 51.9 % (462465 um2 of cells over 1083387 um2 of core less 192533 um2 of macros, 0 cells unplaced), limit 50.9 to 53.1 %
+    PASS scan_coverage harebell_trk: 16692 of 16692 scan flops on 8 chains
+    PASS flat_timing func slow: setup WNS 0.042 ns, TNS 0.000 ns (u_cmd.error_next_q[31]$_DFFE_PP0P_/D), hold WNS 0.097 ns, ...
+
+``make handoff`` then ran in the same clone (2 min 7 s, exit 0), and its
+manifest names commit 6dace8e for each of its 32 files. CI (``.ci/run`` with
+an empty HOME) passed on another clean clone of 6dace8e in 17 min 15 s.
+This section was written at release 2.1 from the run's kept logs; release
+2.0's own landing pointed here without it.
+
 Release 1.2
 -----------
 
