@@ -429,3 +429,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 225,147
      - ``capture.rst``
+   * - 41
+     - trk_group
+     - release 2.1 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.145
+     - 0
+     - +0.096
+     - 8 tracks
+     - 0, 0
+     - 462,465
+     - ``release.rst``
+   * - 42
+     - harebell_trk
+     - release 2.1 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.210
+     - 0
+     - +0.114
+     - 155 tracks
+     - 0, 0
+     - 225,147
+     - ``release.rst``

@@ -1,6 +1,126 @@
 Release run
 ===========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 173cf30 (release 2.1's work, commit 2fc52dc and
+earlier, with this record's release 2.0 section). Main was cloned at that
+commit into a fresh folder beside the folder of the locked files, whose
+``build/`` linked to an empty folder, and ``make signoff`` ran once as one
+command on 2026-12-21, from 12:41:34 to 13:26:05 UTC (44 min 31 s), with the
+flow's pinned thread counts and six jobs for each sign-off run. It built both
+levels from RTL, ran ``signoff run --release`` on each in its own folder,
+every own check and the trace of the top's chains, and ended with exit 0::
+
+    SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 31 passed; not applicable: frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+    own checks and chains: pass
+
+============================== ============= ============
+step                           trk_group     harebell_trk
+============================== ============= ============
+synthesis to views             1 min 27 s    1 min 23 s
+sign-off, release bars         20 min 20 s   18 min 58 s
+============================== ============= ============
+
+The times come from the dates of the files each step wrote. The own checks
+and the chain trace took 2 min 23 s after the second sign-off. Both sign-off
+runs timed the three modes ``func``, ``shift`` and ``capture`` at the slow,
+typical and fast corners. The lock compared the 46 locked files (``lock`` 3
+of 3 items at each level), and the record check 17 of 17 and 18 of 18
+figures against runs 38 and 40, renewed there with ``--record``. The repair
+stage's figures, the cell counts, the global route's overflow (8 and 155
+tracks) and sign-off's slacks, cell areas and power equal those recorded for
+runs 38 and 40; the routed DEFs have MD5
+``55a6fd20531b0abbc0b89bafe7b95e6a`` (partition) and
+``33c11624e676b498eb61c60a0a2010f2`` (top). The goals passed: the outlines
+and 53.28 mW against the top's goal of 55.0 mW. The port register spread in
+the table below is sign-off's, from the mean tclk arrival at the slow corner,
+against its bound of 1.2 ns.
+
+============================== ================== ==================
+figure                         ``trk_group``      ``harebell_trk``
+============================== ================== ==================
+setup / hold slack, every mode +0.145 / +0.096 ns +0.210 / +0.114 ns
+capture setup, slow corner     +23.343 ns         +16.528 ns
+capture hold, slow / fast      +0.252 / +0.096 ns +0.257 / +0.114 ns
+port register spread, slow     0.109 ns           0.833 (shift) /
+                                                  0.839 ns (capture)
+power at the workload          10.43 mW           53.28 mW (block)
+IR drop                        0.038 %            0.092 %
+mutants, all / control         96.7 / 90 %        93.3 / 80 %
+coverage, lines / branches     98.3 / 97.8 %      98.7 / 98.4 %
+placed cells, cell area        27,215, 462,465    12,188, 225,147
+                               um2                um2
+DRC markers, LVS               0, pass            0, pass
+============================== ================== ==================
+
+DRC ran the kit's main deck of 590 rules at both levels and not its extra
+rules (a release of over 10,000 cells); runs 38 and 40 ran all 862 rules on
+the same layouts with no marker. Density was not checked.
+
+Capture mode at the repair stage (slack in ns; the partition repaired
+nothing, the top's capture round resized one cell and routed two nets
+again; the shift round before it added 72 hold cells and resized 10, the
+functional round after it resized 3)::
+
+    trk_group:    capture before slow corner setup 23.310 ns, hold 0.263 ns
+    trk_group:    capture before fast corner setup 27.414 ns, hold 0.096 ns
+    harebell_trk: capture before slow corner setup 16.526 ns, hold 0.249 ns
+    harebell_trk: capture before fast corner setup 18.470 ns, hold 0.088 ns
+    harebell_trk: capture before slow corner scan_en to the regional gates setup 20.308 ns, hold 3.312 ns
+    harebell_trk: capture before fast corner scan_en to the regional gates setup 26.097 ns, hold 1.367 ns
+    harebell_trk: capture after fast corner setup 18.470 ns, hold 0.121 ns
+    harebell_trk: capture after slow corner scan_en to the regional gates setup 20.153 ns, hold 3.446 ns
+    harebell_trk: capture after fast corner scan_en to the regional gates setup 26.040 ns, hold 1.418 ns
+
+and the read-back of every mode at both corners passed at both levels (top:
+functional setup +0.162 ns slow, hold +0.121 ns fast; test modes setup
++16.526 ns, hold +0.121 ns).
+
+Among the own checks::
+
+    PASS flat_timing func slow: setup WNS 0.098 ns, TNS 0.000 ns (u_cmd.error_next_q[31]$_DFFE_PP0P_/D), hold WNS 0.135 ns, ... (meas_data[37])
+    PASS flat_timing func fast: ... hold WNS 0.091 ns, TNS 0.000 ns (u_cmd.chan_enable[16]$_DFFE_PP0P_/D)
+    PASS flat_timing capture slow: setup WNS 16.528 ns, ... hold WNS 0.142 ns, TNS 0.000 ns (meas_data[37])
+    PASS flat_timing capture fast: setup WNS 18.471 ns, ... hold WNS 0.080 ns, TNS 0.000 ns (u_cmd.chan_enable[16]$_DFFE_PP0P_/D)
+    PASS flat_timing scan_en slow: at the regional gates' test enables setup 20.047 ns (u_clock_gate1.u_icg/SCE), hold 3.541 ns (u_clock_gate0.u_icg/SCE); at every scan and test enable setup 18.513 ns (u_group3/clockgate$_382/SCE), hold 0.547 ns (...)
+    PASS flat_timing scan_en fast: at the regional gates' test enables setup 26.085 ns (u_clock_gate1.u_icg/SCE), hold 1.377 ns (u_clock_gate0.u_icg/SCE); at every scan and test enable setup 25.604 ns (u_group3/clockgate$_382/SCE), hold 0.101 ns (u_ring_reader.g_group_bus[0].data_q[13]$_DFFE_PP0P_/SCE)
+    PASS capture trk_group: 3600 flops compared, 64 masked, 8 patterns, 0 mismatches, 0 unknown captures, 0 unknown expectations, ...
+    PASS capture harebell_trk: 16340 flops compared, 352 masked, 8 patterns, 0 mismatches, 0 unknown captures, 0 unknown expectations, ...
+    PASS cclk_insertion slow: 4.253 ns at u_group2/u_sets.g_state[16].shadow_q[1]$_DFFE_PN0P_/CLK, limit 5.1 ns
+    PASS cclk_skew_block slow: 0.465 ns (...), limit 0.8 ns
+    PASS trunk_spread slow: 11 ps from 1.291 to 1.302 ns, limit 150 ps
+    PASS sclk_insertion slow: 1.587 ns at u_capture.ring_write_data[4]$_DFFE_PP0P_/CLK, limit 2.7 ns
+    PASS gating_share: 96.8 % (16156 of 16692 flops behind a clock gate), limit 95 %
+    PASS utilization: 51.9 % (...), limit 50.9 to 53.1 %
+
+The flat shift mode read as capture mode (setup +16.528 / +18.471 ns, hold
++0.142 / +0.080 ns). The other own checks: cclk insertion 1.764 ns fast;
+cclk skew in a partition 0.420 / 0.174 ns, across the block 0.465 / 0.272 ns;
+trunk spread 7 ps fast; sclk insertion 0.710 ns fast, skew 0.266 / 0.119 ns;
+regional gate enables setup +4.473 / +6.605 ns, hold +2.876 / +1.171 ns;
+every partition flop behind its regional gate; the top's own gating share
+73.7 %; 241 partition tree buffers; channels 37.80 um; scan shift through
+both partition chains (1,832 flops) and the eight block chains (2,086 and
+2,087 shifts); the four-state reset of the RTL and both routed netlists; and
+the trace of the top's chains (slow / fast where two figures stand).
+
+``make handoff`` then ran in the same clone (2 min 35 s, exit 0), and its
+manifest names commit 173cf30 for each of its 33 files, among them each
+level's capture SDC and the clock latencies in the three modes. The SDC read
+back on the layouts gave the repair stage's figures with either file (top
+capture setup +16.526 / hold +0.249 ns, partition +23.310 / +0.263 ns, slow
+corner), the clock latency of tclk in capture mode at the top runs from
+3.203 to 4.557 ns over 16,711 leaves at the slow corner, and each slow
+Liberty view agreed with flat timing within 7 ps on the ports checked with
+the derates. CI (``.ci/run`` with an empty HOME and
+``make ci``) passed on another clean clone of 173cf30 in 15 min 44 s, its
+first 2 min 35 s beside the hand-off.
+
 Release 2.0
 -----------
 

@@ -14,22 +14,33 @@ clock gate for each partition.
 
 ![Routed trk_group](runs/trk_group/trk_group_routed.png)
 
-Release 2.0 is commit 6dace8e. It is release 1.2's function built from RTL at
-both levels by the project's flow. Release 1.2 (commit f33d6f6) corrected the
-P code of the L2 replica to IS-GPS-200 (Navstar GPS Space Segment /
-Navigation User Interfaces), section 3.3.2.2, as a functional ECO on release
-1.1's routed databases, and three targets were missed on its layouts
-(partition utilization, cclk skew at the added flops, flat hold at one
-output). Release 1.1 (commit 30fc5c5) met every target with the wrong code.
-So no release was both correct and signed off, and release 2.0 merges the
-ECO's four patches (RTL, model, testbench and cases, which the lock now
-holds) and builds a new database from them: the partition widens from
-2,091.36 um to 2,132.64 um to hold 52 % utilization with the new netlist, and
-the top's floorplan, pins and trunk follow. Its `make signoff`, run once from
-a clean checkout on 2026-12-21 (1 h 3 min 4 s), gave **SIGNOFF PASS** for
-`trk_group` (30 checks passed) and `harebell_trk` (31 checks passed, levels included) under the
-release bars with the lock compared, and every own check passed (runs 36 and
-37 of the run table). `signoff/pending` holds no row.
+Release 2.1 is commit 173cf30. It adds the scan test's capture cycle as a
+timed mode, `capture`, at both levels, beside functional mode `func` and
+scan shift `shift`, with release 2.0's RTL and function unchanged. In a
+capture cycle `test_mode` is 1, `scan_en` is 0 and one tclk pulse runs
+through both root muxes, so every scan flop takes its functional D and every
+clock gate follows its functional enable. Release 2.0 timed no such cycle,
+and since both of its modes held `scan_en` by case analysis, no mode timed
+the scan enable's own net either, though a late fall at a regional gate's
+test enable clocks a whole partition on the capture pulse. Release 2.1
+times `scan_en` from its port with the scan ports' budget to every scan
+flop's enable and every clock gate's test enable, puts capture mode through
+the repair stage, sign-off, the own checks and the hand-off, and simulates
+capture cycles on each level's routed netlist. Its `make signoff`, run once
+from a clean checkout on 2026-12-21 (44 min 31 s), gave **SIGNOFF PASS** for
+`trk_group` (30 checks passed) and `harebell_trk` (31
+checks passed, levels included) under the release bars in the three modes
+with the lock compared, and every own check passed (runs 41 and
+42 of the run table). `signoff/pending` holds no row.
+
+Release 2.0 (commit 6dace8e) is release 1.2's function built from RTL at
+both levels. Release 1.2 (commit f33d6f6) corrected the P code of the L2
+replica to IS-GPS-200 (Navstar GPS Space Segment / Navigation User
+Interfaces), section 3.3.2.2, as a functional ECO on release 1.1's routed
+databases, and three targets were missed on its layouts; release 1.1 (commit
+30fc5c5) met every target with the wrong code. Release 2.0 merged the ECO's
+patches into the RTL, model, testbench and cases, which the lock holds, and
+built new databases from them.
 
 The weaknesses that remain are listed under Known limits.
 
@@ -40,12 +51,57 @@ The weaknesses that remain are listed under Known limits.
 | 1.0 | 6b6b019 | first release | `make signoff` at that commit |
 | 1.1 | 30fc5c5 | power recovery: clock gates at the top, gate clusters in the partition (53.0 mW at the workload instead of 64.8 mW) | `make signoff` at that commit |
 | 1.2 | f33d6f6 | the P code corrected as a functional ECO on release 1.1's routed databases; three targets missed | `make signoff` at that commit (it rebuilds release 1.1 and applies the ECO; the patches, `eco/eco.mk` and the ECO's scripts in `flow/eco/` stand there) |
+| 2.0 | 6dace8e | release 1.2's function built from RTL at both levels, every target met, modes `func` and `shift` | `make signoff` at that commit |
 
 Each builds from a clone at its commit with `build/` linked to an empty
 folder. The locked files beside the project are compared by `signoff lock`,
-and the lock holds release 2.0's RTL, testbench and cases, so an earlier
-release's sign-off compares against the lock of its own time only where that
-lock is put back beside it.
+and the lock holds release 2.0's RTL, testbench and cases with release 2.1's
+limits, so an earlier release's sign-off compares against the lock of its own
+time only where that lock is put back beside it.
+
+## What release 2.1 changed
+
+The RTL, model, testbench and cases are release 2.0's. The locked limits give
+tclk's period and uncertainty to both test modes at both levels and the scan
+ports' budgets to both at the top, copied unchanged into `signoff/`.
+
+- Constraints. `constraints/LEVEL/capture.sdc` at both levels holds
+  `test_mode` at 1 and nothing else by case analysis (the partition has no
+  `test_mode` port, so its capture mode is its shift mode's clocking), runs
+  tclk through both root muxes at the top and on the cclk port in the
+  partition, and times `scan_en` as an input with the scan ports' 10 ns
+  budget from the mean tclk arrival. The other ports take shift mode's
+  budgets on tclk. No exception removes a path between the cclk and sclk
+  trees, which carry one clock in this mode. `rst_n` is constrained in
+  functional mode alone, since `test_mode` blocks it in both test modes, so
+  every exception matches paths in its mode (Harebell-TRK plan, Release
+  2.1: scan capture mode).
+- Sign-off configurations have a `[[mode]]` `capture` at both levels and
+  the ports' entries for it, as for shift.
+- Views. The partition's timing views leave `scan_en` free, so the top
+  times its arcs to the partitions' scan enables and clock gates in capture
+  mode (two arcs more a view, the rest unchanged).
+- Layout. The partition's routed DEF is byte for byte release 2.0's (run
+  38). At the
+  top the sclk tree starts behind three buffers past its root mux: with the
+  new views the top's layout came out anew, and in the test modes the sclk
+  leaves at the port registers lay 1.27 ns from the mean tclk arrival,
+  beyond sign-off's 1.2 ns (run 39); with the buffers, 0.83 ns. No delay
+  stands at either root mux (Harebell-TRK design review, G3). The number of
+  buffers is a setting taken from the routed reading (record "Capture mode
+  of release 2.1").
+- Repair. The repair stage on the routed database takes a round in capture
+  mode between shift and functional mode, reports the scan enable's paths
+  with the regional gates' test enables first and the endpoints it pads,
+  and reads the result again in every mode at both corners, stopping the
+  flow where a later round left a mode failing.
+- Own checks. Flat timing runs in the three modes and reports the scan
+  enable's worst setup and hold at the regional gates' test enables. `make
+  check-capture` simulates capture cycles on each level's routed netlist
+  and compares every flop with the RTL (Harebell-TRK own checks, Capture).
+- Hand-off. `make handoff` adds each level's capture SDC, written resolved,
+  and the clock latencies in capture mode; the integration notes have the
+  scan test (Harebell-TRK integration notes, Scan test).
 
 ## What release 2.0 changed
 
@@ -80,18 +136,19 @@ In layout:
 
 ## Targets and results
 
-Figures come from the release run of release 2.0 (commit 6dace8e, runs 36
-and 37, record "Release run"). "checks" is the project's own `make checks`
+Figures come from the release run of release 2.1 (commit 173cf30, runs
+41 and 42, record "Release run", section Release 2.1), where
+not said otherwise. "checks" is the project's own `make checks`
 and the chain trace in the same run, flat across both levels with extracted
 parasitics where the target spans them, and "hand-off" is `make handoff` on
 the same databases.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, lock compared | release run |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, levels and lock included | release run |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
 | each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
-| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.23 mW (54.30 at release 1.2, 52.99 at release 1.1) | release run, goals |
+| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.28 mW (53.23 at release 2.0, 54.30 at release 1.2, 52.99 at release 1.1) | release run, goals |
 | top's own flops behind a clock gate | 60 % (release 1.1) | 73.7 % (1,500 of 2,036) | checks |
 | flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.8 % (16,156 of 16,692) | checks |
 | partition flops behind their regional gate | all | all, in each of the four | checks |
@@ -99,17 +156,24 @@ the same databases.
 | die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,120,532 um2 (2,132.64 x 525.42 um) | release run, goals |
 | partition utilization | 52 % (own band 50.9 to 53.1 %) | 51.9 % | checks |
 | channels between partitions | 40 um at most | 37.8 um | checks |
-| setup slack, slow corner, 5 % OCV | 0 ns or more | +0.145 ns (trk_group), +0.146 ns (top) | release run |
-| hold slack, every corner | 0 ns or more | +0.096 ns (trk_group), +0.099 ns (top) | release run |
-| flat timing across the hierarchy, both modes and corners | 0 ns or more | setup +0.042 ns (func, slow), hold +0.070 ns (shift, fast) | checks |
-| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.30 ns slow, 1.76 ns fast | checks |
+| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.145 ns (trk_group), +0.210 ns (top), both in func | release run |
+| hold slack, every mode and corner | 0 ns or more | +0.096 ns (trk_group), +0.114 ns (top), both at the fast corner | release run |
+| capture mode, setup / hold, trk_group | 0 ns or more | +23.343 ns slow / +0.096 ns fast (the repair stage read +23.310 / +0.096 ns and repaired nothing) | release run |
+| capture mode, setup / hold, top | 0 ns or more | +16.528 ns slow / +0.114 ns fast (at the repair stage hold +0.088 ns fast before its capture round, +0.121 ns after) | release run |
+| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.833 ns in shift, 0.839 ns in capture; partition 0.109 ns (slow corner) | release run |
+| flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.098 ns (func, slow), hold +0.080 ns (shift and capture, fast) | checks |
+| flat timing in capture mode | 0 ns or more | setup +16.528 / +18.471 ns, hold +0.142 / +0.080 ns (slow / fast) | checks |
+| `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +20.047 / +26.085 ns, hold +3.541 / +1.377 ns (slow / fast); the repair stage read setup +20.308 ns slow and hold +1.367 ns fast before its capture round, +20.153 / +1.418 ns after | checks |
+| `scan_en` at every scan and test enable, flat, capture mode | setup and hold met | setup +18.513 / +25.604 ns, hold +0.547 / +0.101 ns (slow / fast) | checks |
+| capture cycles on each level's routed netlist against the RTL | no mismatch | 0 mismatches: 3,600 flops compared in the partition and 16,340 in the block, 8 patterns each, with the 64 and 352 flops beside the SRAM read ports masked | checks |
+| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.25 ns slow, 1.76 ns fast | checks |
 | cclk skew within a partition | 0.6 ns | 0.420 ns slow, 0.174 ns fast | checks |
-| cclk skew across the block | 0.8 ns | 0.481 ns slow, 0.250 ns fast | checks |
-| trunk arrivals at the four regional gates | within 150 ps, both corners | 48 ps slow, 9 ps fast | checks |
-| sclk insertion / skew | 2.7 / 0.5 ns | 1.44 / 0.28 ns slow, 0.64 / 0.13 ns fast | checks |
-| regional gate enables at the gate | setup and hold met | setup +4.58 ns, hold +1.15 ns (worst of both corners) | checks |
-| static IR drop, partition / top | 2.0 / 1.0 % | 0.038 % (0.46 mV) / 0.106 % (1.27 mV) | release run |
-| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck of 590 rules (its extra rules, 862 in all, in runs 31 and 35 on the same layouts, 0 markers) | release run |
+| cclk skew across the block | 0.8 ns | 0.465 ns slow, 0.272 ns fast | checks |
+| trunk arrivals at the four regional gates | within 150 ps, both corners | 11 ps slow, 7 ps fast | checks |
+| sclk insertion / skew | 2.7 / 0.5 ns | 1.59 / 0.27 ns slow, 0.71 / 0.12 ns fast | checks |
+| regional gate enables at the gate | setup and hold met | setup +4.47 ns, hold +1.17 ns (worst of both corners) | checks |
+| static IR drop, partition / top | 2.0 / 1.0 % | 0.038 % (0.46 mV) / 0.092 % (1.10 mV) | release run |
+| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck of 590 rules (its extra rules, 862 in all, in runs 38 and 40 on the same layouts, 0 markers) | release run |
 | busy share of cclk, sustained workload | 96 % or less | 68.1 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
 | scan shift through every chain | every chain shifts | 2 partition chains of 1,832 flops, 8 block chains of 2,086 and 2,087 shifts | checks |
@@ -117,7 +181,7 @@ the same databases.
 | mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 93.3 / 80 % (top) | release run |
 | coverage, lines / branches | 90 / 90 % | 98.3 / 97.8 % (trk_group), 98.7 / 98.4 % (top) | release run |
 | partition cells, synthesis / placed | about 15,000 (est.) | 23,619 / 27,215 | release run |
-| top's own cells, synthesis / placed | | 8,780 / 12,200 | release run |
+| top's own cells, synthesis / placed | | 8,780 / 12,188 | release run |
 
 Placed counts are the final report's, every cell but fill (the kit has no
 tap cells), so they include the clock tree, repair buffers, antenna diodes
@@ -126,23 +190,27 @@ and scan lockup latches. The top's count leaves out the partitions and SRAMs.
 ## Power
 
 The block's power at the workload, by the sign-off runs of release 1.0 (runs
-18 and 19), release 1.1 (runs 23 and 24), release 1.2 (runs 28 and 29) and
-release 2.0 (runs 36 and 37), with each partition counted by its own run.
+18 and 19), release 1.1 (runs 23 and 24), release 1.2 (runs 28 and 29),
+release 2.0 (runs 36 and 37) and release 2.1 (runs 41 and
+42), with each partition counted by its own run.
 The record "Power at the workload" has the tables by cell group of releases
 1.0 and 1.1, written by `checks/power_table.py`; the groups of releases 1.2
-and 2.0 were not tabled.
+to 2.1 were not tabled.
 
-| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) |
-|---|---|---|---|---|
-| one partition | 11.66 | 10.36 | 10.68 | 10.43 |
-| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 |
-| of it, sequential cells | | | 4.95 | 4.96 |
-| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 |
-| block | 64.81 | 52.99 | 54.30 | 53.23 |
+| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) | release 2.1 (mW) |
+|---|---|---|---|---|---|
+| one partition | 11.66 | 10.36 | 10.68 | 10.43 | 10.43 |
+| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 | 3.17 |
+| of it, sequential cells | | | 4.95 | 4.96 | 4.96 |
+| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 | 11.55 |
+| block | 64.81 | 52.99 | 54.30 | 53.23 | 53.28 |
 
 Release 2.0's partition draws 0.25 mW less than release 1.2's ECO partition,
 whose copied cones and their repair it does not carry, and 0.07 mW more than
-release 1.1's, for the new word's flops and logic.
+release 1.1's, for the new word's flops and logic. Release 2.1's partition is release 2.0's
+layout; the top's own cells draw 0.05 mW more than release 2.0's in their
+new layout, which also has the three buffers ahead of the sclk tree (the
+difference was not split by cell group).
 
 ## Known limits
 
@@ -172,8 +240,8 @@ release 1.1's, for the new word's flops and logic.
   boundary equal in all 36 runs, record "Tests of the P code on release
   2.0's RTL"). Sign-off refuses a pending row for a survivor while the
   mutants check passes.
-- Flat timing across the hierarchy passes with small margins (setup +0.042
-  ns at `u_cmd.error_next_q[31]`, hold +0.070 ns at `u_cmd.loop_gains_q[31]`).
+- Flat timing across the hierarchy passes with small margins (setup +0.098
+  ns at `u_cmd.error_next_q[31]`, hold +0.080 ns at `u_cmd.chan_enable[16]`).
   The command ports' budgets count from the mean cclk arrival, which flat
   timing takes over the partitions' flops as well and the top's sign-off over
   the top's own registers, so the two read the paths from `cmd_data` about
@@ -199,9 +267,26 @@ release 1.1's, for the new word's flops and logic.
   byte for byte the release run's. Density was not checked at either level.
 - The four-state reset check samples the control outputs once in reset and
   for 40 cclk cycles after it, and leaves the data buses out.
-- A capture cycle in test mode (`test_mode` 1, `scan_en` 0) is no mode of
-  the constraints, so the crossings are not timed on tclk with the scan
-  enable low.
+- The SRAMs are not held idle in the test modes: their enables and
+  addresses come from scan-loaded flops, so a scan test reads and writes
+  them at random (a two-port macro may see a read and a write of one
+  address in a cycle), their contents are lost and their read data are
+  unknown. The 64 flops beside the read ports in each partition and 352 in
+  the block must be masked in the expected values (Harebell-TRK integration
+  notes, Scan test). Holding the macros idle needs an RTL change, which
+  release 2.1 leaves out.
+- There is no launch-on-capture (at-speed) mode, since the specification
+  gives no clock for one: the capture cycle runs at tclk's 25 MHz, and
+  transition faults are not tested.
+- The capture simulation runs without delays and one capture edge a
+  pattern, holds the SRAMs' outputs unknown, and catches its broken chain
+  order (two neighbouring flops swapped) by 14 mismatches in 3 of its 8
+  patterns, a small margin. Timing of the capture cycle rests on sign-off
+  and flat timing.
+- The three buffers that start the top's sclk tree past its root mux are a
+  setting taken from the routed reading, since the clock tree stage reads
+  tclk's route to the mux about 1 ns later than the routed extraction; a
+  new top layout needs the port registers' spread read again.
 - The partition's Liberty views carry the 5 % derates in their setup and
   hold arcs and not in their delay arcs. A chip that also derates timing
   checks counts the block's derate twice, which is pessimistic. Only the slow
@@ -240,7 +325,7 @@ It compares the locked limits, runs the reference model's own test, the
 testbench with its coverage and mutants at both levels, the partition's flow
 through timing-driven global placement with its floorplan check, early
 sign-off and equivalence with the RTL, and the top's synthesis with its early
-sign-off. It took 17 min 15 s on a clean clone of 6dace8e with an empty
+sign-off. It took 15 min 44 s on a clean clone of 173cf30 with an empty
 HOME, beside the hand-off of the release run.
 
 `make signoff` builds both levels from RTL to their routed databases, GDS and
@@ -250,11 +335,14 @@ routed layouts (`make checks`, `checks/README.rst`) and the trace of the
 top's scan chains, and fails unless both verdicts pass and every check
 passes. `make handoff` collects the hand-off views of the same layouts in
 `build/handoff/`: GDS, LEF, the routed netlist with and without
-physical-only cells, Liberty and SPEF at three corners, SDC of both modes
-written resolved, the clock latencies of cclk, sclk and tclk, the trunk plan
+physical-only cells, Liberty and SPEF at three corners, SDC of the three
+modes written resolved, the clock latencies of cclk, sclk and tclk (tclk in
+shift and capture mode), the trunk plan
 with the measured latency at each regional gate, a check of each slow
 Liberty view against flat timing and a manifest (Harebell-TRK integration
-notes, Hand-off views). `make check-p-code-mutants` runs the whole bench on
+notes, Hand-off views). `make check-capture` simulates capture cycles on
+each level's routed netlist against the RTL and `make check-bad-capture`
+shows it failing on its broken inputs. `make check-p-code-mutants` runs the whole bench on
 each broken copy of the P-code change in `tests/cases/mutants/`, and `make
 check-ports-release` runs every testbench run on release 1.2's patched RTL
 and on the working RTL in Verilator and compares the block's ports and
