@@ -2,6 +2,10 @@ set mode shift
 set here [file dirname [info script]]
 
 source $here/clocks.sdc
+
+# scan shift: test_mode holds each SRAM idle and its read data on the bypass
+set_case_analysis 1 [get_ports test_mode]
+
 source /opt/signoff/sdc.tcl
 source $here/environment.sdc
 source $here/sample_bus.sdc

@@ -84,7 +84,7 @@ foreach interface {
     {grp_enable_mask* grp_idle}
     {cfg_*}
     {res_*}
-    {scan_*}
+    {scan_* test_mode}
 } {
     lappend groups -group_pins [lmap port [get_ports $interface] {get_name $port}]
 }
