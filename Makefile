@@ -160,6 +160,22 @@ eco-modes-bad: $(BUILD)/10_eco.odb
 
 $(BUILD)/10_eco.def $(BUILD)/10_eco.v: $(BUILD)/10_eco.odb
 
+# The macros' read and enable paths in functional mode, read from the routed
+# database (never made here), and with MACRO_BYPASS=1 the ring's bypass in
+# capture mode before the repair stage and after it
+MACRO_BYPASS ?= 0
+.PHONY: macro-paths
+macro-paths:
+	@for stage in 10_eco $(if $(filter 1,$(MACRO_BYPASS)),9_route); do \
+		test -f $(BUILD)/$$stage.odb || { echo "macro-paths: $(BUILD)/$$stage.odb is missing"; exit 1; }; done
+	@MACRO_STAGE=10_eco MACRO_PARASITICS=eco/10_eco_after MACRO_BYPASS=$(MACRO_BYPASS) MACRO_OUT=$(BUILD)/reports/macro_paths.tsv \
+		$(call layout,flow/check/macro_paths.tcl,$(LOGS)/macro_paths.log) || { tail -n 20 $(LOGS)/macro_paths.log; exit 1; }
+	@if [ "$(MACRO_BYPASS)" = 1 ]; then \
+		MACRO_STAGE=9_route MACRO_PARASITICS=eco/10_eco_shift_before MACRO_BYPASS=1 MACRO_OUT=$(BUILD)/reports/macro_paths_before_repair.tsv \
+			$(call layout,flow/check/macro_paths.tcl,$(LOGS)/macro_paths_before_repair.log) || { tail -n 20 $(LOGS)/macro_paths_before_repair.log; exit 1; }; \
+		cat $(BUILD)/reports/macro_paths_before_repair.tsv; fi
+	@cat $(BUILD)/reports/macro_paths.tsv
+
 # timing on the extracted routes
 $(BUILD)/final.key: $(BUILD)/10_eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/common/report.tcl flow/$(DESIGN)/final.tcl,$(TOOL_VERSIONS))

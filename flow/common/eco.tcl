@@ -164,6 +164,60 @@ proc report_class {class before} {
     }
 }
 
+# A delay cell on the bypass input of every read-data mux behind the named
+# macros, through any buffers between the macro's output and the mux. The
+# bypass is timed only in the test modes, so the padding costs the functional
+# read path nothing, where the hold repair's own cells after the mux would.
+proc pad_bypass {macros cell} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        stop "no cell $cell for the bypass padding"
+    }
+    set count 0
+    foreach name $macros {
+        set macro [$::block findInst $name]
+        if {$macro eq "NULL"} {
+            stop "no macro $name for the bypass padding"
+        }
+        set muxes 0
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            while {[llength $loads]} {
+                set load [lindex $loads 0]
+                set loads [lrange $loads 1 end]
+                set inst [$load getInst]
+                set cell_name [[$inst getMaster] getName]
+                set pin [[$load getMTerm] getName]
+                if {[string match sg13g2_buf_* $cell_name]} {
+                    set out [[$inst findITerm X] getNet]
+                    lappend loads {*}[lmap next [$out getITerms] {expr {[$next isInputSignal] ? $next : [continue]}}]
+                    continue
+                }
+                if {![string match sg13g2_mux2_* $cell_name] || $pin ni {A0 A1}} {
+                    stop "$name [[$iterm getMTerm] getName] reaches $pin of $cell_name [$inst getName], not a mux input"
+                }
+                set bypass [$inst findITerm [expr {$pin eq "A0" ? "A1" : "A0"}]]
+                set net [$bypass getNet]
+                set padded [odb::dbNet_create $::block bypass_pad_net_$count]
+                set delay [odb::dbInst_create $::block $master bypass_pad_$count]
+                $bypass disconnect
+                $bypass connect $padded
+                [$delay findITerm A] connect $net
+                [$delay findITerm X] connect $padded
+                $delay setLocation {*}[$inst getLocation]
+                $delay setPlacementStatus PLACED
+                incr count
+                incr muxes
+            }
+        }
+        if {!$muxes} {
+            stop "no read-data mux found behind $name"
+        }
+    }
+    puts "eco: $::mode bypass padding $count $cell on the read-data muxes of [join $macros {, }]"
+}
+
 read_extracted ${output}_before
 set ::clock_tree_built 1
 read_constraints $mode
@@ -186,10 +240,22 @@ set fixed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLA
 set before [snapshot]
 global_route -start_incremental
 
+# The first test-mode round pads the bypass branches that the level names.
+if {$mode eq "shift" && [info exists eco_bypass_macros]} {
+    pad_bypass $eco_bypass_macros $eco_bypass_delay_cell
+}
+
 # each class repaired only where it misses
+# The hold repair pads a path near its start. On an input port's net, whose one
+# load is the input buffer, that delays every path from the port, and a
+# test-mode round then slows functional paths that it cannot see; behind the
+# buffer only the loads that miss are moved.
 set step [snapshot]
+set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
 if {[worst_slack -min] < $eco_hold_margin} {
+    set_dont_touch $port_nets
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options -skip_pin_swap -skip_gate_cloning
+    unset_dont_touch $port_nets
 }
 report_class hold $step
 

@@ -100,6 +100,12 @@ set eco_routing_layers [list -signal $routing_layers -clock $trunk_layers]
 # 0.06 to 0.08 ns below this stage, which times the partitions by their views
 # and so takes the input delays' reference pins at the views' latency.
 set eco_hold_margin 0.12
+# In the test modes the ring's bypass carries its write pins, on the sclk tree,
+# to the ring reader's registers on the cclk tree, whose leaves tclk reaches
+# about 1.1 ns later at the slow corner. The hold padding goes on the bypass
+# branch before each read-data mux.
+set eco_bypass_macros {u_ring.u_macro}
+set eco_bypass_delay_cell sg13g2_dlygate4sd3_1
 # With the technology LEF's cut resistances this stage's extraction read the
 # top's worst setup 0.05 ns below sign-off's on release 1.2's layouts (+0.264
 # against +0.314 ns), on the safe side, so the 0.35 ns that release 1.1 held

@@ -72,3 +72,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set level_scripts {}
 set eco_routing_layers [list -signal $routing_layers]
 set eco_hold_margin 0.05
+# Flat timing reads the partition's paths as this stage does, and it must keep
+# a margin for the top's extraction of the same paths, so the partition
+# repairs setup to 0.1 ns.
+set eco_setup_margin 0.1
