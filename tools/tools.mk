@@ -28,3 +28,5 @@ equivalence_job = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(7),--lib $(lib)) -
 
 # $(call prove,FOLDER,LOG)
 prove = cd $(1) && $(EQUIVALENCE) --config job.yaml > $(2) 2>&1
+
+include tools/release_equiv.mk
