@@ -57,10 +57,12 @@ $(CHECKS)/harebell_trk_%.v: check-inputs
 	@CHECK_DB=$(CHECKS_TOP_BUILD)/$*.odb CHECK_NETLIST=$@ CHECK_SPEF=$(CHECKS)/harebell_trk_$*.spef $(call checks_layout,checks/write_netlist.tcl,$(CHECKS_LOGS)/netlist_$*.log)
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
-	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture
+	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture \
+	check-release-equiv
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
-	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants
+	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants \
+	check-bad-release-equiv
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)
