@@ -52,11 +52,18 @@ check-capture: $(CHECKS_MODELS) capture-inputs
 	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
 # The partition with one register started from the complement of its load in
-# the RTL alone, and with two flops of a chain swapped in the order file. The
-# first must fail on that register.
+# the RTL alone, with two flops of a chain swapped in the order file, and with
+# an input net of the state SRAM's wrapper held constant in the netlist. The
+# first must fail on that register, the third at the SRAM's read register.
+# That net is taken before its fan-out to the macro and the bypass, because in
+# test mode a fault on a branch that serves the macro alone is invisible. It
+# is held at 0, and at 1 where 0 gives no mismatch.
 CAPTURE_BAD_START := $(CHECKS_BAD)/capture_start
 CAPTURE_BAD_ORDER := $(CHECKS_BAD)/capture_order
+CAPTURE_BAD_HELD := $(CHECKS_BAD)/capture_held
 CAPTURE_BAD_REGISTER := in_data
+CAPTURE_BAD_MACRO := u_state_sram.u_macro
+CAPTURE_READ_REGISTERS := u_slot_ctrl\.(state|acc)_capture
 CAPTURE_BAD_CASES := python3 tests/cases/checks/bad_capture.py
 
 check-bad-capture: $(CHECKS_MODELS) capture-inputs
@@ -76,3 +83,22 @@ check-bad-capture: $(CHECKS_MODELS) capture-inputs
 		$(CAPTURE_BAD_CASES) swap --folder $(CAPTURE_BAD_ORDER) --out $(CAPTURE_BAD_ORDER)/order_swapped.tsv
 	$(call checks_expect_failure,$(call capture_prepare,trk_group,$(CHECKS_PARTITION_NETLIST),$(CAPTURE_BAD_ORDER),\
 		$(CAPTURE_BAD_ORDER)/order_swapped.tsv) && $(call capture_run,$(CAPTURE_BAD_ORDER)),$(CAPTURE_BAD_ORDER)/check.log)
+	@echo "checks: capture of the partition, an input net of $(CAPTURE_BAD_MACRO) held before its fan-out to the bypass"
+	@$(call capture_order,trk_group,$(CHECKS_PARTITION_NETLIST),$(CAPTURE_BAD_HELD)/good) && \
+		$(call capture_reference,trk_group,$(CAPTURE_BAD_HELD))
+	@for value in 0 1; do \
+		$(CAPTURE_BAD_CASES) hold --reference $(CAPTURE_BAD_HELD)/reference --netlist $(CHECKS_PARTITION_NETLIST) \
+			--top trk_group --macro $(CAPTURE_BAD_MACRO) --value $$value --out $(CAPTURE_BAD_HELD)/trk_group_held.v || exit 1; \
+		$(call capture_order,trk_group,$(CAPTURE_BAD_HELD)/trk_group_held.v,$(CAPTURE_BAD_HELD)) && \
+			cmp -s $(CAPTURE_BAD_HELD)/order.tsv $(CAPTURE_BAD_HELD)/good/order.tsv || \
+			{ echo "the held net changes the chains"; exit 1; }; \
+		$(call capture_prepare,trk_group,$(CAPTURE_BAD_HELD)/trk_group_held.v,$(CAPTURE_BAD_HELD),$(CAPTURE_BAD_HELD)/order.tsv); \
+		rm -f $(CAPTURE_BAD_HELD)/capture.rpt; \
+		if ( $(call capture_run,$(CAPTURE_BAD_HELD)) ) > $(CAPTURE_BAD_HELD)/check_$$value.log 2>&1; then \
+			cat $(CAPTURE_BAD_HELD)/check_$$value.log; continue; fi; \
+		grep -E '^FAIL' $(CAPTURE_BAD_HELD)/check_$$value.log || \
+			{ tail -n 20 $(CAPTURE_BAD_HELD)/check_$$value.log; echo "the check failed without a verdict"; exit 1; }; \
+		at_read=$$(grep -cE '^pattern [0-9]+  $(CAPTURE_READ_REGISTERS)\[' $(CAPTURE_BAD_HELD)/capture.rpt); \
+		[ $$at_read -gt 0 ] || { echo "the check failed, but with no mismatch at the read register"; exit 1; }; \
+		echo "held at $$value: $$at_read mismatches at the read register"; exit 0; \
+	done; echo "the check passed the netlist with the net held at 0 and at 1"; exit 1

@@ -18,6 +18,7 @@ REGISTER_CELL = re.compile(r"^\s*\\\$(\w+)\s+#\((.*?)\)\s+(\S+)\s+\((.*?)\);", r
 DECLARATION = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;", re.M)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdh][0-9a-fA-FxXzZ_]+|\[\d+(?::\d+)?\]|[{},]")
 INPUT_BITS = 256
+BENCHES = {"trk_group": [], "harebell_trk": ["+define+CAPTURE_TOP"]}
 SHOWN = 8
 
 
@@ -340,12 +341,14 @@ def prepare(args):
         flop_bits[flop] = (name, register.reset[index])
         register.flops[index] = flop
 
-    # registers beside the macros' read ports
-    masked = {}
+    # Registers that a macro output reaches through logic. In test mode the
+    # bypass must keep the macros' unknown read data from them, so they are
+    # compared like every other flop and listed in the report.
+    read_ports = {}
     for flop in on_chains:
         found = netlist.read_data_cone(flop)
         if found:
-            masked[flop] = sorted(found)
+            read_ports[flop] = sorted(found)
 
     no_flop = defaultdict(list)
     for register in registers.values():
@@ -403,10 +406,13 @@ def prepare(args):
     write_rtl_tasks(os.path.join(out, "capture_rtl.svh"), order, groups, macros)
     write_netlist_tasks(os.path.join(out, "capture_netlist.svh"), netlist.macros(), macro_types)
 
-    # the block's bench drives test_mode, the partition's has none
-    top_level = "test_mode" in netlist.modules[args.top].ports
+    # both benches hold test_mode at 1
+    if args.top not in BENCHES:
+        fail(level, f"the bench has no instance of {args.top}")
+    if "test_mode" not in netlist.modules[args.top].ports:
+        fail(level, f"the netlist's {args.top} has no test_mode port")
     defines = [f"+define+CAPTURE_CHAINS={len(chains)}", f"+define+CAPTURE_WIDTH={widest}"]
-    defines += ["+define+CAPTURE_TOP"] if top_level else []
+    defines += BENCHES[args.top]
     plusargs = [f"+patterns={args.patterns}", f"+longest={longest}", f"+inputs={out}/inputs.mem"]
     with open(os.path.join(out, "netlist.f"), "w") as listing:
         listing.write("\n".join([f"-f {args.models}", *defines, *args.netlist, f"+incdir+{out}",
@@ -426,7 +432,7 @@ def prepare(args):
         "chains": [[[flop, flop_bits[flop][0], load_inverted, unload_inverted, flop_bits[flop][1]]
                     for flop, load_inverted, unload_inverted in chain] for chain in chains],
         "registers": [[register.bit_name(index) for index in register.indices] for register in order],
-        "masked": masked,
+        "read_ports": read_ports,
         "no_flop": {name: {"bits": no_flop[name], "names": [registers[name].bit_name(index) for index in no_flop[name]],
                            "reset": [registers[name].reset[index] for index in no_flop[name]]}
                     for name in groups},
@@ -436,7 +442,7 @@ def prepare(args):
     }
     with open(os.path.join(out, "plan.json"), "w") as listing:
         json.dump(plan, listing)
-    print(f"capture {level}: {len(on_chains)} flops on {len(chains)} chains, {len(masked)} beside macro read ports, "
+    print(f"capture {level}: {len(on_chains)} flops on {len(chains)} chains, {len(read_ports)} reached from macro outputs, "
           f"{sum(len(bits) for bits in no_flop.values())} RTL register bits in {len(groups)} registers without a flop, "
           f"{len(gates)} clock gates opened in alternate patterns")
     return 0
@@ -523,12 +529,20 @@ def bit_of(state, place):
     return word[place[1]] if word else "?"
 
 
-def flop_bits_of(chains):
-    return {flop: name for chain in chains for flop, name, _, _, _ in chain}
-
-
 def register_of(bit_name):
     return re.sub(r"\[\d+\]$", "", bit_name)
+
+
+def by_register(entries):
+    """Register bits as the registers that hold them, most bits first, each
+    with its count and its first bit."""
+    found = {}
+    for pattern, name in entries:
+        count, first = found.get(register_of(name), (0, (pattern, name)))
+        found[register_of(name)] = (count + 1, first)
+    ranked = sorted(found.items(), key=lambda item: (-item[1][0], item[0]))
+    return ", ".join(f"{register} ({count}, first {name} in pattern {pattern})"
+                     for register, (count, (pattern, name)) in ranked[:SHOWN])
 
 
 def judge(args):
@@ -568,13 +582,11 @@ def judge(args):
             if len(expected.get((pattern, variant), {})) != len(plan["registers"]):
                 fail(level, f"the RTL gave no full state for pattern {pattern}, variant {variant}")
 
-    masked = plan["masked"]
+    flops = sum(len(entries) for entries in chains)
     compared = 0
     mismatches = []
     unknown_captured = []
     unknown_expected = []
-    masked_unknown = 0
-    unknown_in_rtl = set()
     changed = 0
     for pattern in range(patterns):
         base = expected[(pattern, 0)]
@@ -585,26 +597,27 @@ def judge(args):
                 shift = length - 1 - position
                 bit = unload[pattern * longest + shift][column]
                 loaded = int(load[pattern * longest + longest - 1 - position][column]) ^ load_inverted
-                if flop in masked:
-                    masked_unknown += bit not in "01"
-                    if bit_of(base, place[name]) not in "01":
-                        unknown_in_rtl.add(flop)
-                    continue
                 compared += pattern == 0
-                if bit not in "01":
-                    unknown_captured.append((pattern, name))
-                    continue
-                changed += (int(bit) ^ unload_inverted) != loaded
-                captured = str(int(bit) ^ unload_inverted ^ polarity)
                 want = bit_of(base, place[name])
                 if want not in "01":
                     unknown_expected.append((pattern, name))
-                elif captured != want:
+                if bit not in "01":
+                    unknown_captured.append((pattern, flop, name))
+                    continue
+                changed += (int(bit) ^ unload_inverted) != loaded
+                captured = str(int(bit) ^ unload_inverted ^ polarity)
+                if want in "01" and captured != want:
                     mismatches.append((pattern, name))
+    masked = flops - compared
+
+    # RTL bits without a flop must stay known as well
+    no_flop_unknown = [(pattern, name) for pattern in range(patterns) for group in plan["groups"]
+                       for name in plan["no_flop"][group]["names"]
+                       if bit_of(expected[(pattern, 0)], place[name]) not in "01"]
 
     # RTL bits without a flop: started at their reset value, then flipped one
     # register at a time to see whether any compared flop reads them
-    compared_bits = [name for chain in chains for flop, name, _, _, _ in chain if flop not in masked]
+    compared_bits = [name for chain in chains for flop, name, _, _, _ in chain]
     readers = {}
     moved = {}
     for number, group in enumerate(plan["groups"], start=1):
@@ -618,68 +631,79 @@ def judge(args):
         moved[group] = sum(1 for pattern in range(patterns) for name, reset in zip(details["names"], details["reset"])
                            if bit_of(expected[(pattern, 0)], place[name]) != str(reset))
 
-    write_report(os.path.join(folder, "capture.rpt"), plan, compared, changed, mismatches, unknown_captured,
-                 unknown_expected, masked_unknown, len(unknown_in_rtl), readers, moved, args.seconds)
+    unknown_rtl = len(unknown_expected) + len(no_flop_unknown)
+    write_report(os.path.join(folder, "capture.rpt"), plan, compared, masked, changed, mismatches, unknown_captured,
+                 unknown_expected, no_flop_unknown, readers, moved, args.seconds)
 
     no_flop_bits = sum(len(details["bits"]) for details in plan["no_flop"].values())
     read_groups = [group for group in plan["groups"] if readers[group]]
-    counts = (f"{compared} flops compared, {len(masked)} masked, {patterns} patterns, {len(mismatches)} mismatches, "
-              f"{len(unknown_captured)} unknown captures, {len(unknown_expected)} unknown expectations, "
+    counts = (f"{compared} flops compared, masked {masked}, {patterns} patterns, {len(mismatches)} mismatches, "
+              f"{len(unknown_captured)} unknown captures, {unknown_rtl} unknown in the RTL, "
               f"{no_flop_bits} RTL bits without a flop ({len(read_groups)} of {len(plan['groups'])} registers read)")
     if args.seconds is not None:
         counts += f", {args.seconds} s"
-    # masked flops that the RTL never leaves unknown
-    without_cause = sorted(flop_bits_of(chains)[flop] for flop in masked if flop not in unknown_in_rtl)
-    if without_cause:
-        counts += f", {len(without_cause)} masked flops that the RTL never leaves unknown"
-    bad = [(name, f"pattern {pattern}") for pattern, name in mismatches + unknown_captured + unknown_expected]
-    bad += [(name, "masked, never unknown in the RTL") for name in without_cause]
     if compared == 0:
         fail(level, "no flop was compared")
-    if bad:
-        shown = ", ".join(f"{name} ({where})" for name, where in bad[:SHOWN])
-        print(f"FAIL capture {level}: {counts}; first {shown}")
+    shown = []
+    if masked:
+        shown.append(f"{masked} flops not compared")
+    if mismatches:
+        shown.append("mismatches in " + by_register(mismatches))
+    if unknown_captured:
+        flops_unknown = {}
+        for pattern, flop, name in unknown_captured:
+            flops_unknown.setdefault(flop, pattern)
+        shown.append(f"captured unknown in {len(flops_unknown)} flops, " + ", ".join(
+            f"{flop} (pattern {pattern})" for flop, pattern in list(flops_unknown.items())[:SHOWN]))
+    if unknown_expected or no_flop_unknown:
+        shown.append("unknown in the RTL in " + by_register(unknown_expected + no_flop_unknown))
+    if shown:
+        print(f"FAIL capture {level}: {counts}; first {'; '.join(shown)}")
         return 1
     print(f"PASS capture {level}: {counts}")
     return 0
 
 
-def write_report(path, plan, compared, changed, mismatches, unknown_captured, unknown_expected, masked_unknown,
-                 unknown_in_rtl, readers, moved, seconds):
+def write_report(path, plan, compared, masked, changed, mismatches, unknown_captured, unknown_expected,
+                 no_flop_unknown, readers, moved, seconds):
     chains = plan["chains"]
-    masked = plan["masked"]
+    read_ports = plan["read_ports"]
     flops = sum(len(chain) for chain in chains)
     lines = [f"capture {plan['level']}", "",
              f"chains              {len(chains)} ({', '.join(str(len(chain)) for chain in chains)} flops)",
              f"patterns            {plan['patterns']} (seed {plan['seed']})",
              f"flops               {flops}",
              f"compared            {compared}",
+             f"masked              {masked}",
              f"changed by capture  {changed} of {compared * plan['patterns']} compared bits",
-             f"masked              {len(masked)} ({masked_unknown} unknown captures among them, "
-             f"{unknown_in_rtl} flops unknown in the RTL in some pattern)",
              f"mismatches          {len(mismatches)}",
-             f"unknown captures    {len(unknown_captured)} in compared flops",
-             f"unknown expected    {len(unknown_expected)} in compared flops"]
+             f"unknown captures    {len(unknown_captured)}",
+             f"unknown in the RTL  {len(unknown_expected)} in flops, {len(no_flop_unknown)} in bits without a flop"]
     if seconds is not None:
         lines.append(f"wall time           {seconds} s")
 
-    lines += ["", "Masked registers",
-              "A flop is masked when a macro's output reaches its D, clock or reset pin through",
-              "combinational cells alone, a clock gate counting with its enable. Its captured value",
-              "is then the macro's read data, which no pattern sets. Both simulations hold the",
-              "macros' outputs unknown over the capture edge, so a compared flop that the mask",
-              "missed reads X in the netlist or in the RTL and fails the check.", ""]
+    lines += ["", "Registers reached from macro outputs",
+              "A macro output reaches these flops' D, clock or reset pin through combinational",
+              "cells alone, a clock gate counting with its enable. Both simulations hold every",
+              "macro output unknown over the capture edge, so each of them reads X unless the",
+              "SRAM bypass selects known data. They are compared like every other flop.", ""]
     counts = defaultdict(int)
     sources = defaultdict(set)
+    unknown = defaultdict(int)
     for chain in chains:
         for flop, name, _, _, _ in chain:
-            if flop in masked:
+            if flop in read_ports:
                 counts[register_of(name)] += 1
-                sources[register_of(name)] |= set(masked[flop])
-    lines.append(f"{'register':60} {'bits':>5}  reached from")
+                sources[register_of(name)] |= set(read_ports[flop])
+    for pattern, flop, name in unknown_captured:
+        if flop in read_ports:
+            unknown[register_of(name)] += 1
+    lines.append(f"{'register':60} {'bits':>5}  {'unknown':>7}  reached from")
     for register in sorted(counts):
-        lines.append(f"{register:60} {counts[register]:>5}  {', '.join(sorted(sources[register]))}")
-    lines.append(f"{'total':60} {len(masked):>5}")
+        lines.append(f"{register:60} {counts[register]:>5}  {unknown[register]:>7}  "
+                     f"{', '.join(sorted(sources[register]))}")
+    lines.append(f"{'total':60} {len(read_ports):>5}  {sum(unknown.values()):>7}")
+    lines.append("'unknown' counts the unknown captures, over all patterns, in the netlist.")
 
     lines += ["", "RTL register bits without a flop",
               "Each starts at its reset value, which is what the netlist holds in its place. A second",
@@ -693,10 +717,13 @@ def write_report(path, plan, compared, changed, mismatches, unknown_captured, un
         lines.append(f"{group:60} {ranges(details['bits']):>12}  {reset:>5}  {moved[group]:>5}  {readers_text}")
     lines.append("'moved' counts the bits, over all patterns, that the RTL takes away from the reset value.")
 
-    for title, entries in (("Mismatches", mismatches), ("Unknown captures", unknown_captured),
-                           ("Unknown expectations", unknown_expected)):
+    for title, entries in (("Mismatches", [f"pattern {pattern}  {name}" for pattern, name in mismatches]),
+                           ("Unknown captures", [f"pattern {pattern}  {name}  {flop}"
+                                                 for pattern, flop, name in unknown_captured]),
+                           ("Unknown in the RTL", [f"pattern {pattern}  {name}"
+                                                   for pattern, name in unknown_expected + no_flop_unknown])):
         if entries:
-            lines += ["", title] + [f"pattern {pattern}  {name}" for pattern, name in entries[:200]]
+            lines += ["", title] + entries[:200]
     with open(path, "w") as report:
         report.write("\n".join(lines) + "\n")
 

@@ -60,7 +60,8 @@ module capture_tb;
   assign {sbus_data, sbus_valid, sbus_first, sbus_last, sbus_slot, grp_enable_mask, cfg_valid, cfg_addr,
           cfg_data, cfg_gen, cfg_gen_check, res_ready} = input_bits;
 
-  // in the block the partition's reset is held inactive in test mode
+  // in the block test_mode holds the partition's reset inactive, and it
+  // reaches the partition's own port as well
   trk_group dut (
     .cclk            (tclk),
     .rst_n           (1'b1),
@@ -81,6 +82,7 @@ module capture_tb;
     .res_data        (),
     .res_tag         (),
     .res_ready       (res_ready),
+    .test_mode       (1'b1),
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
