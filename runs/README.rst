@@ -449,3 +449,53 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 225,147
      - ``release.rst``
+   * - 43
+     - trk_group
+     - release 2.2 RTL, repair stage; functional round ends at +0.007 ns
+     - +0.007
+     - 0
+     - +0.083
+     - 1 track
+     - 0
+     - 462,351
+     - ``sram_bypass.rst``
+   * - 44
+     - trk_group
+     - setup repaired to 0.1 ns: own checks and whole sign-off with --record, PASS
+     - +0.145
+     - 0
+     - +0.087
+     - 1 track
+     - 0, 0
+     - 462,422
+     - ``sram_bypass.rst``
+   * - 45
+     - harebell_trk
+     - release 2.2 RTL, repair stage; read-back misses shift hold at the ring's bypass
+     - +0.060
+     - 0
+     - -0.067
+     - 692 tracks
+     - 0
+     -
+     - ``sram_bypass.rst``
+   * - 46
+     - harebell_trk
+     - bypass padded before the read-data muxes; functional round ends at +0.048 ns
+     - +0.048
+     - 0
+     - +0.121
+     - 692 tracks
+     - 0
+     -
+     - ``sram_bypass.rst``
+   * - 47
+     - harebell_trk
+     - hold padding off input ports' nets: own checks and whole sign-off with --record, PASS
+     - +0.236
+     - 0
+     - +0.116
+     - 692 tracks
+     - 0, 0
+     - 229,846
+     - ``sram_bypass.rst``
