@@ -296,6 +296,7 @@ include ci.mk
 include checks/checks.mk
 include checks/ports/ports.mk
 include checks/p_code.mk
+include checks/test_mode.mk
 include checks/contents.mk
 include checks/release_equiv.mk
 include release.mk

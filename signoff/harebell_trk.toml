@@ -19,6 +19,13 @@ sdc = ["constraints/harebell_trk/shift.sdc"]
 name = "capture"
 sdc = ["constraints/harebell_trk/capture.sdc"]
 
+# the SRAM wrappers in the test modes, which the design's bench never enters
+[[extra_bench]]
+top = "test_mode_tb"
+files = ["tb/trk_model_pkg.sv", "tests/bench/test_mode_tb.sv"]
+plusargs = ["+test=contents", "+test=dump", "+test=state", "+test=state_stop", "+test=ring", "+test=accumulator",
+            "+test=accumulator_stop"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -18,6 +18,17 @@ sdc = ["constraints/trk_group/shift.sdc"]
 name = "capture"
 sdc = ["constraints/trk_group/capture.sdc"]
 
+# the SRAM wrappers in the test modes, which the design's bench never enters,
+# around the partition with the top's own files as in the design's bench
+[[extra_bench]]
+top = "test_mode_tb"
+files = ["rtl/trk_sync.sv", "rtl/trk_clock_gate.sv", "rtl/trk_clock_mux.sv", "rtl/trk_sram_2p_512x32.sv",
+         "rtl/trk_sram_1p_512x64.sv", "rtl/trk_capture.sv", "rtl/trk_cmd.sv", "rtl/trk_dump.sv", "rtl/trk_gate_enable.sv",
+         "rtl/trk_loop_filter.sv", "rtl/trk_reset.sv", "rtl/trk_ring_reader.sv", "rtl/trk_sequencer.sv",
+         "rtl/harebell_trk.sv", "tb/trk_model_pkg.sv", "tests/bench/test_mode_tb.sv"]
+plusargs = ["+test=contents", "+test=dump", "+test=state", "+test=state_stop", "+test=ring", "+test=accumulator",
+            "+test=accumulator_stop"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
