@@ -58,7 +58,7 @@ $(CHECKS)/harebell_trk_%.v: check-inputs
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture \
-	check-release-equiv check-contents
+	check-release-equiv check-contents check-test-mode-mutants
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants \

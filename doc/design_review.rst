@@ -443,3 +443,88 @@ tclk, and leaving launch-on-capture out.
        arrival in the test modes (0.84 ns in run 40, 1.27 ns without them
        in run 39); shift hold before repair improved with them (record
        "Capture mode of release 2.1")
+
+Release 2.2 review
+------------------
+
+The plan's section on the SRAMs in the test modes (Harebell-TRK plan,
+Release 2.2: SRAMs isolated in the test modes) was reviewed once before the
+work began, against the requirements, the plan and release 2.1's RTL,
+constraints, sign-off configurations and records. The review worked through
+functional operation, the scan test with its mode changes, and the budgets.
+Three faults were found, and the plan was fixed for each. The review also
+recomputed these and found them sound: the bypass sizes (50 and 18 XOR2 with
+32 muxes for a partition's wrappers, about 130 cells at the top), the
+partition's utilization of about 52.2 % within its band, the ring's read path
+with about 0.5 ns left after a mux2 at the slow corner, the capture hold
+between the trees at about 0.8 ns of sclk lead, power under 0.3 mW more, no
+crossing in func under the case analysis, no boundary arc lost from the
+partition's views, and no effect on chain stitching, the four-state reset
+check or the 1.2 ns spread of the port registers in the test modes. Two
+figures of the first draft were corrected in the plan: the top's macros get
+no early clock, and the sclk leaves lead by 0.8 ns, not 2 ns. Release 2.2
+holds the SRAMs idle, so the mask of G2 is no longer used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - ``test_mode`` is ORed into every reset, so nothing is in reset while
+       it is 1, and the first draft let ``test_mode`` change while the
+       clocks were stopped or the block was in reset. Take a pattern that
+       leaves ``state_write_enable`` at 1. If ``test_mode`` falls with
+       ``rst_n`` low and cclk running, the wrapper's enable rises one gate
+       later while the reset is still passing the synchronizer, the
+       partition's reset register and its reset tree, and the next cclk
+       edge at the macro writes a scan-loaded word. With the clocks stopped
+       and no reset, the first edge after the restart does the same in
+       nearly every pattern.
+     - high
+     - One order to enter and leave the test modes, given in Harebell-TRK
+       interface, Scan test, and in the integration notes. The clocks are
+       stopped low, ``rst_n`` is asserted, ``test_mode`` changes, the resets
+       settle, the clocks restart and ``rst_n`` is released. Entry takes
+       the same order without the reset.
+     - ``make check-contents`` in the release run, on the RTL and on each
+       level's routed netlist: known words written in func, shift and
+       capture cycles, the exit in that order and the words read back
+       unchanged. Its bad case leaves the reset out and finds changed words.
+   * - H2
+     - A fault planted on a macro pin net, such as the enable gate's output
+       at ``B_MEN`` or a hold cell on a branch that serves ``A_DIN`` alone,
+       is invisible to the capture simulation. In test mode the good
+       netlist holds that pin as well, and the bypass reads the wrapper's
+       inputs ahead of it. The check would pass a netlist in which no
+       configuration write ever lands.
+     - medium
+     - The capture simulation's bad case holds a wrapper input net constant
+       before its fan-out to the macro and the bypass. The enable gates'
+       outputs, the branches that serve a macro pin alone and the read
+       muxes' macro inputs are tested by no pattern and no memory test, and
+       the README lists them.
+     - The capture simulation on each level's routed netlist in the release
+       run, with no flop masked, and its bad case on a wrapper input net
+       (``make check-bad-capture``). The README's known limits.
+   * - H3
+     - The top-level testbench holds ``test_mode`` at 0 in every run, so a
+       mutant drawn in the bypass or the enable gates (``test_mode`` stuck
+       at 0 in the ring's read-data select, for one) survives it. No proof
+       can take the run's place, since ``test_mode`` is an input. Three such
+       draws would take the top below its bar of 26 of 30 (28 at release
+       2.1).
+     - low
+     - An extra bench of the wrappers in test mode
+       (``tests/bench/test_mode_tb.sv``) answers such survivors outside a
+       release. The README names any survivor of the release run with the
+       run that catches it, and no module is kept out of the draw.
+     - The extra bench's seven runs and ``make check-test-mode-mutants``
+       (22 broken copies, each caught). Sign-off's draw at the top (run 47)
+       has one mutant in this logic that the design's bench misses (15,
+       the accumulator bypass bit 0 stuck at 1), which the extra bench's
+       run ``accumulator_stop`` catches; the README names it.

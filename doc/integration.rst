@@ -77,7 +77,8 @@ ports keep their budgets on ``tclk`` in both test modes.
 port              dir   use
 ================= ===== ===================================================
 ``tclk``          in    test clock, 25 MHz
-``test_mode``     in    1 throughout the test
+``test_mode``     in    1 throughout the test, changed only with the clocks
+                        stopped (below)
 ``scan_en``       in    1 to shift, 0 in the capture cycle
 ``scan_in[7:0]``  in    chain inputs
 ``scan_out[7:0]`` out   chain outputs, each the AND of its chain's last
@@ -96,31 +97,38 @@ block               8                         2,086 or 2,087
 partition           2 in each ``trk_group``   1,832
 =================== ========================= ==================
 
-The SRAMs' enables and addresses come from scan-loaded flops, so in both test
-modes the macros are read and written at random, including a read and a
-write of one address on a two-port macro, and their contents are lost.
-Their read data are unknown to any pattern, so the registers beside the read
-ports capture unknown values and must be masked in the expected values. The
-capture simulation of each level's routed netlist masks them.
+While ``test_mode`` is 1 the SRAM wrappers hold the macros' enables low, so
+the macros are idle in shift and capture, and each wrapper's read data come
+from a bypass of its own input pins (Harebell-TRK interface, Scan test, SRAM
+bypass). The registers beside the read ports therefore capture known values,
+and no register is masked in the expected values. The capture simulation of
+each level's routed netlist compares every flop with the RTL. At release
+2.1 the macros were read and written at random in the test modes, and the
+352 flops beside the read ports (64 in each partition) were masked.
 
-=============================== ====== ============================== =============
-register                        bits   read port                      masked flops
-=============================== ====== ============================== =============
-``u_slot_ctrl.state_capture``   32     ``u_state_sram``, a partition  4 x 32
-``u_slot_ctrl.acc_capture``     32     ``u_acc_sram``, a partition    4 x 32
-``u_ring_reader.ring_word_q``   32     ``u_ring``                     32
-``u_dump.buffer_word_q``        64     ``u_dump_buffer``              64
-=============================== ====== ============================== =============
+The SRAMs keep their words through a scan test only when the test modes are
+entered and left in the order that Harebell-TRK interface, Scan test gives.
+To leave them, cclk, sclk and tclk are stopped low, ``rst_n`` is asserted,
+``test_mode`` falls, the resets are left to reach every register with the
+clocks stopped, the clocks are started and ``rst_n`` is released. Entry is
+the same without the reset. In any other order the SRAMs' contents are
+undefined. Without the reset, for one, the enable registers still hold
+scan-loaded values at the first functional edge and write scan-loaded words,
+because ``test_mode`` holds every reset inactive during the test. The
+registers are in arbitrary states after a scan test, so functional use
+begins with the reset of this order (Harebell-TRK interface, Resets).
 
-That is 64 flops in each partition and 352 in the block, of its 16,692. A
-flop is masked where an SRAM output reaches it through logic alone, and the
-simulation finds no other flop left unknown by the SRAMs (Harebell-TRK own
-checks, Capture).
+Some logic at the macros is tested by no pattern. The bypass reads each
+wrapper's input pins ahead of the enable gates and of any cell on a branch
+that serves a macro pin alone, so these are not observed in the test modes:
 
-The macros are not held idle in test mode, since that would need a change
-of the RTL, and the README lists this among the known limits. A scan test
-leaves the registers and SRAMs in arbitrary states, so functional use
-begins with a reset (Harebell-TRK interface, Resets).
+- the outputs of the gates that hold the macros' enables low
+- the branches that serve a macro pin alone (the hold cells on the dump
+  buffer's ``A_DIN`` among them)
+- the macro input of each read-data mux
+
+The macros' BIST ports are unused and the block has no memory test, so a
+fault there is found by no test of the block.
 
 There is no launch-on-capture (at-speed) mode, because the specification
 gives no clock for one. The capture cycle runs at the 25 MHz of ``tclk``, so
@@ -131,8 +139,8 @@ SRAMs
 
 The SRAMs are the kit's RM_IHPSG13 macros. Their BIST ports are tied off and
 their delay pins are tied to 1, so no memory test reaches them from the
-block's ports. In the scan test they are read and written at random (Scan
-test).
+block's ports. In the scan test they are idle and keep their words when the
+test modes are entered and left in the order given under Scan test.
 
 Hand-off views
 --------------
@@ -274,7 +282,8 @@ written in a session with its corner alone loaded, from the functional
 constraints without their driving cells and without the case analysis on
 ``scan_en``. A view therefore carries a setup and a hold arc of ``scan_en``
 against ``cclk``, two arcs more than at release 2.0, and its other arcs are
-those of functional mode. The top times ``scan_en`` into the partitions
+those of functional mode. The case analysis on ``test_mode`` stays, at 0, in
+the views of both levels. The top times ``scan_en`` into the partitions
 through these arcs in capture mode, where ``tclk`` reaches the partitions'
 ``cclk`` pins. The setup and hold arcs hold the block's 5 % derates, while the
 clock to output arcs take the chip's. A chip that derates cell and net delays

@@ -455,16 +455,16 @@ Scan test
 ---------
 
 The scan test has two modes beside functional mode. `test_mode` selects tclk
-at the root muxes of both clock trees and holds all resets inactive, and
-`scan_en` selects between shifting and capturing.
+at the root muxes of both clock trees, holds all resets inactive and holds the
+SRAMs idle, and `scan_en` selects between shifting and capturing.
 
-======= ========= ======= ========= ========= ================================ ====================
-mode    test_mode scan_en cclk tree sclk tree flip-flops                       clock gates
-======= ========= ======= ========= ========= ================================ ====================
-func    0         0       cclk      sclk      take their functional input      follow their enables
-shift   1         1       tclk      tclk      take their scan input            open
-capture 1         0       tclk      tclk      take their functional input      follow their enables
-======= ========= ======= ========= ========= ================================ ====================
+======= ========= ======= ========= ========= ============================ ==================== ===============
+mode    test_mode scan_en cclk tree sclk tree flip-flops                   clock gates          SRAMs
+======= ========= ======= ========= ========= ============================ ==================== ===============
+func    0         0       cclk      sclk      take their functional input  follow their enables read and written
+shift   1         1       tclk      tclk      take their scan input        open                 idle, bypass
+capture 1         0       tclk      tclk      take their functional input  follow their enables idle, bypass
+======= ========= ======= ========= ========= ============================ ==================== ===============
 
 Chain n runs from `scan_in[n]` to `scan_out[n]`, and chains 2g and 2g+1 pass
 through partition g. Their lengths are given in Harebell-TRK integration
@@ -484,16 +484,118 @@ applied as follows:
    pattern is shifted in.
 
 `scan_en` is therefore 0 for one tclk cycle, and tclk can run continuously
-at 25 MHz. In both test modes the SRAMs are read and written at random, and
-the flip-flops that take their read data capture unknown values. There is no
-capture at functional speed. In the partition tclk arrives on `cclk` in both
-test modes, and `scan_en`, `scan_in` and `scan_out` act as at the block.
+at 25 MHz. There is no capture at functional speed. In the partition tclk
+arrives on `cclk` in both test modes, and `scan_en`, `scan_in` and
+`scan_out` act as at the block.
+
+SRAM bypass
+~~~~~~~~~~~
+
+While `test_mode` is 1, each SRAM wrapper holds its macro's enables low on
+both ports, so the macro is neither read nor written in shift or capture and
+keeps its words. The wrapper's read data then come from a combinational
+bypass of its own input pins instead of the macro. The macros' BIST pins are
+tied inactive and are unused in every mode.
+
+================== ============================ ================================ ==========================
+wrapper            instances                    `read_data[i]`                   held low in the test modes
+================== ============================ ================================ ==========================
+trk_sram_2p_256x32 `u_state_sram`, `u_acc_sram` `write_data[i] ^ write_mask[i]   A_MEN, A_REN, B_MEN, B_WEN
+                   in each partition            ^ c[i]`
+trk_sram_2p_512x32 `u_ring`                     `write_data[i] ^ c[i]`           A_MEN, A_REN, B_MEN, B_WEN
+trk_sram_1p_512x64 `u_dump_buffer`              `write_data[i] ^ c[i]`           A_MEN, A_WEN, A_REN
+================== ============================ ================================ ==========================
+
+The term c[i] is one of the wrapper's address or enable inputs as below, and
+0 for the bits that the table marks as none. A range maps bit for bit, so
+`read_data[9]` of trk_sram_2p_256x32 takes `write_addr[0]`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - wrapper
+     - bits of `read_data`
+     - c
+   * - trk_sram_2p_256x32
+     - [7:0]
+     - `read_addr[7:0]`
+   * -
+     - [8]
+     - `read_enable`
+   * -
+     - [16:9]
+     - `write_addr[7:0]`
+   * -
+     - [17]
+     - `write_enable`
+   * -
+     - [31:18]
+     - none
+   * - trk_sram_2p_512x32
+     - [8:0]
+     - `read_addr[8:0]`
+   * -
+     - [9]
+     - `read_enable`
+   * -
+     - [18:10]
+     - `write_addr[8:0]`
+   * -
+     - [19]
+     - `write_enable`
+   * -
+     - [31:20]
+     - none
+   * - trk_sram_1p_512x64
+     - [8:0]
+     - `addr[8:0]`
+   * -
+     - [9]
+     - `enable`
+   * -
+     - [10]
+     - `write`
+   * -
+     - [63:11]
+     - none
+
+The accumulator's `write_mask` is tied to all ones, so each of its read-data
+bits is the inverted write-data bit, XORed with c[i] where the table gives
+one. The enables in c are the wrapper's inputs, ahead of the gates that hold
+the macro's pins low. With `test_mode` at 0 the wrapper passes the macro's
+read data and its enables unchanged.
+
+Entering and leaving the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While `test_mode` is 1 no reset acts, so at the end of a test the registers
+that drive the SRAM enables hold scan-loaded values. The test modes are left
+in this order:
+
+1. cclk, sclk and tclk are stopped low.
+2. `rst_n` is asserted.
+3. `test_mode` falls to 0.
+4. The resets reach every register. They act asynchronously, with the clocks
+   still stopped.
+5. cclk and sclk are started.
+6. `rst_n` is released.
+
+The test modes are entered in the same order without the reset: the clocks
+are stopped low, `test_mode` rises to 1, and tclk is started.
+
+With these two orders each SRAM holds the same words after a scan test as
+before it, and the registers take their reset values (Resets). Any other
+order leaves the contents of the SRAMs undefined. Leaving without the reset,
+for example, lets the scan-loaded enable registers write scan-loaded words at
+the first functional clock edge.
 
 Partition ports
 ---------------
 
-All ports of `trk_group` are synchronous to its `cclk`, which is the block's
-cclk through the partition's regional clock gate. P is SAMPLES_PER_CYCLE.
+All ports of `trk_group` except `test_mode` are synchronous to its `cclk`,
+which is the block's cclk through the partition's regional clock gate. P is
+SAMPLES_PER_CYCLE.
 
 ================= ===== ====== ====================================================================
 port              dir   width  description
@@ -517,6 +619,7 @@ res_valid         out   1      a result word
 res_data          out   32     result word
 res_tag           out   4      result word index 0 to 15; 15 ends the result
 res_ready         in    1      the word is accepted in this cycle
+test_mode         in    1      the block's `test_mode`, static, 1 in the scan test (Scan test)
 scan_en           in    1      scan enable
 scan_in           in    2      scan chain inputs
 scan_out          out   2      scan chain outputs

@@ -133,10 +133,10 @@ Memories
 
 The kit's slow-corner views (1.08 V, 125 C) give the clock-to-output below at
 the smallest load. It grows by up to 0.3 ns across the load table, so each
-read port is captured by a register placed beside its pins, with no logic and
-no other load between them. The capture register hangs on the same leaf
-buffer as the macro's clock pin, so that clock skew does not eat into the
-margin. Any selection or forwarding of read data comes after the capture
+read port is captured by a register placed beside its pins, with no other load
+and no logic between them but the wrapper's read-data mux of release 2.2. The
+capture register hangs on the same leaf buffer as the macro's clock pin, so
+that clock skew does not eat into the margin. Any selection or forwarding of read data comes after the capture
 register. The slack is the cclk period less the setup uncertainty, the
 clock-to-output with 5 % OCV, and the setup of a scan flop (sg13g2_sdfrbp_1,
 0.32 to 0.47 ns across its input slews in the kit, taken as 0.40 ns).
@@ -150,9 +150,11 @@ dump buffer  6.42 ns          0.32 ns  0.40 ns  0.9 ns
 ============ ================ ======== ======== ============
 
 The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1 as the
-datasheet requires, and the write port's bit mask is all ones. The two ports
-of a 2P macro have no collision handling, so a read and a write of one
-address never reach the macro in one cycle (see Hazards).
+datasheet requires, and the write port's bit mask is all ones. In the test
+modes the wrappers hold the macros idle (Release 2.2: SRAMs isolated in the
+test modes). The two ports of a 2P macro have no collision handling, so a
+read and a write of one address never reach the macro in one cycle (see
+Hazards).
 
 Channel slot and throughput
 ---------------------------
@@ -234,19 +236,20 @@ are synchronized.
 Modes
 ~~~~~
 
-======= ========= ======= ==============
-mode    test_mode scan_en clocks timed
-======= ========= ======= ==============
-func    0         0       cclk, sclk
-shift   1         1       tclk
-capture 1         timed   tclk
-======= ========= ======= ==============
+======= ========= ======= ============== ==================================
+mode    test_mode scan_en clocks timed   SRAMs
+======= ========= ======= ============== ==================================
+func    0         0       cclk, sclk     read and written
+shift   1         1       tclk           idle, read data from the bypass
+capture 1         timed   tclk           idle, read data from the bypass
+======= ========= ======= ============== ==================================
 
 A ``trk_clock_mux`` at the root of cclk, beside the cclk pin, and another at
 the root of sclk, beside the sclk pin, select tclk when ``test_mode`` is 1.
 In shift and capture modes tclk therefore drives both trees, and each
 partition sees tclk on its cclk pin. The mode is set in the constraints by
-case analysis on ``test_mode``, and in func and shift also on ``scan_en``.
+case analysis on ``test_mode`` at both levels, and in func and shift also on
+``scan_en``. The partition's ``test_mode`` port dates from release 2.2.
 In capture mode ``scan_en`` is a timed input (Release 2.1: scan capture
 mode).
 
@@ -520,7 +523,8 @@ their pins, which face south towards the logic. They take 1,436 um of the
 width, so the east part of the core beyond them is left to logic at full
 height, nearest the pins. All signal pins and the clock pin are on the east
 edge on Metal3, within 220 um centred on the edge, grouped by interface with
-cclk in the centre. There are 107 + 8P pins, 139 at P = 4.
+cclk in the centre. There are 108 + 8P pins, 140 at P = 4, with
+``test_mode`` among the scan pins from release 2.2.
 
 Arrangement
 ~~~~~~~~~~~
@@ -751,7 +755,8 @@ side, rounded up.
      - 3.5 ns
      - 6.8 ns
 
-All minimum delays are 0. The top repairs hold on the boundary against the
+All minimum delays are 0. ``test_mode`` has no budget, since case analysis
+holds it in every mode. The top repairs hold on the boundary against the
 partition's timing model, and a flat timing run across both levels checks
 that the two sides add up.
 
@@ -773,7 +778,8 @@ loads unknown SRAM data after reset. At release 2.0 a partition chain holds
 1,832 flops and a block chain 2,086 or 2,087. Clock gates are opened by
 ``scan_en`` and resets are held inactive by ``test_mode``, and a shift
 simulation passes a pattern through each chain. The capture cycle between
-shifts is described under Release 2.1: scan capture mode.
+shifts is described under Release 2.1: scan capture mode, and the SRAMs in
+the test modes under Release 2.2: SRAMs isolated in the test modes.
 
 Hazards
 -------
@@ -852,6 +858,11 @@ reaches it. The codes refer to Harebell-TRK design review.
      - Partition flops reset asynchronously with the gates forced on, and
        the command and measurement ports depend on the cclk reset only.
      - R5, R7
+   * - leaving the test modes with scan-loaded SRAM enables
+     - The clocks are stopped and ``rst_n`` is asserted before
+       ``test_mode`` falls, and the clocks start again only after the
+       resets have settled (Release 2.2: SRAMs isolated in the test modes).
+     - H1
 
 Release 2.0
 -----------
@@ -1199,14 +1210,15 @@ one, because the ``scan_en`` tree reaches them well after the early clock.
 SRAMs in test mode
 ~~~~~~~~~~~~~~~~~~
 
-In both test modes the SRAMs' enables and addresses come from scan-loaded
-flops, so the macros are read and written at random, and a 2P macro can see a read and a write of one address in one cycle. Their
-contents are lost, and their read data are unknown to any pattern. The
-registers beside the read ports (ring port B's, the dump buffer's and each
-partition's state and accumulator words) therefore capture unknown values,
-and the capture simulation masks them. Holding the macros idle in test mode
-would need an RTL change, which release 2.1 leaves out, and the README lists
-it among the known limits. The BIST ports stay tied off.
+At release 2.1 the SRAMs' enables and addresses come from scan-loaded flops
+in both test modes, so the macros are read and written at random, and a 2P
+macro can see a read and a write of one address in one cycle. Their contents
+are lost, and their read data are unknown to any pattern. The registers
+beside the read ports (ring port B's, the dump buffer's and each partition's
+state and accumulator words) therefore capture unknown values, and the
+capture simulation masks them. Holding the macros idle in test mode needs an
+RTL change, which release 2.1 leaves out and release 2.2 makes (Release 2.2:
+SRAMs isolated in the test modes). The BIST ports stay tied off.
 
 Checks
 ~~~~~~
@@ -1227,3 +1239,364 @@ capture mode (Harebell-TRK integration notes, Hand-off views).
 A launch-on-capture cycle at cclk speed, which would test transition faults,
 needs a clock that the specification does not give, so release 2.1 has no
 at-speed mode and the scan test runs on tclk alone.
+
+Release 2.2: SRAMs isolated in the test modes
+---------------------------------------------
+
+At release 2.1 the SRAMs take their enables, addresses and data from
+scan-loaded flops in shift and capture (Release 2.1: scan capture mode, SRAMs
+in test mode). A scan test therefore reads and writes each macro at random
+and loses its words, and the read data are unknown to any pattern. The 352
+registers beside the read ports are masked in the capture simulation, and the
+logic that drives the macros' address, data, mask and enable pins ends at the
+macros, where no pattern observes it. Release 2.2 holds the macros idle in
+both test modes and feeds the read-port registers from the wrappers' own
+inputs instead. The three SRAM wrappers and the wiring of both levels change.
+Functional mode does not.
+
+Wrappers
+~~~~~~~~
+
+``trk_sram_2p_256x32``, ``trk_sram_2p_512x32`` and ``trk_sram_1p_512x64``
+each take an input ``test_mode``. While it is 1 the macro's memory enables are
+held low on both ports, so the macro is idle through shift and capture, and
+the read data come from a bypass in place of the macro's output. Each bypass
+bit is the XOR of the write-data bit in its own position with, in the 256x32
+wrapper, the write-mask bit of that position. The low bits take one address
+or enable input more, so that each input pin that is not tied off reaches at
+least one read-data bit. Harebell-TRK interface, Scan test, SRAM bypass gives
+the assignment. The register beside each read port then captures a value set
+by the scan-loaded flops that drive the wrapper, and the logic behind that
+register starts the capture cycle from known data.
+
+The bypass is combinational. In functional mode the wrapper is the macro
+with a mux on its read data and an AND gate on each enable.
+
+=================== ================ ============================ ====================
+wrapper             instance         inputs onto the read data    cells (est.)
+=================== ================ ============================ ====================
+trk_sram_2p_256x32  state            82                           50 XOR2, 32 mux2
+trk_sram_2p_256x32  accumulator      50, the mask tied to ones    18 XOR2, 32 mux2
+trk_sram_2p_512x32  ring             52                           20 XOR2, 32 mux2
+trk_sram_1p_512x64  dump buffer      75                           11 XOR2, 64 mux2
+=================== ================ ============================ ====================
+
+Partition port
+~~~~~~~~~~~~~~
+
+``trk_group`` gains an input ``test_mode``, placed on its east edge in the
+pin group of the scan ports and driven from the block's ``test_mode``. Case
+analysis holds it in every mode at both levels, at 0 in func and at 1 in
+shift and capture, so it has no budget and no timing arc in any mode. The
+partition's views are written with ``test_mode`` at 0, where the case
+analysis blocks the bypass, so they carry the arcs of release 2.1. The
+partition has 108 + 8P pins, 140 at P = 4.
+
+Entering and leaving the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is ORed into every reset, so no reset acts while it is 1, and a
+scan test ends with scan-loaded values in the registers that drive the
+wrappers' enables. One gate after ``test_mode`` falls, the wrapper passes
+those enables to the macro. If cclk is running then, the next edge at the
+macro writes a scan-loaded word even with ``rst_n`` low, because the reset is
+still on its way through the synchronizer, the partition's reset register and
+its reset tree. With the clocks stopped and no reset, the first edge after
+the restart does the same in nearly every pattern.
+
+The test modes are therefore left in one order. The clocks are stopped low
+and ``rst_n`` is asserted before ``test_mode`` falls, and the clocks start
+again only after the resets have reached every register, which they do
+asynchronously. ``rst_n`` is released last. The test modes are entered in
+the same order without the reset. Harebell-TRK interface, Scan test and the
+integration notes give the order as steps, and any other order leaves the
+macros' contents undefined (Harebell-TRK design review, H1).
+
+Read and enable paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The mux puts one gate between each read port and the register beside it, and
+each enable passes one more gate on its way to the macro. The ring's read path
+is the tightest (6.56 ns clock-to-output, Memories) and keeps about 0.5 ns
+(est.) at the slow corner after a mux2. The ring and the dump buffer are
+balanced to the middle of the leaf window, with their read registers on the
+macro's own leaf buffer, so neither gains from an early macro clock. The slack
+of each macro's read path and enable path is measured at the slow corner in
+func before and after the change, and none may fall below the repair stage's
+margins (Repair on the routed database). On release 2.2's layouts the ring's
+read path keeps +0.662 ns (+0.894 ns at release 2.1) and the dump buffer's
++0.551 ns, against the top's margin of 0.15 ns. The partition's read paths keep
++1.6 ns or more, and every enable path more than 3.6 ns. The run record "SRAMs
+isolated in the test modes" gives each macro's slacks before and after.
+
+Ring bypass in capture mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test modes the ring's bypass joins its write pins, which flops of
+``u_capture`` on the sclk tree drive, to the ring reader's register
+``u_ring_reader.ring_word_q`` on the cclk tree. Both trees carry tclk in
+capture mode, so this is a synchronous path with setup and hold checks and no
+exception (One clock over both trees). The sclk leaves lead the mean tclk
+arrival by about 0.8 ns at the slow corner (1.15 ns at the ring reader's
+leaves on release 2.2's layout), so the path needs hold padding. The repair
+stage's hold repair pads a path after its last cell, which here is the
+read-data mux on the functional read path, so the stage puts one
+``sg13g2_dlygate4sd3_1`` on the bypass input of each of the ring's 32 muxes
+itself, before the shift round's hold repair. That leaves the macro's write
+pins and its read path as they were. On release 2.2's layout the bypass paths'
+hold went from -0.426 ns slow and -0.157 ns fast before repair to +0.265 ns
+and +0.128 ns after. In func the
+case analysis on ``test_mode`` blocks the path, and sign-off's crossing check,
+which searches each mode under its case analysis, finds no new crossing.
+
+What no pattern tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The bypass reads the wrappers' input pins, ahead of the enable gates and of
+any cell on a branch that serves a macro pin alone. In the test modes the
+good netlist holds the macro's enables low and ignores its output, as a
+faulty one would. The enable gates' outputs, the branches that serve a macro
+pin alone (the hold cells on the dump buffer's ``A_DIN`` among them) and the
+macro input of each read-data mux are therefore reached by no scan pattern.
+The BIST ports stay unused and no memory test is added, so no other test
+reaches them. The README lists them among the known limits
+(Harebell-TRK design review, H2).
+
+Function
+~~~~~~~~
+
+With ``test_mode`` at 0 the function is that of release 2.1.
+``make check-release-equiv`` proves release 2.2's RTL equal to release 2.1's
+at both levels with ``test_mode`` tied to 0, the partition's new port
+included, and it fails on a copy whose bypass select is inverted. The top-level
+testbench runs unchanged, since it holds ``test_mode`` at 0 and reaches into
+no wrapper.
+
+Tests
+~~~~~
+
+The capture simulation (``make check-capture``) runs on each level's routed
+netlist as at release 2.1, with no flop masked. It passes only when no flop
+captures an unknown value and none differs from the RTL. Its bad cases
+(``make check-bad-capture``) gain a netlist in which one wrapper input net is
+held constant before its fan-out to the macro and the bypass, which must
+fail. A fault on a macro pin net would not serve, because
+the good netlist holds that pin in test mode as well.
+
+``make check-contents`` writes known words into every macro in func, runs
+shift and capture cycles, leaves the test modes in the order above and reads
+the words back, on the RTL and on each level's routed netlist. It passes when
+each word reads back unchanged. Its bad case leaves the reset out of the exit
+and must find changed words.
+
+The top-level testbench never raises ``test_mode``, so a mutant drawn in the
+bypass or the enable gates survives it, and no proof can stand in for a run
+because ``test_mode`` is an input. The bench ``tests/bench/test_mode_tb.sv``
+drives the block at its ports in test mode. Its run ``contents`` rewrites a
+channel in test mode and shows that the words written before are kept
+through the exit in the order above. Its other runs check the bypass values
+against the interface's table where they reach the ports (register records
+through the dump buffer, the state words of a prefetch, ring and accumulator
+words in results against the model) and leave test mode without the reset,
+because after a reset no port shows a word written before it. It is an
+``[[extra_bench]]`` of both sign-off configurations, so its runs count for
+mutants and coverage outside a release, and ``make check-test-mode-mutants``
+shows it failing on each of 22 broken copies of the wrappers' test-mode
+logic. The README names each survivor of the release run with the run of
+this bench that catches it, and no module is kept out of the draw
+(Harebell-TRK design review, H3).
+
+Sign-off runs in all three modes at both levels under the release bars. The
+own check of flat timing times the block across the hierarchy in all three
+modes at both corners, and in capture mode it also reports the worst setup
+and hold slack from ``scan_en`` at the regional gates' test enables and at
+all scan and test enables. It was seen to fail on a broken netlist in which
+the test enable of the fourth regional gate is 120 delay cells late. A
+capture simulation on each level's routed netlist loads a pattern through
+the chains, applies one capture cycle and shifts the result out. It compares
+each flop except the masked ones with the values that the RTL gives from the
+same loaded state, so that no expected value comes from the netlist under
+test. The hand-off adds the capture constraints and the clock latencies in
+capture mode (Harebell-TRK integration notes, Hand-off views).
+
+A launch-on-capture cycle at cclk speed, which would test transition faults,
+needs a clock that the specification does not give, so release 2.1 has no
+at-speed mode and the scan test runs on tclk alone.
+
+Release 2.2: SRAMs isolated in the test modes
+---------------------------------------------
+
+At release 2.1 the SRAMs take their enables, addresses and data from
+scan-loaded flops in shift and capture (Release 2.1: scan capture mode, SRAMs
+in test mode). A scan test therefore reads and writes each macro at random
+and loses its words, and the read data are unknown to any pattern. The 352
+registers beside the read ports are masked in the capture simulation, and the
+logic that drives the macros' address, data, mask and enable pins ends at the
+macros, where no pattern observes it. Release 2.2 holds the macros idle in
+both test modes and feeds the read-port registers from the wrappers' own
+inputs instead. The three SRAM wrappers and the wiring of both levels change.
+Functional mode does not.
+
+Wrappers
+~~~~~~~~
+
+``trk_sram_2p_256x32``, ``trk_sram_2p_512x32`` and ``trk_sram_1p_512x64``
+each take an input ``test_mode``. While it is 1 the macro's memory enables are
+held low on both ports, so the macro is idle through shift and capture, and
+the read data come from a bypass in place of the macro's output. Each bypass
+bit is the XOR of the write-data bit in its own position with, in the 256x32
+wrapper, the write-mask bit of that position. The low bits take one address
+or enable input more, so that each input pin that is not tied off reaches at
+least one read-data bit. Harebell-TRK interface, Scan test, SRAM bypass gives
+the assignment. The register beside each read port then captures a value set
+by the scan-loaded flops that drive the wrapper, and the logic behind that
+register starts the capture cycle from known data.
+
+The bypass is combinational. In functional mode the wrapper is the macro
+with a mux on its read data and an AND gate on each enable.
+
+=================== ================ ============================ ====================
+wrapper             instance         inputs onto the read data    cells (est.)
+=================== ================ ============================ ====================
+trk_sram_2p_256x32  state            82                           50 XOR2, 32 mux2
+trk_sram_2p_256x32  accumulator      50, the mask tied to ones    18 XOR2, 32 mux2
+trk_sram_2p_512x32  ring             52                           20 XOR2, 32 mux2
+trk_sram_1p_512x64  dump buffer      75                           11 XOR2, 64 mux2
+=================== ================ ============================ ====================
+
+Partition port
+~~~~~~~~~~~~~~
+
+``trk_group`` gains an input ``test_mode``, placed on its east edge in the
+pin group of the scan ports and driven from the block's ``test_mode``. Case
+analysis holds it in every mode at both levels, at 0 in func and at 1 in
+shift and capture, so it has no budget and no timing arc in any mode. The
+partition's views are written with ``test_mode`` at 0, where the case
+analysis blocks the bypass, so they carry the arcs of release 2.1. The
+partition has 108 + 8P pins, 140 at P = 4.
+
+Entering and leaving the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is ORed into every reset, so no reset acts while it is 1, and a
+scan test ends with scan-loaded values in the registers that drive the
+wrappers' enables. One gate after ``test_mode`` falls, the wrapper passes
+those enables to the macro. If cclk is running then, the next edge at the
+macro writes a scan-loaded word even with ``rst_n`` low, because the reset is
+still on its way through the synchronizer, the partition's reset register and
+its reset tree. With the clocks stopped and no reset, the first edge after
+the restart does the same in nearly every pattern.
+
+The test modes are therefore left in one order. The clocks are stopped low
+and ``rst_n`` is asserted before ``test_mode`` falls, and the clocks start
+again only after the resets have reached every register, which they do
+asynchronously. ``rst_n`` is released last. The test modes are entered in
+the same order without the reset. Harebell-TRK interface, Scan test and the
+integration notes give the order as steps, and any other order leaves the
+macros' contents undefined (Harebell-TRK design review, H1).
+
+Read and enable paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The mux puts one gate between each read port and the register beside it, and
+each enable passes one more gate on its way to the macro. The ring's read path
+is the tightest (6.56 ns clock-to-output, Memories) and keeps about 0.5 ns
+(est.) at the slow corner after a mux2. The ring and the dump buffer are
+balanced to the middle of the leaf window, with their read registers on the
+macro's own leaf buffer, so neither gains from an early macro clock. The slack
+of each macro's read path and enable path is measured at the slow corner in
+func before and after the change, and none may fall below the repair stage's
+margins (Repair on the routed database). On release 2.2's layouts the ring's
+read path keeps +0.662 ns (+0.894 ns at release 2.1) and the dump buffer's
++0.551 ns, against the top's margin of 0.15 ns. The partition's read paths keep
++1.6 ns or more, and every enable path more than 3.6 ns. The run record "SRAMs
+isolated in the test modes" gives each macro's slacks before and after.
+
+Ring bypass in capture mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test modes the ring's bypass joins its write pins, which flops of
+``u_capture`` on the sclk tree drive, to the ring reader's register
+``u_ring_reader.ring_word_q`` on the cclk tree. Both trees carry tclk in
+capture mode, so this is a synchronous path with setup and hold checks and no
+exception (One clock over both trees). The sclk leaves lead the mean tclk
+arrival by about 0.8 ns at the slow corner (1.15 ns at the ring reader's
+leaves on release 2.2's layout), so the path needs hold padding. The repair
+stage's hold repair pads a path after its last cell, which here is the
+read-data mux on the functional read path, so the stage puts one
+``sg13g2_dlygate4sd3_1`` on the bypass input of each of the ring's 32 muxes
+itself, before the shift round's hold repair. That leaves the macro's write
+pins and its read path as they were. On release 2.2's layout the bypass paths'
+hold went from -0.426 ns slow and -0.157 ns fast before repair to +0.265 ns
+and +0.128 ns after. In func the
+case analysis on ``test_mode`` blocks the path, and sign-off's crossing check,
+which searches each mode under its case analysis, finds no new crossing.
+
+What no pattern tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The bypass reads the wrappers' input pins, ahead of the enable gates and of
+any cell on a branch that serves a macro pin alone. In the test modes the
+good netlist holds the macro's enables low and ignores its output, as a
+faulty one would. The enable gates' outputs, the branches that serve a macro
+pin alone (the hold cells on the dump buffer's ``A_DIN`` among them) and the
+macro input of each read-data mux are therefore reached by no scan pattern.
+The BIST ports stay unused and no memory test is added, so no other test
+reaches them. The README lists them among the known limits
+(Harebell-TRK design review, H2).
+
+Function
+~~~~~~~~
+
+With ``test_mode`` at 0 the function is that of release 2.1.
+``make check-release-equiv`` proves release 2.2's RTL equal to release 2.1's
+at both levels with ``test_mode`` tied to 0, the partition's new port
+included, and it fails on a copy whose bypass select is inverted. The top-level
+testbench runs unchanged, since it holds ``test_mode`` at 0 and reaches into
+no wrapper.
+
+Tests
+~~~~~
+
+The capture simulation (``make check-capture``) runs on each level's routed
+netlist as at release 2.1, with no flop masked. It passes only when no flop
+captures an unknown value and none differs from the RTL. Its bad cases
+(``make check-bad-capture``) gain a netlist in which one wrapper input net is
+held constant before its fan-out to the macro and the bypass, which must
+fail. A fault on a macro pin net would not serve, because
+the good netlist holds that pin in test mode as well.
+
+``make check-contents`` writes known words into every macro in func, runs
+shift and capture cycles, leaves the test modes in the order above and reads
+the words back, on the RTL and on each level's routed netlist. It passes when
+each word reads back unchanged. Its bad case leaves the reset out of the exit
+and must find changed words.
+
+The top-level testbench never raises ``test_mode``, so a mutant drawn in the
+bypass or the enable gates survives it, and no proof can stand in for a run
+because ``test_mode`` is an input. The bench ``tests/bench/test_mode_tb.sv``
+drives the three wrappers in test mode and checks that the enables stay low,
+that the bypass gives the values of the interface's table and that the
+contents are kept through the order above.
+``make check-test-mode-mutants`` runs such mutants against it. Its runs count
+for mutants and coverage outside a release. The README names each survivor
+of the release run with the run of this bench that catches it, and no module
+is kept out of the draw (Harebell-TRK design review, H3).
+
+Sign-off runs in all three modes at both levels under the release bars, and
+the targets of release 2.1 are read again from one clean ``make signoff``.
+
+Budgets
+~~~~~~~
+
+With the enable gates the wrappers add about 140 cells to each partition
+and about 130 to the top (Wrappers). That is under 0.5 % of a partition's
+cell area, so its utilization stays at about 52.2 % (est.), inside the band
+of 50.9 to 53.1 % and the frozen outline. In func the XOR trees toggle with
+the wrappers' input pins and add about 0.3 mW (est.) to the block, so block
+power at the workload is measured again against the goal of 55.0 mW
+(release 2.1: 53.28 mW). On release 2.2's layouts synthesis gave 82 cells
+more a partition (23,701), utilization is 51.8 %, and block power is
+52.51 mW (10.27 mW a partition), within the spread of two layouts of the same
+logic. The partition's outline follows its cell area and grew to
+2,137.92 x 525.42 um, inside the bound of 1,130,700 um2.
