@@ -62,7 +62,7 @@ checks: check-insertion check-skew check-trunk check-sclk check-enables check-ga
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants \
-	check-bad-release-equiv check-bad-contents
+	check-bad-release-equiv check-bad-contents check-bad-test-mode-mutants
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)
