@@ -499,3 +499,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 229,846
      - ``sram_bypass.rst``
+   * - 48
+     - trk_group
+     - release 2.2 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.145
+     - 0
+     - +0.087
+     - 1 track
+     - 0, 0
+     - 462,422
+     - ``release.rst``
+   * - 49
+     - harebell_trk
+     - release 2.2 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.236
+     - 0
+     - +0.116
+     - 692 tracks
+     - 0, 0
+     - 229,846
+     - ``release.rst``

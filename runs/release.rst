@@ -1,6 +1,135 @@
 Release run
 ===========
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 3fe3fa6. Main was cloned at that commit into a fresh
+folder beside the folder of the locked files, whose ``build/`` linked to an
+empty folder, and ``make signoff`` ran once as one command on 2026-12-21,
+from 17:29:44 to 18:19:34 UTC (49 min 50 s), with the flow's pinned thread
+counts and six jobs for each sign-off run. It built both levels from RTL, ran
+``signoff run --release`` on each in its own folder, every own check and the
+trace of the top's chains, and ended with exit 0::
+
+    SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 31 passed; not applicable: frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+    own checks and chains: pass
+
+============================== ============= ============
+step                           trk_group     harebell_trk
+============================== ============= ============
+synthesis to views             1 min 21 s    1 min 3 s
+sign-off, release bars         17 min 13 s   18 min 7 s
+============================== ============= ============
+
+The times come from the dates of the files each step wrote. The own checks
+and the chain trace took 12 min 6 s after the second sign-off, 7 min 25 s of
+it for ``check-test-mode-mutants``. Both sign-off runs timed the three modes
+``func``, ``shift`` and ``capture`` at the slow, typical and fast corners. The
+lock compared the 41 locked files (``lock`` 3 of 3 items at each level), and
+the record check 15 of 15 and 16 of 16 figures against runs 44 and 47,
+renewed there with ``--record``; sign-off refuses ``--record`` together with
+``--release`` ("CI and releases compare figures with the record; write it in
+a run of your own"), so the release run compares and does not write. The
+repair stage's figures, the cell counts and sign-off's slacks, cell areas and
+power equal those of runs 44 and 47, and the routed DEFs are byte for byte
+theirs (MD5 ``f454dadcbe5a7022316584f47913118a`` partition,
+``b450609c7ff08ab36301d39fcc826a53`` top). The goals passed: the outlines
+and 52.51 mW against the top's goal of 55.0 mW.
+
+============================== ================== ==================
+figure                         ``trk_group``      ``harebell_trk``
+============================== ================== ==================
+setup / hold slack, every mode +0.145 / +0.087 ns +0.236 / +0.116 ns
+capture setup, slow corner     +22.255 ns         +16.270 ns
+capture hold, slow / fast      +0.327 / +0.087 ns +0.308 / +0.116 ns
+port register spread, slow     0.095 ns           0.710 (shift) /
+                                                  0.711 ns (capture)
+power at the workload          10.27 mW           52.51 mW (block)
+IR drop                        0.034 %            0.097 %
+mutants, all / control         96.7 / 90 %        90.0 / 80 %
+coverage, lines / branches     98.3 / 97.6 %      98.7 / 98.0 %
+placed cells, cell area        27,301, 462,422    12,682, 229,846
+                               um2                um2
+DRC markers, LVS               0, pass            0, pass
+============================== ================== ==================
+
+DRC ran the kit's main deck of 590 rules at both levels and not its extra
+rules (a release of over 10,000 cells); runs 44 and 47 ran all 862 rules on
+the same layouts with no marker. Density was not checked.
+
+The top's mutants passed with 27 of 30 and 16 of 20. The one survivor new in
+release 2.2 is mutant 15, bit 0 of partition 0's accumulator bypass stuck at
+1, which the design's bench cannot reach since it never raises
+``test_mode``. The extra bench, which does not count at a release, catches
+it in its run ``test=accumulator_stop``: the sign-off run with
+``--only design,bench,coverage,mutants`` on the same RTL, with the extra
+bench counted, gave 28 of 30 and 16 of 20 at the top, and 29 of 30 and 18 of
+20 in the partition. The other survivors are release 2.1's (held_value_q,
+turn_written, four control mutants at the top; turn_written bit 19,
+derive_request_run and u_p_gen.step_q in the partition).
+
+The repair stage, as in runs 44 and 47 (slack in ns)::
+
+    trk_group:    func before slow corner setup -0.055 ns, hold 0.263 ns
+    trk_group:    func after setup 0.126 ns, hold 0.083 ns
+    harebell_trk: shift before slow corner setup 16.267 ns, hold -0.640 ns
+    harebell_trk: shift bypass padding 32 sg13g2_dlygate4sd3_1 on the read-data muxes of u_ring.u_macro
+    harebell_trk: shift after setup 16.267 ns, hold 0.121 ns
+    harebell_trk: capture after slow corner scan_en to the regional gates setup 21.098 ns, hold 3.652 ns
+    harebell_trk: func after setup 0.151 ns, hold 0.121 ns
+
+and the read-back of every mode at both corners passed at both levels.
+
+Among the own checks::
+
+    PASS flat_timing func slow: setup WNS 0.067 ns (u_cmd.error_next_q[28]$_DFFE_PP0P_/D), hold WNS 0.111 ns (meas_data[16])
+    PASS flat_timing capture fast: setup WNS 18.375 ns, hold WNS 0.090 ns (u_cmd.loop_gains_q[31]$_DFFE_PP0P_/D)
+    PASS flat_timing scan_en slow: at the regional gates' test enables setup 20.908 ns, hold 3.824 ns; at every scan and test enable setup 18.585 ns, hold 0.772 ns
+    PASS capture trk_group: 3664 flops compared, masked 0, 8 patterns, 0 mismatches, 0 unknown captures, 0 unknown in the RTL
+    PASS capture harebell_trk: 16692 flops compared, masked 0, 8 patterns, 0 mismatches, 0 unknown captures, 0 unknown in the RTL
+    PASS release_equiv trk_group: equal both ways with test_mode held at 0, 657 and 657 compare points
+    PASS release_equiv harebell_trk: equal both ways with test_mode held at 0, 1141 and 1141 compare points
+    PASS contents rtl: 12288 words in 10 macros unchanged
+    PASS contents partition: 2048 words in 2 macros unchanged
+    PASS contents top: 12288 words in 10 macros unchanged
+    test_mode: 22 copies, 0 verdicts failed
+    PASS cclk_insertion slow: 4.333 ns, limit 5.1 ns
+    PASS cclk_skew_block slow: 0.554 ns, limit 0.8 ns
+    PASS trunk_spread slow: 42 ps from 1.334 to 1.377 ns, limit 150 ps
+    PASS sclk_insertion slow: 1.542 ns, limit 2.7 ns
+    PASS utilization: 51.8 %, limit 50.9 to 53.1 %
+
+The other own checks: cclk insertion 1.764 ns fast; cclk skew in a partition
+0.406 / 0.166 ns, across the block 0.554 / 0.241 ns; trunk spread 18 ps
+fast; sclk insertion 0.692 ns fast, skew 0.252 / 0.114 ns; regional gate
+enables setup +4.612 / +6.623 ns, hold +2.800 / +1.154 ns; gating 96.8 % of
+the block and 73.7 % of the top's own flops; 240 partition tree buffers;
+channels 37.80 um; every partition flop behind its regional gate; scan shift
+through 2 partition chains of 1,832 flops and 8 block chains of 2,086 and
+2,087; the four-state reset on the RTL and both routed netlists; the chain
+trace of all 8 chains. The bad cases of the checks (``make checks-bad``) are
+not part of ``make signoff``. They ran after the release run on the layouts
+of runs 44 and 47, whose DEFs are the release run's byte for byte (8 min 3 s,
+every broken input failed as it must, among them the held wrapper net with
+3 mismatches, the contents without the reset with 291, 60 and 80 changed
+words and the inverted bypass select), and ``check-bad-test-mode-mutants``
+failed on its copy with no change.
+
+``make handoff`` ran on the same clone and databases after the sign-off (2
+min 7 s, exit 0) and wrote 33 files with a manifest naming commit 3fe3fa6:
+each level's GDS, LEF, netlists, Liberty and SPEF at three corners, SDC of
+func, shift and capture written resolved and the clock latencies in the three
+modes. The written SDC read back to the same slack with either file (top
+capture setup +16.267 ns, hold +0.265 ns slow; partition +22.221 / +0.323
+ns), and the slow Liberty views agree with flat timing within 5 ps in the
+partition and 7 ps at the top with the derates. CI (``.ci/run``, empty HOME,
+``make ci``) ran on another clean clone of 3fe3fa6, and passed in 15 min 14 s, its first 8 minutes beside
+the hand-off and ``make checks-bad``.
+
 Release 2.1
 -----------
 
