@@ -57,7 +57,7 @@ ended at +0.048 ns against the top's margin of 0.15 ns, on
 ``cmd_data[28]`` to ``u_cmd.error_next_q[28]``. The shift round had put its
 hold buffer for the short paths from ``cmd_data[28]`` on the port's own net,
 ahead of the input buffer, so it delayed every path from the port, and setup
-repair could not take it back without breaking functional hold (RSZ-0062).
+repair could not take it back without breaking functional hold.
 Setup repair at a higher price of period changed nothing. The hold repair now
 leaves input ports' nets alone, so that its cells sit behind the input buffer
 on the loads that miss (run 47):
