@@ -72,7 +72,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.key
 
 # first global placement, by wire length
 $(BUILD)/4_place.key: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/$(DESIGN)/place.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$@,$< $(FLOW_COMMON) $(SDC_FILES) flow/$(DESIGN)/place.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.key
 	$(call run,$(call layout,flow/$(DESIGN)/place.tcl,$(LOGS)/4_place.log),4_place)

@@ -80,10 +80,75 @@ proc free_scan_enable {clock} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_en]
 }
 
+# The spare flops' clock gate is closed by its tied enable and by scan_en's case
+# analysis in functional mode, so the flops have no clock there, and neither
+# have the scan data pins that they drive. Those two warnings are dropped when
+# they list nothing else.
+proc spare_quiet_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_r[0-9]+_c[0-9]+_flop[0-9]+$} [$inst getName]]} continue
+        foreach pin {CLK D SCD SCE RESET_B} {
+            dict set pins [$inst getName]/$pin 1
+        }
+        set nets [list [[$inst findITerm Q] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set outputs [lmap term [$load getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+                set inputs [lmap term [$load getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+                if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+                    lappend nets [[lindex $outputs 0] getNet]
+                } else {
+                    dict set pins [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName] 1
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc drop_spare_warnings {text} {
+    set quiet [spare_quiet_pins]
+    set kept {}
+    set block {}
+    foreach line [concat [split $text \n] {{}}] {
+        if {[string match {  *} $line] && [llength $block]} {
+            lappend block $line
+            continue
+        }
+        if {[llength $block]} {
+            set header [lindex $block 0]
+            set listed [lmap pin [lrange $block 1 end] {string trim $pin}]
+            set spare [expr {[regexp {^Warning: There (are|is) \d+ (unclocked register/latch pins|unconstrained endpoints?)\.$} $header]
+                && [llength $listed]}]
+            foreach pin $listed {
+                if {![dict exists $quiet $pin]} {
+                    set spare 0
+                }
+            }
+            if {!$spare} {
+                lappend kept {*}$block
+            }
+            set block {}
+        }
+        if {[string match {Warning: *} $line]} {
+            set block [list $line]
+        } else {
+            lappend kept $line
+        }
+    }
+    return [join $kept \n]
+}
+
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose
-    set text [utl::teeStringEnd]
+    set text [drop_spare_warnings [utl::teeStringEnd]]
     if {[string trim $text] ne ""} {
         stop "check_setup is not clean"
     }
@@ -159,7 +224,7 @@ proc check_macros {} {
 proc cluster_clock_gates {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell || [$inst getPlacementStatus] eq "FIRM"} continue
         set members [list [$inst getName]]
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} {

@@ -130,7 +130,7 @@ proc report_clock_targets {stage} {
 proc check_top_constraints {} {
     utl::teeStringBegin
     check_setup -verbose
-    set text [utl::teeStringEnd]
+    set text [drop_spare_warnings [utl::teeStringEnd]]
     regsub {Warning: There is 1 input port missing set_input_delay\.\s+tclk\s*} $text {} text
     if {[string trim $text] ne ""} {
         stop "check_setup is not clean"

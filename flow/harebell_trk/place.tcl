@@ -172,7 +172,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # scan_en is held by case analysis, so its tree needs -case_ports
 repair_design -case_ports
 repair_tie_fanout
-global_connect
+
+# spares on the root clock net, which the tree stage hands to the top's tap
+set spare_clock_net [[[$block findInst u_cclk_mux.u_mux] findITerm X] getNet]
+set spare_scan_enable_net [[$block findBTerm scan_en] getNet]
+source flow/common/spares.tcl
 estimate_parasitics -placement
 
 # The scan data pins stay open until the chains are stitched, so they are the
@@ -180,7 +184,7 @@ estimate_parasitics -placement
 # inputs of the root muxes in functional mode and has no delay.
 utl::teeStringBegin
 check_setup -verbose
-set text [utl::teeStringEnd]
+set text [drop_spare_warnings [utl::teeStringEnd]]
 set open_scan [regexp -all -line {/SCD$} $text]
 if {[regexp {There are (\d+) unconstrained endpoints} $text -> open] && $open == $open_scan} {
     regsub -all -line {^(Warning: There are \d+ unconstrained endpoints\.|.*/SCD)$} $text {} text

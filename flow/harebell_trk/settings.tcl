@@ -64,6 +64,13 @@ set anchor_reach 40.0
 set enable_copy_buffer sg13g2_buf_2
 set clock_mux_cell sg13g2_mux2_2
 
+# spare cell clusters: a grid over the rows that leaves no site farther than
+# 145 um from a grid point, so that with the cluster's snap to rows and sites
+# none lies beyond 150 um; the SRAMs stand on their side, pins west
+set spare_reach 145.0
+set spare_halos [list RM_* [list $macro_pin_halo $macro_halo] $partition [list $partition_row_halo_x $partition_row_halo]]
+set spare_channels [list $partition $partition_row_halo_x]
+
 # clock trunk: like buffers at most trunk_step apart on a spine trunk_offset east
 # of the regional gates, its long runs on the upper layers
 set trunk_buffer sg13g2_buf_8

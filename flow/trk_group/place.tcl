@@ -9,4 +9,8 @@ set_thread_count $place_threads
 # stitched; the timed placement follows on the stitched netlist.
 cluster_clock_gates
 global_placement -density $place_density -random_seed $place_seed
+
+set spare_clock_net [[[ord::get_db_block] findBTerm cclk] getNet]
+set spare_scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+source flow/common/spares.tcl
 save_stage 4_place

@@ -48,6 +48,13 @@ set macro_strap_pitch 20.0
 set place_density 0.60
 set place_seed 1
 
+# spare cell clusters: a grid over the rows that leaves no site farther than
+# 145 um from a grid point, so that with the cluster's snap to rows and sites
+# none lies beyond 150 um
+set spare_reach 145.0
+set spare_halos [list RM_* [list $macro_halo $macro_pin_halo]]
+set spare_channels {}
+
 # clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
