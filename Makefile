@@ -294,6 +294,7 @@ clean-build:
 # the checks of every landing
 include ci.mk
 include checks/checks.mk
+include checks/spares.mk
 include checks/ports/ports.mk
 include checks/p_code.mk
 include checks/test_mode.mk
