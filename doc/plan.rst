@@ -1406,183 +1406,6 @@ logic. The README names each survivor of the release run with the run of
 this bench that catches it, and no module is kept out of the draw
 (Harebell-TRK design review, H3).
 
-Sign-off runs in all three modes at both levels under the release bars. The
-own check of flat timing times the block across the hierarchy in all three
-modes at both corners, and in capture mode it also reports the worst setup
-and hold slack from ``scan_en`` at the regional gates' test enables and at
-all scan and test enables. It was seen to fail on a broken netlist in which
-the test enable of the fourth regional gate is 120 delay cells late. A
-capture simulation on each level's routed netlist loads a pattern through
-the chains, applies one capture cycle and shifts the result out. It compares
-each flop except the masked ones with the values that the RTL gives from the
-same loaded state, so that no expected value comes from the netlist under
-test. The hand-off adds the capture constraints and the clock latencies in
-capture mode (Harebell-TRK integration notes, Hand-off views).
-
-A launch-on-capture cycle at cclk speed, which would test transition faults,
-needs a clock that the specification does not give, so release 2.1 has no
-at-speed mode and the scan test runs on tclk alone.
-
-Release 2.2: SRAMs isolated in the test modes
----------------------------------------------
-
-At release 2.1 the SRAMs take their enables, addresses and data from
-scan-loaded flops in shift and capture (Release 2.1: scan capture mode, SRAMs
-in test mode). A scan test therefore reads and writes each macro at random
-and loses its words, and the read data are unknown to any pattern. The 352
-registers beside the read ports are masked in the capture simulation, and the
-logic that drives the macros' address, data, mask and enable pins ends at the
-macros, where no pattern observes it. Release 2.2 holds the macros idle in
-both test modes and feeds the read-port registers from the wrappers' own
-inputs instead. The three SRAM wrappers and the wiring of both levels change.
-Functional mode does not.
-
-Wrappers
-~~~~~~~~
-
-``trk_sram_2p_256x32``, ``trk_sram_2p_512x32`` and ``trk_sram_1p_512x64``
-each take an input ``test_mode``. While it is 1 the macro's memory enables are
-held low on both ports, so the macro is idle through shift and capture, and
-the read data come from a bypass in place of the macro's output. Each bypass
-bit is the XOR of the write-data bit in its own position with, in the 256x32
-wrapper, the write-mask bit of that position. The low bits take one address
-or enable input more, so that each input pin that is not tied off reaches at
-least one read-data bit. Harebell-TRK interface, Scan test, SRAM bypass gives
-the assignment. The register beside each read port then captures a value set
-by the scan-loaded flops that drive the wrapper, and the logic behind that
-register starts the capture cycle from known data.
-
-The bypass is combinational. In functional mode the wrapper is the macro
-with a mux on its read data and an AND gate on each enable.
-
-=================== ================ ============================ ====================
-wrapper             instance         inputs onto the read data    cells (est.)
-=================== ================ ============================ ====================
-trk_sram_2p_256x32  state            82                           50 XOR2, 32 mux2
-trk_sram_2p_256x32  accumulator      50, the mask tied to ones    18 XOR2, 32 mux2
-trk_sram_2p_512x32  ring             52                           20 XOR2, 32 mux2
-trk_sram_1p_512x64  dump buffer      75                           11 XOR2, 64 mux2
-=================== ================ ============================ ====================
-
-Partition port
-~~~~~~~~~~~~~~
-
-``trk_group`` gains an input ``test_mode``, placed on its east edge in the
-pin group of the scan ports and driven from the block's ``test_mode``. Case
-analysis holds it in every mode at both levels, at 0 in func and at 1 in
-shift and capture, so it has no budget and no timing arc in any mode. The
-partition's views are written with ``test_mode`` at 0, where the case
-analysis blocks the bypass, so they carry the arcs of release 2.1. The
-partition has 108 + 8P pins, 140 at P = 4.
-
-Entering and leaving the test modes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``test_mode`` is ORed into every reset, so no reset acts while it is 1, and a
-scan test ends with scan-loaded values in the registers that drive the
-wrappers' enables. One gate after ``test_mode`` falls, the wrapper passes
-those enables to the macro. If cclk is running then, the next edge at the
-macro writes a scan-loaded word even with ``rst_n`` low, because the reset is
-still on its way through the synchronizer, the partition's reset register and
-its reset tree. With the clocks stopped and no reset, the first edge after
-the restart does the same in nearly every pattern.
-
-The test modes are therefore left in one order. The clocks are stopped low
-and ``rst_n`` is asserted before ``test_mode`` falls, and the clocks start
-again only after the resets have reached every register, which they do
-asynchronously. ``rst_n`` is released last. The test modes are entered in
-the same order without the reset. Harebell-TRK interface, Scan test and the
-integration notes give the order as steps, and any other order leaves the
-macros' contents undefined (Harebell-TRK design review, H1).
-
-Read and enable paths
-~~~~~~~~~~~~~~~~~~~~~
-
-The mux puts one gate between each read port and the register beside it, and
-each enable passes one more gate on its way to the macro. The ring's read path
-is the tightest (6.56 ns clock-to-output, Memories) and keeps about 0.5 ns
-(est.) at the slow corner after a mux2. The ring and the dump buffer are
-balanced to the middle of the leaf window, with their read registers on the
-macro's own leaf buffer, so neither gains from an early macro clock. The slack
-of each macro's read path and enable path is measured at the slow corner in
-func before and after the change, and none may fall below the repair stage's
-margins (Repair on the routed database). On release 2.2's layouts the ring's
-read path keeps +0.662 ns (+0.894 ns at release 2.1) and the dump buffer's
-+0.551 ns, against the top's margin of 0.15 ns. The partition's read paths keep
-+1.6 ns or more, and every enable path more than 3.6 ns. The run record "SRAMs
-isolated in the test modes" gives each macro's slacks before and after.
-
-Ring bypass in capture mode
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the test modes the ring's bypass joins its write pins, which flops of
-``u_capture`` on the sclk tree drive, to the ring reader's register
-``u_ring_reader.ring_word_q`` on the cclk tree. Both trees carry tclk in
-capture mode, so this is a synchronous path with setup and hold checks and no
-exception (One clock over both trees). The sclk leaves lead the mean tclk
-arrival by about 0.8 ns at the slow corner (1.15 ns at the ring reader's
-leaves on release 2.2's layout), so the path needs hold padding. The repair
-stage's hold repair pads a path after its last cell, which here is the
-read-data mux on the functional read path, so the stage puts one
-``sg13g2_dlygate4sd3_1`` on the bypass input of each of the ring's 32 muxes
-itself, before the shift round's hold repair. That leaves the macro's write
-pins and its read path as they were. On release 2.2's layout the bypass paths'
-hold went from -0.426 ns slow and -0.157 ns fast before repair to +0.265 ns
-and +0.128 ns after. In func the
-case analysis on ``test_mode`` blocks the path, and sign-off's crossing check,
-which searches each mode under its case analysis, finds no new crossing.
-
-What no pattern tests
-~~~~~~~~~~~~~~~~~~~~~
-
-The bypass reads the wrappers' input pins, ahead of the enable gates and of
-any cell on a branch that serves a macro pin alone. In the test modes the
-good netlist holds the macro's enables low and ignores its output, as a
-faulty one would. The enable gates' outputs, the branches that serve a macro
-pin alone (the hold cells on the dump buffer's ``A_DIN`` among them) and the
-macro input of each read-data mux are therefore reached by no scan pattern.
-The BIST ports stay unused and no memory test is added, so no other test
-reaches them. The README lists them among the known limits
-(Harebell-TRK design review, H2).
-
-Function
-~~~~~~~~
-
-With ``test_mode`` at 0 the function is that of release 2.1.
-``make check-release-equiv`` proves release 2.2's RTL equal to release 2.1's
-at both levels with ``test_mode`` tied to 0, the partition's new port
-included, and it fails on a copy whose bypass select is inverted. The top-level
-testbench runs unchanged, since it holds ``test_mode`` at 0 and reaches into
-no wrapper.
-
-Tests
-~~~~~
-
-The capture simulation (``make check-capture``) runs on each level's routed
-netlist as at release 2.1, with no flop masked. It passes only when no flop
-captures an unknown value and none differs from the RTL. Its bad cases
-(``make check-bad-capture``) gain a netlist in which one wrapper input net is
-held constant before its fan-out to the macro and the bypass, which must
-fail. A fault on a macro pin net would not serve, because
-the good netlist holds that pin in test mode as well.
-
-``make check-contents`` writes known words into every macro in func, runs
-shift and capture cycles, leaves the test modes in the order above and reads
-the words back, on the RTL and on each level's routed netlist. It passes when
-each word reads back unchanged. Its bad case leaves the reset out of the exit
-and must find changed words.
-
-The top-level testbench never raises ``test_mode``, so a mutant drawn in the
-bypass or the enable gates survives it, and no proof can stand in for a run
-because ``test_mode`` is an input. The bench ``tests/bench/test_mode_tb.sv``
-drives the three wrappers in test mode and checks that the enables stay low,
-that the bypass gives the values of the interface's table and that the
-contents are kept through the order above.
-``make check-test-mode-mutants`` runs such mutants against it. Its runs count
-for mutants and coverage outside a release. The README names each survivor
-of the release run with the run of this bench that catches it, and no module
-is kept out of the draw (Harebell-TRK design review, H3).
-
 Sign-off runs in all three modes at both levels under the release bars, and
 the targets of release 2.1 are read again from one clean ``make signoff``.
 
