@@ -14,4 +14,9 @@ if {$mode ne "func"} {
     set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
     set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
     set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+    # The partitions end their chains in an AND with test_mode, so their scan
+    # outputs are low here. Their views keep the chains' arcs for the test
+    # modes, which would otherwise reach the lockup latches in this mode.
+    set_case_analysis 0 [get_pins u_group*/scan_out*]
 }

@@ -12,7 +12,7 @@ set spare_cells {
     flop0 sg13g2_sdfrbpq_1 {RESET_B high0 D low0}
     tiehi0 sg13g2_tiehi {}
     tielo0 sg13g2_tielo {}
-    gate0 sg13g2_slgcp_1 {GATE low0}
+    gate0 sg13g2_slgcp_1 {}
     mux0 sg13g2_mux2_1 {A0 low1 A1 low1 S high1}
     delay0 sg13g2_dlygate4sd3_1 {A low0}
     xor0 sg13g2_xor2_1 {A low1 B low1}
@@ -317,8 +317,13 @@ foreach spare_cluster $spare_clusters {
         lassign $driver role pin
         [[dict get $spare_instances $role] findITerm $pin] connect [dict get $spare_nets $tie]
     }
+    # The gate's enable is on scan_en as well, not tied low: the timer reads a
+    # gate whose enable is constant 0 as closed whatever its test enable holds,
+    # and would leave the flops' shift paths untimed. The gate opens in shift
+    # alone either way.
     set spare_gate [dict get $spare_instances gate0]
     [$spare_gate findITerm CLK] connect $spare_clock_net
+    [$spare_gate findITerm GATE] connect $spare_scan_enable_net
     [$spare_gate findITerm SCE] connect $spare_scan_enable_net
     [$spare_gate findITerm GCLK] connect $spare_clock
     foreach role {flop0 flop1} {

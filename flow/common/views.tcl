@@ -54,6 +54,14 @@ if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# test_mode is held by the level above in every mode. The partition's scan
+# outputs pass through an AND with it, so with test_mode held at 0 here the
+# views would lose the chains' arcs to those ports, which the top times in shift
+# and capture.
+if {[llength [get_ports -quiet test_mode]] && [llength [get_ports -quiet scan_out*]]} {
+    unset_case_analysis [get_ports test_mode]
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 report_clock_latency -digits 3
 report_worst_slack -max -digits 3

@@ -109,10 +109,18 @@ foreach register [all_registers -clock sclk -edge_triggered] {
         dict set sample_flops $inst 1
     }
 }
+# The spare flops end the chains. Their gate is closed in functional mode, so
+# whatever their outputs drive has no launching clock there, and at the end of
+# a chain that is only the AND with test_mode, which holds the port low.
 set main_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters || [dict exists $sample_flops $inst]} continue
-    lappend main_flops $inst
+    if {[regexp {^spare_r[0-9]+_c[0-9]+_flop[0-9]+$} [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        lappend main_flops $inst
+    }
 }
 set sample_flops [dict keys $sample_flops]
 
@@ -161,6 +169,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set shares $chain $share
 }
 
+set spare_order [snake [lmap flop $spare_flops {list $flop}]]
 set buffer [$db findMaster $scan_out_buffer]
 set scan_out_gate [$db findMaster sg13g2_and2_2]
 set test_mode [[$block findBTerm test_mode] getNet]
@@ -193,6 +202,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend segments sample [snake [units $sample_flops]]
     }
     lappend segments main [dict get $shares $chain]
+    set spare_share [lrange $spare_order [expr {$chain * [llength $spare_order] / $chains}] \
+        [expr {($chain + 1) * [llength $spare_order] / $chains - 1}]]
+    if {[llength $spare_share]} {
+        lappend segments spare $spare_share
+    }
 
     set count 0
     foreach {domain units} $segments {
@@ -246,7 +260,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set place [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 1}]]
     place_near $gate $place
     place_near $end $place
-    puts "stitch: chain $chain from scan_in\[$chain\] through [$inst getName]/scan_in\[$local\], then $count top flops[expr {$chain == $sample_chain ? " with the [llength $sample_flops] sclk flops" : ""}]"
+    puts "stitch: chain $chain from scan_in\[$chain\] through [$inst getName]/scan_in\[$local\], then $count top flops[expr {$chain == $sample_chain ? " with the [llength $sample_flops] sclk flops" : ""}], the last [llength $spare_share] of them spares"
 }
 global_connect
 save_stage 5_stitch
