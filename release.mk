@@ -58,6 +58,11 @@ handoff-views:
 		python3 flow/handoff/handoff.py netlists --physical $(HANDOFF)/$$level/$${level}_physical.v \
 			--supply $(HANDOFF)/$$level/$${level}_pg.v --logic $(HANDOFF)/$$level/$$level.v || exit 1; \
 	done
+	@for level in $(HANDOFF_LEVELS); do \
+		echo "handoff: $$level spare cells"; \
+		$(call handoff_session,$$level,spares,$(HANDOFF_LOGS)/spares_$$level.log,HANDOFF_OUT=$(HANDOFF)/$$level/$${level}_spares.tsv); \
+		grep '^spares:' $(HANDOFF_LOGS)/spares_$$level.log; \
+	done
 	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
 		echo "handoff: $$level constraints, $$mode mode"; \
 		$(call handoff_session,$$level,constraints,$(HANDOFF_LOGS)/constraints_$${level}_$$mode.log,HANDOFF_CORNER=slow HANDOFF_MODE=$$mode \

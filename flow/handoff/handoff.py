@@ -213,6 +213,8 @@ def describe(level, name):
         return "trunk latency at the regional gates", "slow, fast", "func"
     if name == "liberty_check.rst":
         return "Liberty view against flat timing", "slow", "func"
+    if name == f"{level}_spares.tsv":
+        return "spare cells: place, orientation and cluster", "-", "-"
     fail(f"no description for {level}/{name}")
 
 
