@@ -21,7 +21,7 @@ export DESIGN
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan scan pdn place stitch timed-place check early ci-flow picture \
-	cts groute route eco final gds views layout picture-routed equiv equiv-placed check-bad-case clean-build FORCE
+	cts groute route eco final gds views layout picture-routed picture-spares equiv equiv-placed check-bad-case clean-build FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -284,6 +284,13 @@ picture: $(BUILD)/6_place.def
 
 picture-routed: $(BUILD)/10_eco.def
 	PICTURE_STAGE=10_eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
+# the routed layout with its spare clusters marked, and at the top the
+# partitions' clusters as well
+picture-spares: $(BUILD)/$(DESIGN).gds
+	$(PYTHON_EXE) flow/common/spare_picture.py --gds $< --def $(BUILD)/10_eco.def \
+		$(if $(OWN_RULES),--partition-def $(PARTITION_BUILD)/10_eco.def) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(BUILD)/spares.png
 
 clean-build:
 	rm -rf $(BUILD)
