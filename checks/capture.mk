@@ -21,8 +21,10 @@ capture_order = mkdir -p $(3) && python3 checks/scan/chains.py order --top $(1) 
 capture_reference = $(call reference_rtl,$(1),$(CAPTURE_LIBS),$(call capture_rtl,$(1)),$(2)/reference.json,$(2)/reference.log) || \
 	{ echo "FAIL capture $(1): the RTL could not be read"; tail -n 5 $(2)/reference.log; exit 1; }
 
-# $(call capture_prepare,LEVEL,NETLISTS,FOLDER,ORDER): patterns, mask and benches
+# $(call capture_prepare,LEVEL,NETLISTS,FOLDER,ORDER[,SPARE LIST ARGUMENTS]): patterns,
+# mask and benches
 capture_prepare = python3 checks/capture/capture.py prepare --level $(1) --top $(1) --reference $(3)/reference --order $(4) \
+	$(or $(5),$(call checks_spares,$(1))) \
 	--models $(CHECKS_MODELS) --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --netlist $(2) \
 	--rtl $(call capture_rtl,$(1)) --out $(3) > $(3)/prepare.log || { grep '^FAIL' $(3)/prepare.log || tail -n 5 $(3)/prepare.log; exit 1; }
 

@@ -3,7 +3,7 @@ include tools/checks.mk
 .PHONY: checks check-insertion check-skew check-trunk check-sclk check-enables check-gating \
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing \
 	checks-bad check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
-	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-p-code-mutants
+	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-p-code-mutants check-bad-spare-class
 
 CHECKS := build/checks
 CHECKS_LOGS := $(CHECKS)/logs
@@ -32,6 +32,15 @@ checks_top_spef = $(if $(CHECKS_TOP_ROUTED),$(firstword $(wildcard $(CHECKS_TOP_
 checks_partition_view = $(CHECKS_TOP_BUILD)/abstract/trk_group_$(1).lib
 CHECKS_PARTITION_LEF := $(CHECKS_TOP_BUILD)/abstract/trk_group.lef
 
+# The layout's spare flops are a class of their own, named as spares and listed
+# by the flow. Every other flop must be a register bit of the RTL. At the top
+# the partition's list holds for each copy.
+CHECKS_PARTITION_SPARES := $(CHECKS_PARTITION_BUILD)/reports/spares.tsv
+CHECKS_TOP_SPARES := $(CHECKS_TOP_BUILD)/reports/spares.tsv
+checks_spares = --spares $(if $(filter trk_group,$(1)),$(CHECKS_PARTITION_SPARES),$(CHECKS_TOP_SPARES) \
+	--partition-spares $(CHECKS_PARTITION_SPARES))
+checks_registers = $(CHECKS)/registers/$(1).txt
+
 # The flow's outputs are read, never made here: a missing one stops the check.
 .PHONY: check-inputs
 check-inputs:
@@ -53,16 +62,24 @@ checks_verdicts = BUILD_DIR=$(CHECKS_TOP_BUILD) $(call layout,$(1),$(2)); \
 checks_flat_inputs = CHECK_CORNER=$(2) CHECK_TOP_NETLIST=$(1) CHECK_TOP_SPEF=$(call checks_top_spef,$(2)) \
 	CHECK_PARTITION_NETLIST=$(3) CHECK_PARTITION_SPEF=$(call checks_partition_spef,$(2))
 
+# the RTL's register bits of each level, from the RTL written flat
+$(CHECKS)/registers/%.txt: designs/%.json $(wildcard rtl/*.sv) checks/capture/capture.py
+	@mkdir -p $(basename $@)
+	@$(call reference_rtl,$*,$(CAPTURE_LIBS),$(call capture_rtl,$*),$(basename $@)/reference.json,$(basename $@)/reference.log) || \
+		{ echo "FAIL registers $*: the RTL could not be read"; tail -n 5 $(basename $@)/reference.log; exit 1; }
+	@python3 checks/capture/capture.py registers --level $* --reference $(basename $@)/reference --out $@ || \
+		{ echo "FAIL registers $*: the RTL's registers could not be listed"; rm -f $@; exit 1; }
+
 $(CHECKS)/harebell_trk_%.v: check-inputs
 	@CHECK_DB=$(CHECKS_TOP_BUILD)/$*.odb CHECK_NETLIST=$@ CHECK_SPEF=$(CHECKS)/harebell_trk_$*.spef $(call checks_layout,checks/write_netlist.tcl,$(CHECKS_LOGS)/netlist_$*.log)
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture \
-	check-release-equiv check-contents check-test-mode-mutants
+	check-release-equiv check-contents check-test-mode-mutants check-spares
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants \
-	check-bad-release-equiv check-bad-contents check-bad-test-mode-mutants
+	check-bad-release-equiv check-bad-contents check-bad-test-mode-mutants check-bad-spare-class check-bad-spares
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)
@@ -89,8 +106,11 @@ check-enables: $(CHECKS_CLOCK_FIGURES)
 	@python3 checks/clock_report.py enables $^
 
 # clock gating
-check-gating: $(CHECKS_TOP_WRITTEN) check-inputs
-	@$(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),slow,$(CHECKS_PARTITION_NETLIST)) \
+checks_gating_classes = CHECK_SPARES=$(CHECKS_TOP_SPARES) CHECK_PARTITION_SPARES=$(CHECKS_PARTITION_SPARES) \
+	CHECK_REGISTERS=$(call checks_registers,harebell_trk)
+
+check-gating: $(CHECKS_TOP_WRITTEN) check-inputs $(call checks_registers,harebell_trk)
+	@$(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),slow,$(CHECKS_PARTITION_NETLIST)) $(checks_gating_classes) \
 		$(call checks_verdicts,checks/gating.tcl,$(CHECKS_LOGS)/gating.log)
 
 # floorplan figures
@@ -111,12 +131,13 @@ CHECKS_MODELS := $(CHECKS)/models/models.f
 $(CHECKS_MODELS): checks/sim_files.py
 	@python3 checks/sim_files.py models --out $(dir $@)
 
-# $(call checks_scan_prepare,LEVEL,TOP MODULE,NETLISTS,FOLDER,DEFINES): the chains'
-# lengths by structure, and the file list
+# $(call checks_scan_prepare,LEVEL,TOP MODULE,NETLISTS,FOLDER,DEFINES[,SPARE LIST ARGUMENTS]):
+# the chains' lengths by structure, the flops' classes, and the file list
 define checks_scan_prepare
 @mkdir -p $(4)
 @echo "checks: scan shift of $(1), $(3)"
-@python3 checks/scan/chains.py prepare --top $(2) --out $(4)/chains.f $(3) > $(4)/chains.log
+@python3 checks/scan/chains.py prepare --top $(2) $(or $(6),$(call checks_spares,$(1))) --registers $(call checks_registers,$(1)) \
+	--out $(4)/chains.f $(3) > $(4)/chains.log || { echo "FAIL scan_chain $(1): the chains could not be traced"; tail -n 5 $(4)/chains.log; exit 1; }
 @printf '%s\n' "-f $(CHECKS_MODELS)" $(5) $(3) checks/scan/scan_shift_tb.sv "-f $(4)/chains.f" > $(4)/files.f
 endef
 
@@ -124,7 +145,7 @@ endef
 checks_scan_run = $(call simulate_four_state,$(2)/files.f,scan_shift_tb,$(2)/sim.log); \
 	python3 checks/scan/chains.py judge --level $(1) --summary $(2)/chains.f.total --log $(2)/sim.log
 
-check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
+check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs $(call checks_registers,trk_group) $(call checks_registers,harebell_trk)
 	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_PARTITION_NETLIST),$(CHECKS)/scan_trk_group,)
 	@$(call checks_scan_run,trk_group,$(CHECKS)/scan_trk_group)
 	$(call checks_scan_prepare,harebell_trk,harebell_trk,$(CHECKS_PARTITION_NETLIST) $(CHECKS_TOP_NETLIST),$(CHECKS)/scan_harebell_trk,+define+SCAN_TOP)
@@ -136,7 +157,8 @@ check-scan: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
 # $(call checks_reset_x,LEVEL,FILE LIST ARGUMENTS)
 define checks_reset_x
 @mkdir -p $(CHECKS)/reset_x
-@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(2) --out $(CHECKS)/reset_x/$(1).f
+@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(2) $(call checks_reset_x_classes,$(1)) \
+	--out $(CHECKS)/reset_x/$(1).f
 @$(call checks_reset_x_run,$(1),$(CHECKS)/reset_x/$(1).f,$(CHECKS)/reset_x/$(1).log)
 endef
 
@@ -153,7 +175,12 @@ checks_reset_x_run = timeout 900 $(call simulate_four_state,$(2),reset_x_tb,$(3)
 		grep -m 5 -iE 'error|fatal' $(3) || tail -n 5 $(3); exit 1; \
 	fi
 
-check-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
+# the netlists' flops are classed against the RTL of the level they stand for
+checks_reset_x_level = $(if $(filter partition,$(1)),trk_group,harebell_trk)
+checks_reset_x_classes = $(if $(filter rtl,$(1)),,$(call checks_spares,$(call checks_reset_x_level,$(1))) \
+	--registers $(call checks_registers,$(call checks_reset_x_level,$(1))))
+
+check-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs $(call checks_registers,trk_group) $(call checks_registers,harebell_trk)
 	$(call checks_reset_x,rtl,)
 	$(call checks_reset_x,partition,--partition-netlist $(CHECKS_PARTITION_NETLIST))
 	$(call checks_reset_x,top,--partition-netlist $(CHECKS_PARTITION_NETLIST) --top-netlist $(CHECKS_TOP_NETLIST))
@@ -212,8 +239,8 @@ check-bad-clock: $(CHECKS_BAD)/clock_slow.tsv $(CHECKS_BAD)/clock_fast.tsv
 	$(call checks_expect_failure,python3 checks/clock_report.py sclk $^,$(CHECKS_BAD)/sclk.log)
 	$(call checks_expect_failure,python3 checks/clock_report.py enables $^,$(CHECKS_BAD)/enables.log)
 
-check-bad-gating: $(CHECKS_BAD)/top_gating.v
-	$(call checks_expect_failure,$(call checks_flat_inputs,$<,slow,$(CHECKS_PARTITION_NETLIST)) \
+check-bad-gating: $(CHECKS_BAD)/top_gating.v $(call checks_registers,harebell_trk)
+	$(call checks_expect_failure,$(call checks_flat_inputs,$<,slow,$(CHECKS_PARTITION_NETLIST)) $(checks_gating_classes) \
 		BUILD_DIR=$(CHECKS_TOP_BUILD) $(call layout,checks/gating.tcl,$(CHECKS_BAD)/gating_session.log) || \
 		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/gating_session.log; exit 1; },$(CHECKS_BAD)/gating.log)
 
@@ -235,7 +262,7 @@ check-bad-channels: check-inputs
 		$(call layout,checks/channels.tcl,$(CHECKS_BAD)/channels_session.log) || \
 		{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD)/channels_session.log; exit 1; },$(CHECKS_BAD)/channels.log)
 
-check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v
+check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v $(call checks_registers,trk_group)
 	$(call checks_scan_prepare,trk_group,trk_group,$(CHECKS_BAD)/partition_scan.v,$(CHECKS_BAD)/scan_trk_group,)
 	$(call checks_expect_failure,$(call checks_scan_run,trk_group,$(CHECKS_BAD)/scan_trk_group),$(CHECKS_BAD)/scan.log)
 
@@ -243,12 +270,14 @@ check-bad-scan: $(CHECKS_MODELS) $(CHECKS_BAD)/partition_scan.v
 # around the good partition. Each failure must name the broken output.
 # $(call checks_reset_x_bad,LEVEL,BROKEN OUTPUT,FILE LIST ARGUMENTS)
 define checks_reset_x_bad
-@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(3) --out $(CHECKS_BAD)/reset_$(1).f
+@python3 checks/sim_files.py reset --level $(1) --models $(CHECKS_MODELS) $(3) $(call checks_reset_x_classes,$(1)) \
+	--out $(CHECKS_BAD)/reset_$(1).f
 $(call checks_expect_failure,$(call checks_reset_x_run,$(1),$(CHECKS_BAD)/reset_$(1).f,$(CHECKS_BAD)/reset_$(1)_sim.log),$(CHECKS_BAD)/reset_x_$(1).log)
 @grep -q '^FAIL.*[ .]$(2) unknown' $(CHECKS_BAD)/reset_x_$(1).log || { echo "the check failed, but not on $(2)"; exit 1; }
 endef
 
-check-bad-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs
+check-bad-reset-x: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs $(call checks_registers,trk_group) \
+	$(call checks_registers,harebell_trk)
 	@python3 checks/sim_files.py reset --level rtl --models $(CHECKS_MODELS) --out $(CHECKS_BAD)/reset_rtl_good.f
 	@$(CHECKS_BAD_INPUTS) reset --rtl rtl/trk_dump.sv --list $(CHECKS_BAD)/reset_rtl_good.f --out-list $(CHECKS_BAD)/reset_rtl.f \
 		--out $(CHECKS_BAD)/trk_dump.sv
@@ -273,4 +302,74 @@ $(CHECKS_BAD)/timing/flat_%.tsv: $(CHECKS_BAD)/top_clock.v
 check-bad-flat-timing: $(CHECKS_BAD_TIMING) $(foreach run,$(CHECKS_TIMING_RUNS),$(CHECKS)/timing/views_$(run).tsv)
 	$(call checks_expect_failure,python3 checks/timing_report.py $^,$(CHECKS_BAD)/flat_timing.log)
 	@grep -q '^FAIL flat_timing scan_en slow' $(CHECKS_BAD)/flat_timing.log || { echo "the check failed, but not on the scan enable"; exit 1; }
+# The spare class is narrow: one spare flop of the partition renamed to a name
+# of no class, and the partition's list without one spare flop, must each fail
+# the scan, gating, capture and reset checks, naming that flop. A cluster's gate
+# opened by its tie-high cell must fail the gating and capture checks, and a
+# spare flop cut out of its chain the scan check.
+CHECKS_BAD_SPARES := $(CHECKS_BAD)/spare_class
+
+# $(call checks_spare_named,LOG,CASE): the failure names the case's flop
+define checks_spare_named
+@flop=$$(cat $(CHECKS_BAD_SPARES)/$(2).flop); grep -E '^FAIL' $(1) | grep -qF "$$flop" || \
+	{ echo "the check failed, but not on $$flop"; exit 1; }
+endef
+
+# $(call checks_bad_spare_...,CASE,PARTITION NETLIST,PARTITION SPARE LIST)
+define checks_bad_spare_scan
+$(call checks_scan_prepare,trk_group,trk_group,$(2),$(CHECKS_BAD_SPARES)/scan_$(1),,--spares $(3))
+$(call checks_expect_failure,$(call checks_scan_run,trk_group,$(CHECKS_BAD_SPARES)/scan_$(1)),$(CHECKS_BAD_SPARES)/scan_$(1).log)
+$(call checks_spare_named,$(CHECKS_BAD_SPARES)/scan_$(1).log,$(1))
+endef
+
+define checks_bad_spare_gating
+@echo "checks: gating, $(1)"
+$(call checks_expect_failure,$(call checks_flat_inputs,$(CHECKS_TOP_NETLIST),slow,$(2)) $(checks_gating_classes) \
+	CHECK_PARTITION_SPARES=$(3) BUILD_DIR=$(CHECKS_TOP_BUILD) \
+	$(call layout,checks/gating.tcl,$(CHECKS_BAD_SPARES)/gating_$(1)_session.log) || \
+	{ grep -E '^(PASS|FAIL)' $(CHECKS_BAD_SPARES)/gating_$(1)_session.log; exit 1; },$(CHECKS_BAD_SPARES)/gating_$(1).log)
+$(call checks_spare_named,$(CHECKS_BAD_SPARES)/gating_$(1).log,$(1))
+endef
+
+define checks_bad_spare_capture
+@echo "checks: capture of the partition, $(1)"
+$(call checks_expect_failure,$(call capture_order,trk_group,$(2),$(CHECKS_BAD_SPARES)/capture_$(1)) && \
+	$(call capture_reference,trk_group,$(CHECKS_BAD_SPARES)/capture_$(1)) && \
+	$(call capture_prepare,trk_group,$(2),$(CHECKS_BAD_SPARES)/capture_$(1),$(CHECKS_BAD_SPARES)/capture_$(1)/order.tsv,\
+	--spares $(3)) && $(call capture_run,$(CHECKS_BAD_SPARES)/capture_$(1)),$(CHECKS_BAD_SPARES)/capture_$(1).log)
+$(call checks_spare_named,$(CHECKS_BAD_SPARES)/capture_$(1).log,$(1))
+endef
+
+define checks_bad_spare_reset
+@echo "checks: four-state reset with the partition's netlist, $(1)"
+$(call checks_expect_failure,python3 checks/sim_files.py reset --level partition --models $(CHECKS_MODELS) \
+	--partition-netlist $(2) --spares $(3) --registers $(call checks_registers,trk_group) \
+	--out $(CHECKS_BAD_SPARES)/reset_$(1).f || exit 1; $(call checks_reset_x_run,partition,$(CHECKS_BAD_SPARES)/reset_$(1).f,\
+	$(CHECKS_BAD_SPARES)/reset_$(1)_sim.log),$(CHECKS_BAD_SPARES)/reset_$(1).log)
+$(call checks_spare_named,$(CHECKS_BAD_SPARES)/reset_$(1).log,$(1))
+endef
+
+check-bad-spare-class: $(CHECKS_MODELS) $(CHECKS_TOP_WRITTEN) check-inputs capture-inputs \
+	$(call checks_registers,trk_group) $(call checks_registers,harebell_trk)
+	@mkdir -p $(CHECKS_BAD_SPARES)
+	@$(CHECKS_BAD_INPUTS) spare-class --netlist $(CHECKS_PARTITION_NETLIST) --spares $(CHECKS_PARTITION_SPARES) \
+		--out $(CHECKS_BAD_SPARES)/renamed.v --flop-out $(CHECKS_BAD_SPARES)/renamed.flop
+	$(call checks_bad_spare_scan,renamed,$(CHECKS_BAD_SPARES)/renamed.v,$(CHECKS_PARTITION_SPARES))
+	$(call checks_bad_spare_gating,renamed,$(CHECKS_BAD_SPARES)/renamed.v,$(CHECKS_PARTITION_SPARES))
+	$(call checks_bad_spare_capture,renamed,$(CHECKS_BAD_SPARES)/renamed.v,$(CHECKS_PARTITION_SPARES))
+	$(call checks_bad_spare_reset,renamed,$(CHECKS_BAD_SPARES)/renamed.v,$(CHECKS_PARTITION_SPARES))
+	@$(CHECKS_BAD_INPUTS) spare-list --spares $(CHECKS_PARTITION_SPARES) --out $(CHECKS_BAD_SPARES)/unlisted.tsv \
+		--flop-out $(CHECKS_BAD_SPARES)/unlisted.flop
+	$(call checks_bad_spare_scan,unlisted,$(CHECKS_PARTITION_NETLIST),$(CHECKS_BAD_SPARES)/unlisted.tsv)
+	$(call checks_bad_spare_gating,unlisted,$(CHECKS_PARTITION_NETLIST),$(CHECKS_BAD_SPARES)/unlisted.tsv)
+	$(call checks_bad_spare_capture,unlisted,$(CHECKS_PARTITION_NETLIST),$(CHECKS_BAD_SPARES)/unlisted.tsv)
+	$(call checks_bad_spare_reset,unlisted,$(CHECKS_PARTITION_NETLIST),$(CHECKS_BAD_SPARES)/unlisted.tsv)
+	@$(CHECKS_BAD_INPUTS) spare-gate --netlist $(CHECKS_PARTITION_NETLIST) --module trk_group --spares $(CHECKS_PARTITION_SPARES) \
+		--out $(CHECKS_BAD_SPARES)/opened.v --flop-out $(CHECKS_BAD_SPARES)/opened.flop
+	$(call checks_bad_spare_gating,opened,$(CHECKS_BAD_SPARES)/opened.v,$(CHECKS_PARTITION_SPARES))
+	$(call checks_bad_spare_capture,opened,$(CHECKS_BAD_SPARES)/opened.v,$(CHECKS_PARTITION_SPARES))
+	@$(CHECKS_BAD_INPUTS) spare-chain --netlist $(CHECKS_PARTITION_NETLIST) --module trk_group --spares $(CHECKS_PARTITION_SPARES) \
+		--out $(CHECKS_BAD_SPARES)/unstitched.v --flop-out $(CHECKS_BAD_SPARES)/unstitched.flop
+	$(call checks_bad_spare_scan,unstitched,$(CHECKS_BAD_SPARES)/unstitched.v,$(CHECKS_PARTITION_SPARES))
+
 include checks/capture.mk

@@ -9,7 +9,8 @@ from collections import defaultdict
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scan"))
-from chains import BUFFER, INVERTER, LATCH, OUTPUT_PINS, SCAN_FLOP, parse  # noqa: E402
+from chains import (BUFFER, INVERTER, LATCH, OUTPUT_PINS, SCAN_FLOP, FlopClasses, SpareError,  # noqa: E402
+                    parse, read_spares)
 
 FLOP_NAME = re.compile(r"^(.*?)(?:\$_DFFE?_[PN][PN]([01])[PN]?_)?$")
 FLOP_CELL = re.compile(r"sg13g2_s?df\w+")
@@ -326,9 +327,28 @@ def prepare(args):
     for register in registers.values():
         for index in register.reset:
             bits[register.bit_name(index)] = (register, index)
+
+    # Spare flops have no RTL register. Each is compared with the value that
+    # shift loaded into it, since its own gate stays closed in capture.
+    try:
+        classes = FlopClasses(read_spares(args.spares), read_spares(args.partition_spares) if args.partition_spares else {},
+                              set(bits))
+    except SpareError as fault:
+        fail(level, str(fault))
+    copies = sorted({flop.split("/")[0] for flop in flops if "/" in flop})
+    if copies and not args.partition_spares:
+        fail(level, "the netlist holds partition copies but no partition spare list was given")
+    spares = {flop for flop in on_chains if classes.classify(flop) == "spare"}
+    classes.check_listed(copies)
+    if classes.faults:
+        fail(level, classes.summary())
+
     flop_bits = {}
     taken = set()
     for flop in on_chains:
+        if flop in spares:
+            flop_bits[flop] = (flop.replace("/", "."), 0)
+            continue
         name, reset_in_name = rtl_bit(flop)
         if name not in bits:
             fail(level, f"flop {flop} maps to no RTL register bit ({name})")
@@ -359,7 +379,9 @@ def prepare(args):
 
     # Patterns: chain loads and input values. A clock gate that a flop drives
     # directly is opened in even patterns and shut in odd ones, so that the
-    # flops behind it both capture and hold.
+    # flops behind it both capture and hold. Spare flops load 1 in even
+    # patterns and 0 in odd ones, because their D is tied low and only a 1
+    # shows a capture that should have held.
     gates = netlist.gate_flops()
     places = {flop: (chain, position, load_inverted) for chain, entries in enumerate(chains)
               for position, (flop, load_inverted, _) in enumerate(entries)}
@@ -373,11 +395,16 @@ def prepare(args):
         for flop, (gate, opening) in gates.items():
             chain, position, load_inverted = places[flop]
             streams[chain][longest - 1 - position] = (opening if pattern % 2 == 0 else 1 - opening) ^ load_inverted
+        for flop in spares:
+            chain, position, load_inverted = places[flop]
+            streams[chain][longest - 1 - position] = (pattern % 2 == 0) ^ load_inverted
         loads.append(streams)
         inputs.append(generator.getrandbits(INPUT_BITS))
         start = {}
         for chain, entries in enumerate(chains):
             for position, (flop, load_inverted, _) in enumerate(entries):
+                if flop in spares:
+                    continue
                 name, polarity = flop_bits[flop]
                 start[name] = streams[chain][longest - 1 - position] ^ load_inverted ^ polarity
         starts.append(start)
@@ -438,11 +465,13 @@ def prepare(args):
                     for name in groups},
         "groups": groups,
         "gates": {flop_bits[flop][0]: gate for flop, (gate, opening) in gates.items()},
+        "spares": sorted(spares),
         "macros": macros,
     }
     with open(os.path.join(out, "plan.json"), "w") as listing:
         json.dump(plan, listing)
-    print(f"capture {level}: {len(on_chains)} flops on {len(chains)} chains, {len(read_ports)} reached from macro outputs, "
+    print(f"capture {level}: {len(on_chains)} flops on {len(chains)} chains, {len(spares)} of them spares, "
+          f"{len(read_ports)} reached from macro outputs, "
           f"{sum(len(bits) for bits in no_flop.values())} RTL register bits in {len(groups)} registers without a flop, "
           f"{len(gates)} clock gates opened in alternate patterns")
     return 0
@@ -583,6 +612,7 @@ def judge(args):
                 fail(level, f"the RTL gave no full state for pattern {pattern}, variant {variant}")
 
     flops = sum(len(entries) for entries in chains)
+    spares = set(plan["spares"])
     compared = 0
     mismatches = []
     unknown_captured = []
@@ -598,7 +628,7 @@ def judge(args):
                 bit = unload[pattern * longest + shift][column]
                 loaded = int(load[pattern * longest + longest - 1 - position][column]) ^ load_inverted
                 compared += pattern == 0
-                want = bit_of(base, place[name])
+                want = str(loaded) if flop in spares else bit_of(base, place[name])
                 if want not in "01":
                     unknown_expected.append((pattern, name))
                 if bit not in "01":
@@ -617,7 +647,7 @@ def judge(args):
 
     # RTL bits without a flop: started at their reset value, then flipped one
     # register at a time to see whether any compared flop reads them
-    compared_bits = [name for chain in chains for flop, name, _, _, _ in chain]
+    compared_bits = [name for chain in chains for flop, name, _, _, _ in chain if flop not in spares]
     readers = {}
     moved = {}
     for number, group in enumerate(plan["groups"], start=1):
@@ -637,7 +667,8 @@ def judge(args):
 
     no_flop_bits = sum(len(details["bits"]) for details in plan["no_flop"].values())
     read_groups = [group for group in plan["groups"] if readers[group]]
-    counts = (f"{compared} flops compared, masked {masked}, {patterns} patterns, {len(mismatches)} mismatches, "
+    counts = (f"{compared} flops compared ({compared - len(spares)} with the RTL, {len(spares)} spares with their "
+              f"load), masked {masked}, {patterns} patterns, {len(mismatches)} mismatches, "
               f"{len(unknown_captured)} unknown captures, {unknown_rtl} unknown in the RTL, "
               f"{no_flop_bits} RTL bits without a flop ({len(read_groups)} of {len(plan['groups'])} registers read)")
     if args.seconds is not None:
@@ -673,6 +704,7 @@ def write_report(path, plan, compared, masked, changed, mismatches, unknown_capt
              f"chains              {len(chains)} ({', '.join(str(len(chain)) for chain in chains)} flops)",
              f"patterns            {plan['patterns']} (seed {plan['seed']})",
              f"flops               {flops}",
+             f"spares              {len(plan['spares'])}",
              f"compared            {compared}",
              f"masked              {masked}",
              f"changed by capture  {changed} of {compared * plan['patterns']} compared bits",
@@ -681,6 +713,16 @@ def write_report(path, plan, compared, masked, changed, mismatches, unknown_capt
              f"unknown in the RTL  {len(unknown_expected)} in flops, {len(no_flop_unknown)} in bits without a flop"]
     if seconds is not None:
         lines.append(f"wall time           {seconds} s")
+
+    spares = set(plan["spares"])
+    lines += ["", "Spare flops",
+              "The layout's spare flops have no RTL register. Each one's gate has GATE tied low and",
+              "opens on scan_en alone, so in capture the flop holds what shift loaded into it, and it",
+              "is compared with that value: 1 in even patterns and 0 in odd ones.", "",
+              "chain  spares  first"]
+    for number, chain in enumerate(chains):
+        on_chain = [name for flop, name, _, _, _ in chain if flop in spares]
+        lines.append(f"{number:>5}  {len(on_chain):>6}  {on_chain[0] if on_chain else '-'}")
 
     lines += ["", "Registers reached from macro outputs",
               "A macro output reaches these flops' D, clock or reset pin through combinational",
@@ -728,13 +770,30 @@ def write_report(path, plan, compared, masked, changed, mismatches, unknown_capt
         report.write("\n".join(lines) + "\n")
 
 
+def list_registers(args):
+    """The RTL's register bits, one a line, which the other checks take as the
+    flops that the netlist may hold besides the listed spares."""
+    registers, macros = read_reference(args.reference, args.level)
+    names = sorted(register.bit_name(index) for register in registers.values() for index in register.reset)
+    with open(args.out, "w") as listing:
+        listing.write("".join(f"{name}\n" for name in names))
+    print(f"registers {args.level}: {len(names)} bits in {len(registers)} registers")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("registers")
+    command.add_argument("--level", required=True)
+    command.add_argument("--reference", required=True)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("prepare")
     command.add_argument("--level", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--reference", required=True)
+    command.add_argument("--spares", required=True)
+    command.add_argument("--partition-spares")
     command.add_argument("--order", required=True)
     command.add_argument("--models", required=True)
     command.add_argument("--patterns", type=int, default=8)
@@ -748,6 +807,8 @@ def main():
     command.add_argument("--rtl-status", type=int, required=True)
     command.add_argument("--seconds", type=int)
     args = parser.parse_args()
+    if args.command == "registers":
+        return list_registers(args)
     if args.command == "prepare":
         return prepare(args)
     return judge(args)

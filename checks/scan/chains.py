@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -11,10 +12,111 @@ INVERTER = re.compile(r"sg13g2_inv_\w+")
 AND_GATE = re.compile(r"sg13g2_and2_\w+")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
+# Spare flops are scan flops that the layout adds in clusters. A flop is a spare
+# only when its name has the form and the level's spare list names it as well.
+SPARE_FLOP = re.compile(r"spare_r\d+_c\d+_flop\d+")
+SPARE_RECORDS = {"region": 6, "excluded": 6, "cluster": 5, "cell": 4}
+SYNTHESIS_SUFFIX = re.compile(r"\$_DFFE?_[PN][PN][01][PN]?_$")
+SHOWN = 4
+
+
+def plain(name):
+    return name.replace("\\", "")
+
 
 def net_name(text):
     text = text.strip()
     return text.split()[0] if text.startswith("\\") else text.replace(" ", "")
+
+
+class SpareError(Exception):
+    pass
+
+
+def read_spares(path):
+    """The instances of the 'cell' records of a spare list, with their masters."""
+    try:
+        with open(path) as listing:
+            lines = listing.read().splitlines()
+    except OSError:
+        raise SpareError(f"the spare list {path} is missing, so the flops can't be classed")
+    cells = {}
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if SPARE_RECORDS.get(fields[0]) != len(fields):
+            raise SpareError(f"{path} line {number} is not a spare record: {line.strip()[:80]}")
+        if fields[0] == "cell":
+            cells[fields[1]] = fields[2]
+    return cells
+
+
+def read_registers(path):
+    try:
+        with open(path) as listing:
+            return {line.strip() for line in listing if line.strip()}
+    except OSError:
+        raise SpareError(f"the RTL's register list {path} is missing, so the flops can't be classed")
+
+
+def rtl_name(path):
+    return SYNTHESIS_SUFFIX.sub("", plain(path)).replace("/", ".")
+
+
+class FlopClasses:
+    """Every flop as an RTL register bit or a spare of the flow's list. At the
+    top, the flops of a partition copy take the partition's list."""
+
+    def __init__(self, spares, partition_spares, registers):
+        self.spares = {name for name in spares if SPARE_FLOP.fullmatch(name)}
+        self.partition_spares = {name for name in partition_spares if SPARE_FLOP.fullmatch(name)}
+        self.registers = registers
+        self.classes = {}
+        self.faults = []
+
+    def classify(self, path):
+        path = plain(path)
+        copy, _, leaf = path.rpartition("/")
+        if SPARE_FLOP.fullmatch(leaf):
+            if leaf in (self.partition_spares if copy else self.spares):
+                found = "spare"
+            else:
+                found = None
+                self.faults.append(f"{path} is named like a spare but not in the "
+                                   f"{'partition' if copy else 'level'}'s spare list")
+        elif rtl_name(path) in self.registers:
+            found = "rtl"
+        else:
+            found = None
+            self.faults.append(f"{path} is in neither the RTL nor the spare list")
+        self.classes[path] = found
+        return found
+
+    def check_listed(self, copies=()):
+        """Listed spare flops that the netlist lacks."""
+        listed = set(self.spares) | {f"{copy}/{name}" for copy in copies for name in self.partition_spares}
+        for path in sorted(listed - set(self.classes)):
+            self.faults.append(f"{path} is a listed spare flop that the netlist lacks")
+
+    def count(self, kind, paths=None):
+        paths = self.classes if paths is None else paths
+        return sum(1 for path in paths if self.classes.get(plain(path)) == kind)
+
+    def summary(self):
+        shown = "; ".join(self.faults[:SHOWN])
+        more = f" and {len(self.faults) - SHOWN} more" if len(self.faults) > SHOWN else ""
+        return f"{len(self.faults)} fault{'s' if len(self.faults) > 1 else ''}, {shown}{more}"
+
+
+def flop_classes(args, copies=()):
+    """The classes of a level's flops from the command line's lists, or the
+    fault that stops them."""
+    spares = read_spares(args.spares)
+    partition = read_spares(args.partition_spares) if args.partition_spares else {}
+    if copies and not args.partition_spares:
+        raise SpareError("the top's netlist holds partition copies but no partition spare list was given")
+    return FlopClasses(spares, partition, read_registers(args.registers))
 
 
 class Module:
@@ -82,14 +184,15 @@ class Tracer:
         return self.lengths[key]
 
     def flops(self, module_name):
+        """Every scan flop below a module, by its path."""
         module = self.modules[module_name]
-        count = 0
-        for instance in module.instances.values():
+        found = []
+        for name, instance in module.instances.items():
             if SCAN_FLOP.fullmatch(instance["cell"]):
-                count += 1
+                found.append(plain(name))
             elif instance["cell"] in self.modules:
-                count += self.flops(instance["cell"])
-        return count
+                found += [f"{plain(name)}/{inner}" for inner in self.flops(instance["cell"])]
+        return found
 
     # the chain elements that a net feeds, through buffers and inverters
     def chain_loads(self, module, net, inverted=False):
@@ -116,7 +219,7 @@ class Tracer:
         backward from its end, so that a cut chain keeps its full length."""
         end = f"scan_out[{chain}]"
         net = f"scan_in[{chain}]"
-        forward = 0
+        members = []
         inverted = False
         seen = set()
         complete = False
@@ -140,17 +243,16 @@ class Tracer:
                 index = int(pin[len("scan_in["):-1])
                 cell = module.instances[instance]["cell"]
                 part = self.length(cell, index)
-                forward += part["flops"]
+                members += [f"{plain(instance)}/{name}" for name in part["members"]]
                 inverted ^= part["inverted"]
                 net = module.instances[instance]["pins"][f"scan_out[{index}]"]
                 continue
             if kind == "flop":
-                forward += 1
+                members.append(plain(element))
             net = module.instances[element]["pins"].get("Q")
             if net is None:
                 fault = f"{element} has no Q"
                 break
-        backward = 0
         if not complete:
             net = end
             while net in module.drivers and net not in seen:
@@ -162,7 +264,7 @@ class Tracer:
                 if BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell):
                     net = pins.get("A")
                 elif SCAN_FLOP.fullmatch(cell) and pin == "Q":
-                    backward += 1
+                    members.append(plain(instance))
                     seen.add(instance)
                     net = pins.get("SCD")
                 elif LATCH.fullmatch(cell):
@@ -170,14 +272,14 @@ class Tracer:
                     net = pins.get("D")
                 elif cell in self.modules and pin.startswith("scan_out["):
                     index = int(pin[len("scan_out["):-1])
-                    backward += self.length(cell, index)["flops"]
+                    members += [f"{plain(instance)}/{name}" for name in self.length(cell, index)["members"]]
                     seen.add(instance)
                     net = pins[f"scan_in[{index}]"]
                 else:
                     break
                 if net is None:
                     break
-        return {"flops": forward + backward, "inverted": inverted, "complete": complete, "fault": fault}
+        return {"flops": len(members), "members": members, "inverted": inverted, "complete": complete, "fault": fault}
 
 
 class Order(Tracer):
@@ -188,16 +290,20 @@ class Order(Tracer):
         self.orders = {}
 
     def from_port(self, module, net, port):
+        inverted = False
         while net != port:
             if net not in module.drivers:
                 return False
             instance, pin = module.drivers[net]
-            if not BUFFER.fullmatch(module.instances[instance]["cell"]):
+            cell = module.instances[instance]["cell"]
+            if INVERTER.fullmatch(cell):
+                inverted = not inverted
+            elif not BUFFER.fullmatch(cell):
                 return False
             net = module.instances[instance]["pins"].get("A")
-        return True
+        return not inverted
 
-    # the top's scan outputs pass an AND with test_mode
+    # the scan outputs of both levels pass an AND with test_mode
     def chain_loads(self, module, net, inverted=False):
         found = super().chain_loads(module, net, inverted)
         for instance, pin in module.loads.get(net, []):
@@ -252,17 +358,42 @@ def prepare(args):
     tracer = Tracer(modules)
     top = modules[args.top]
     chains = top.ports["scan_in"][1] + 1
-    total = tracer.flops(args.top)
+    every = tracer.flops(args.top)
+    copies = sorted({path.split("/")[0] for path in every if "/" in path})
+    faults = []
+    try:
+        classes = flop_classes(args, copies)
+        for path in every:
+            classes.classify(path)
+        classes.check_listed(copies)
+        if classes.faults:
+            faults.append(classes.summary())
+    except SpareError as fault:
+        classes = FlopClasses({}, {}, set())
+        faults.append(str(fault))
+
+    found = [tracer.length(args.top, chain) for chain in range(chains)]
     with open(args.out, "w") as arguments:
-        for chain in range(chains):
-            found = tracer.length(args.top, chain)
-            arguments.write(f"+length{chain}={found['flops']}\n+invert{chain}={int(found['inverted'])}\n")
-            state = "complete" if found["complete"] else f"broken ({found['fault']})"
-            print(f"chain {chain}: {found['flops']} flops by structure, {state}")
-    counted = sum(tracer.length(args.top, chain)["flops"] for chain in range(chains))
-    print(f"chains: {chains}, {counted} of {total} scan flops")
-    with open(args.out + ".total", "w") as summary:
-        summary.write(f"{chains} {counted} {total}\n")
+        for chain, trace in enumerate(found):
+            arguments.write(f"+length{chain}={trace['flops']}\n+invert{chain}={int(trace['inverted'])}\n")
+            state = "complete" if trace["complete"] else f"broken ({trace['fault']})"
+            print(f"chain {chain}: {trace['flops']} flops by structure, {classes.count('spare', trace['members'])} "
+                  f"spares, {state}")
+    on_chains = [path for trace in found for path in trace["members"]]
+    off_chains = sorted(set(every) - set(on_chains))
+    print(f"chains: {chains}, {len(on_chains)} of {len(every)} scan flops, {classes.count('spare')} spares")
+    summary = {
+        "chains": chains,
+        "counted": len(on_chains),
+        "total": len(every),
+        "spares": [classes.count("spare", trace["members"]) for trace in found],
+        "spare_total": classes.count("spare"),
+        "rtl_total": classes.count("rtl"),
+        "off_chains": [f"{path}{' (spare)' if classes.classes.get(path) == 'spare' else ''}" for path in off_chains],
+        "faults": faults,
+    }
+    with open(args.out + ".total", "w") as listing:
+        json.dump(summary, listing)
 
 
 def order(args):
@@ -290,21 +421,36 @@ def order(args):
 def judge(args):
     with open(args.log) as log:
         text = log.read()
-    with open(args.summary) as summary:
-        chains, counted, total = map(int, summary.read().split())
+    with open(args.summary) as listing:
+        summary = json.load(listing)
+    chains = summary["chains"]
     results = re.findall(r"^chain (\d+): (\d+) flops, (\d+) of (\d+) bits arrived in order(.*)$", text, re.M)
     ok = len(results) == chains and "SCAN PASS" in text
     for chain, flops, arrived, bits, rest in results:
         good = arrived == bits
         ok &= good
         print(f"{'PASS' if good else 'FAIL'} scan_chain {args.level} {chain}: {arrived} of {bits} bits "
-              f"arrived after exactly {flops} shifts{rest}")
+              f"arrived after exactly {flops} shifts, {summary['spares'][int(chain)]} of them spares{rest}")
     if len(results) != chains:
         print(f"FAIL scan_chain {args.level}: the simulation reported {len(results)} of {chains} chains")
-    covered = counted == total
+
+    # Spare flops are scan flops like any other: they sit on the chains, and a
+    # spare on no chain fails the coverage as well.
+    off = summary["off_chains"]
+    covered = summary["counted"] == summary["total"] and not off
     ok &= covered
-    print(f"{'PASS' if covered else 'FAIL'} scan_coverage {args.level}: {counted} of {total} scan flops on "
-          f"{chains} chains")
+    shown = f", off the chains {len(off)}, first {', '.join(off[:SHOWN])}" if off else ""
+    print(f"{'PASS' if covered else 'FAIL'} scan_coverage {args.level}: {summary['counted']} of {summary['total']} "
+          f"scan flops on {chains} chains, {sum(summary['spares'])} of the {summary['spare_total']} spares "
+          f"among them{shown}")
+
+    ok &= not summary["faults"]
+    if summary["faults"]:
+        print(f"FAIL scan_class {args.level}: {'; '.join(summary['faults'])}")
+    else:
+        print(f"PASS scan_class {args.level}: {summary['rtl_total']} flops are RTL register bits and "
+              f"{summary['spare_total']} are spares of the flow's list, which have no RTL register and are "
+              f"stitched like any scan flop")
     return 0 if ok else 1
 
 
@@ -313,6 +459,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("prepare")
     command.add_argument("--top", required=True)
+    command.add_argument("--spares", required=True)
+    command.add_argument("--partition-spares")
+    command.add_argument("--registers", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("netlist", nargs="+")
     command = commands.add_parser("order")

@@ -55,6 +55,7 @@ module scan_shift_tb;
     .res_data        (),
     .res_tag         (),
     .res_ready       (1'b0),
+    .test_mode       (1'b1),
     .scan_en         (1'b1),
     .scan_in         (scan_in),
     .scan_out        (scan_out)

@@ -353,10 +353,6 @@ foreach cluster [dict keys $clusters] {
             }
         }
     }
-    set gate [spare $cluster gate0]
-    if {$gate ne ""} {
-        lappend wanted [$gate findITerm GATE] low
-    }
     foreach role $flop_roles {
         set flop [spare $cluster $role]
         if {$flop ne ""} {
@@ -374,19 +370,19 @@ foreach cluster [dict keys $clusters] {
             dict incr data_levels $found
         }
     }
-    foreach role {gate0 flop0 flop1} {
+    foreach {role pin} {gate0 GATE gate0 SCE flop0 SCE flop1 SCE} {
         set inst [spare $cluster $role]
         if {$inst eq ""} continue
         incr enables
-        lassign [port_behind [$inst findITerm SCE]] port inversions cells
+        lassign [port_behind [$inst findITerm $pin]] port inversions cells
         set deepest [expr {max($deepest, $cells)}]
         if {$port ne "scan_en" || $inversions % 2} {
-            lappend problems "${cluster}_$role/SCE [expr {$port eq "" ? "not from a port" : "from $port"}] through $cells cells, $inversions inversions"
+            lappend problems "${cluster}_$role/$pin [expr {$port eq "" ? "not from a port" : "from $port"}] through $cells cells, $inversions inversions"
         }
     }
 }
 verdict [expr {![llength $problems] && $tied > 0 && $enables > 0}] inputs \
-    "$tied inputs tied (logic and delay inputs, gate enables low, resets high, data inputs [expr {[dict size $data_levels] ? [join [lmap {value count} $data_levels {expr {"$count $value"}}] ", "] : "none"}]), $enables scan enables from scan_en through at most $deepest buffers and inverters[expr {[llength $problems] ? "; [some $problems]" : ""}]"
+    "$tied inputs tied (logic and delay inputs, resets high, data inputs [expr {[dict size $data_levels] ? [join [lmap {value count} $data_levels {expr {"$count $value"}}] ", "] : "none"}]), $enables gate enables and scan enables from scan_en through at most $deepest buffers and inverters[expr {[llength $problems] ? "; [some $problems]" : ""}]"
 
 # outputs: the logic unloaded, the flops on the scan path alone
 proc link_kind {iterm} {

@@ -6,7 +6,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "checks", "scan"))
-from chains import BUFFER, INVERTER, SCAN_FLOP, parse  # noqa: E402
+from chains import BUFFER, INVERTER, SCAN_FLOP, SPARE_FLOP, SpareError, parse, read_spares  # noqa: E402
 
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
 
@@ -29,7 +29,7 @@ class Netlist:
         if not match:
             sys.exit(f"instance {instance} not found")
         statement = match.group(0)
-        changed, count = re.subn(rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({reference(net)})", statement, count=1)
+        changed, count = re.subn(rf"\.{pin}\(\s*[^()]*?\s*\)", lambda found: f".{pin}({reference(net)})", statement, count=1)
         if not count:
             sys.exit(f"{instance} has no pin {pin}")
         self.text = self.text[:match.start()] + changed + self.text[match.end():]
@@ -232,6 +232,96 @@ def reset_netlist(args):
     netlist.write(args.out)
 
 
+def listed_spare_flops(path):
+    try:
+        return [name for name in read_spares(path) if SPARE_FLOP.fullmatch(name)]
+    except SpareError as fault:
+        sys.exit(str(fault))
+
+
+def write_flop(path, name):
+    with open(path, "w") as out:
+        out.write(name + "\n")
+
+
+def spare_class(args):
+    """The first listed spare flop that the netlist holds renamed, so that it is
+    neither a spare nor an RTL register."""
+    with open(args.netlist) as source:
+        text = source.read()
+    for name in listed_spare_flops(args.spares):
+        renamed = "extra" + name[len("spare"):]
+        text, count = re.subn(rf"^(\s*sg13g2_sdf\w+\s+){name}(\s*\()", rf"\g<1>{renamed}\2", text, count=1, flags=re.M)
+        if count:
+            break
+    else:
+        sys.exit(f"no spare flop of {args.spares} in {args.netlist}")
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write(text)
+    write_flop(args.flop_out, renamed)
+    print(f"spare class: {name} renamed {renamed}")
+
+
+def spare_gate(args):
+    """The gate of the first listed spare flop's cluster opened, its GATE taken
+    from the cluster's tie-high cell, so that its flops capture their D."""
+    netlist = Netlist(args.netlist, args.module)
+    flops = [name for name in listed_spare_flops(args.spares) if name in netlist.module.instances]
+    if not flops:
+        sys.exit(f"no spare flop of {args.spares} in {args.netlist}")
+    cluster = flops[0].rsplit("_", 1)[0]
+    gate = f"{cluster}_gate0"
+    ties = [instance["pins"].get("L_HI") for name, instance in sorted(netlist.module.instances.items())
+            if name.startswith(f"{cluster}_tiehi") and instance["pins"].get("L_HI")]
+    if gate not in netlist.module.instances or not ties:
+        sys.exit(f"cluster {cluster} has no {gate} or no tie-high cell in {args.netlist}")
+    netlist.rewire(gate, "GATE", ties[0])
+    netlist.write(args.out)
+    write_flop(args.flop_out, flops[0])
+    print(f"spare gate: {gate} opened by {ties[0]}, in front of {flops[0]}")
+
+
+def spare_chain(args):
+    """The first listed spare flop that feeds a scan input cut out of its chain:
+    the next chain element takes the spare's own scan input instead."""
+    netlist = Netlist(args.netlist, args.module)
+    module = netlist.module
+    for flop in listed_spare_flops(args.spares):
+        if flop not in module.instances:
+            continue
+        net = module.instances[flop]["pins"].get("Q")
+        following = None
+        while net and following is None:
+            loads = module.loads.get(net, [])
+            following = next((instance for instance, pin in loads if pin == "SCD"), None)
+            buffers = [instance for instance, pin in loads if pin == "A" and BUFFER.fullmatch(module.instances[instance]["cell"])]
+            net = module.instances[buffers[0]]["pins"].get("X") if buffers else None
+        if following:
+            break
+    else:
+        sys.exit(f"no spare flop of {args.spares} feeds a scan input in {args.netlist}")
+    netlist.rewire(following, "SCD", module.instances[flop]["pins"]["SCD"])
+    netlist.write(args.out)
+    write_flop(args.flop_out, flop)
+    print(f"spare chain: {flop} cut out, {following} takes its scan input")
+
+
+def spare_list(args):
+    """The spare list without the cell record of its first spare flop."""
+    flops = listed_spare_flops(args.spares)
+    if not flops:
+        sys.exit(f"no spare flop in {args.spares}")
+    with open(args.spares) as source:
+        lines = source.read().splitlines()
+    kept = [line for line in lines if line.split("\t")[:2] != ["cell", flops[0]]]
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write("\n".join(kept) + "\n")
+    write_flop(args.flop_out, flops[0])
+    print(f"spare list: {flops[0]} left out, {len(lines) - len(kept)} record dropped")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -244,7 +334,11 @@ def main():
             ("clock-cells", clock_cells, ["partition-def"]),
             ("channels", channels, ["top-def"]),
             ("reset", reset, ["rtl", "list", "out-list"]),
-            ("reset-netlist", reset_netlist, ["netlist", "module", "port"])):
+            ("reset-netlist", reset_netlist, ["netlist", "module", "port"]),
+            ("spare-class", spare_class, ["netlist", "spares", "flop-out"]),
+            ("spare-gate", spare_gate, ["netlist", "module", "spares", "flop-out"]),
+            ("spare-chain", spare_chain, ["netlist", "module", "spares", "flop-out"]),
+            ("spare-list", spare_list, ["spares", "flop-out"])):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         for option in options:
