@@ -31,8 +31,11 @@ regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
 
 # utilization: placed cells without fill, decap and tap cells, over the core less
-# the macros; the planned growth of layout must still fit under the target
+# the macros; the planned growth of layout must still fit under the target. The
+# spare clusters are budgeted on top of the target, so they are counted apart.
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set macro_area 0.0
 set flops {}
 foreach inst [$block getInsts] {
@@ -44,7 +47,12 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match {sg13g2_fill_*} $name] ||
         [string match {sg13g2_decap_*} $name]} continue
-    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^spare_r[0-9]+_c[0-9]+_} [$inst getName]]} {
+        set spare_area [expr {$spare_area + [master_area $master]}]
+        incr spare_cells
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
     if {[dict exists $scan_twins $name] || $name in [dict values $scan_twins]} {
         lappend flops $inst
     }
@@ -53,8 +61,9 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {$cell_area / ($core_area - $macro_area)}]
 set least [expr {$utilization / 1.20}]
 verdict [expr {$used >= $least && $used <= $utilization}] utilization \
-    [format "%.1f %% of %.0f um2 (core %.0f um2 less macros %.0f um2), between %.1f and %.1f %%" \
-        [expr {100 * $used}] [expr {$core_area - $macro_area}] $core_area $macro_area \
+    [format "%.1f %% of %.0f um2 (core %.0f um2 less macros %.0f um2) without the %d spare cells, %.1f %% with them, between %.1f and %.1f %%" \
+        [expr {100 * $used}] [expr {$core_area - $macro_area}] $core_area $macro_area $spare_cells \
+        [expr {100 * ($cell_area + $spare_area) / ($core_area - $macro_area)}] \
         [expr {100 * $least}] [expr {100 * $utilization}]]
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
@@ -145,7 +154,34 @@ foreach macro $macros {
 }
 
 # scan: every flop a scan flop, and the chains from scan_in to scan_out through all,
-# also across the buffers and inverters of repair
+# also across the buffers and inverters of repair and the AND with test_mode that
+# ends each chain
+proc from_test_mode {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        if {[llength [lmap port [$net getBTerms] {expr {[$port getName] eq "test_mode" ? 1 : [continue]}}]]} {
+            return [expr {!$inverted}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match {sg13g2_inv_*} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match {sg13g2_buf_*} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc chain_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -159,6 +195,11 @@ proc chain_loads {net} {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[chain_loads [$output getNet]]
                 }
+            }
+        } elseif {[string match {sg13g2_and2_*} $master] && [[$iterm getMTerm] getName] in {A B}} {
+            set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+            if {[from_test_mode [$other getNet]] && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend found {*}[chain_loads [[$inst findITerm X] getNet]]
             }
         }
     }
