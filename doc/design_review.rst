@@ -528,3 +528,85 @@ holds the SRAMs idle, so the mask of G2 is no longer used.
        has one mutant in this logic that the design's bench misses (15,
        the accumulator bypass bit 0 stuck at 1), which the extra bench's
        run ``accumulator_stop`` catches; the README names it.
+
+Release 2.3 review
+------------------
+
+The plan's section on spare cells (Harebell-TRK plan, Release 2.3: spare cells
+for metal-only changes) was reviewed once before the work began, against the
+requirements, the plan, release 2.2's floorplan, flow, checks and records and
+the Liberty, stage by stage through the flow, through the test modes and
+through a later metal-only change, and over the budgets. Four faults were
+found, and the plan was fixed for each. The review also recomputed these and
+found them sound: the partition's utilization change and its reach of about
+138 um, the cell limits, the clock power of a spare gate (about 2.7 uW
+typical), the gating check counting the spare gates' flops as gated and
+behind the regional gate, the partition's tree taking a spare gate as an
+ordinary sink, scan swapping running before the spares exist, the repair
+stage leaving dont_touch cells alone, and sign-off needing no entry for the
+spares. Sign-off's timer did need a change to the clock arrangement that the
+review did not foresee: the gate's enable went from a tie to ``scan_en``, and
+the spares moved to the ends of the chains (Harebell-TRK plan, Release 2.3,
+Clock and scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The top's clusters in one column of 11 miss the stated reach. The
+       corners of the 482 x 467 um area south of the dump buffer, which
+       holds the command parser and the stream registers on the block's
+       tightest flat paths, lie about 260 um from a cluster, and beside
+       the 271 um wide strip a pitch of 194 um leaves about 166 um.
+     - medium
+     - The top's grid is derived by query over the strip and the area south
+       of the dump buffer at the partition's reach, with the channels
+       between partitions excluded by name: 20 clusters, six of them south
+       of the dump buffer, eight beside it at a pitch of 201 um in two
+       columns and six beside the ring.
+     - ``make check-spares``: the farthest row site 144.0 um from a cluster
+       at the top and 138.0 um in the partition (limit 150 um), the three
+       channels named, and ``make check-bad-spares`` failing on each level
+       with one cluster removed (229.0 and 203.3 um).
+   * - I2
+     - A spare flop that a later change uses, a status bit with its read-back
+       near the command parser, is a plain flop behind a gate with no test
+       enable. In the capture check it stays unknown and its read-back
+       register captures X, so no flop could stay unmasked, and a
+       metal-only change cannot make it a scan flop.
+     - medium
+     - The spare flops are scan flops (``sg13g2_sdfrbpq_1``) behind an
+       ``sg13g2_slgcp_1`` that opens on ``scan_en``, stitched into the
+       chains, so they shift in shift mode and hold in capture and
+       functional mode.
+     - ``make check-scan`` through every chain with the spares (2 x 1,855
+       in the partition, 8 x 2,114 or 2,115 in the block), the capture
+       simulation comparing each spare flop with its loaded value (46 and
+       224, no flop masked), and ``make check-bad-spare-class``.
+   * - I3
+     - Two tie cells for the cluster's tied inputs give fanouts of 13 and 14
+       against the Liberty's maximum of 8, and sign-off does not check
+       fanout on constant pins. The first draft's 16 cells and 263 um2
+       counted two ties.
+     - low
+     - Four tie cells in each cluster, none with more than 8 loads. The
+       cluster is 19 cells and 326.6 um2.
+     - ``make check-spares`` reads each tie's loads (at most 8, all in its
+       own cluster) and its bad case with a tie of 9 loads fails; the
+       utilization check (52.8 %).
+   * - I4
+     - A status bit carried from sclk to cclk by a later change needs hold
+       padding in the test modes, where the sclk leaves lead by 0.8 to
+       1.15 ns. A cluster's buffer and two inverters give about 0.28 ns at
+       the slow corner, so one bit would take two clusters and still miss
+       by about 0.1 ns.
+     - low
+     - Each cluster carries one ``sg13g2_dlygate4sd3_1``.
+     - ``make check-spares`` finds each cluster's delay cell, and the
+       hand-off's spare list names it in every cluster.

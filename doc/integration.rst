@@ -93,9 +93,14 @@ sclk domain.
 =================== ========================= ==================
 chain               count                     length (flops)
 =================== ========================= ==================
-block               8                         2,086 or 2,087
-partition           2 in each ``trk_group``   1,832
+block               8                         2,114 or 2,115
+partition           2 in each ``trk_group``   1,855
 =================== ========================= ==================
+
+The last 23 flops of each partition chain and the last 5 of the top's part of
+each block chain are spare flops (Spare cells), so a block chain holds 28. Each
+chain of either level ends in an AND with ``test_mode`` ahead of its
+``scan_out`` port, which reads 0 in functional mode.
 
 While ``test_mode`` is 1 the SRAM wrappers hold the macros' enables low, so
 the macros are idle in shift and capture, and each wrapper's read data come
@@ -141,6 +146,61 @@ The SRAMs are the kit's RM_IHPSG13 macros. Their BIST ports are tied off and
 their delay pins are tied to 1, so no memory test reaches them from the
 block's ports. In the scan test they are idle and keep their words when the
 test modes are entered and left in the order given under Scan test.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal-only change, in clusters of
+19 cells on a grid over the standard-cell rows: 23 clusters in each
+partition and 20 at the top, none in the channels between partitions. No row
+site lies more than 150 um from a cluster (138.0 um in the partition and
+144.0 um at the top). ``<level>_spares.tsv`` in the hand-off lists every spare
+cell with its place, orientation and cluster, and the run record "Release
+2.3: spare cells" has a picture of each level with the clusters marked.
+
+================================ ===== ==========================================
+cells of a cluster               count inputs as delivered
+================================ ===== ==========================================
+``inv0``, ``inv1`` (inv_2)       2     tied low
+``buf0`` (buf_4)                 1     tied low
+``nand0``, ``nand1`` (nand2_2)   2     tied high
+``nor0``, ``nor1`` (nor2_2)      2     tied low
+``a21oi0`` (a21oi_1)             1     tied high
+``o21ai0`` (o21ai_1)             1     tied high
+``xor0`` (xor2_1)                1     tied low
+``mux0`` (mux2_1)                1     data low, select high
+``delay0`` (dlygate4sd3_1)       1     tied low, about 0.5 ns at the slow
+                                       corner
+``flop0``, ``flop1`` (sdfrbpq_1) 2     D low, RESET_B high, SCE on ``scan_en``,
+                                       SCD and Q on a scan chain
+``gate0`` (slgcp_1)              1     CLK on the cclk tree, GATE and SCE on
+                                       ``scan_en``, GCLK to both flops
+``tiehi0``, ``tiehi1``           2     drive the high inputs, at most 8 each
+``tielo0``, ``tielo1``           2     drive the low inputs, at most 8 each
+================================ ===== ==========================================
+
+Instance names are ``spare_r<R>_c<C>_`` followed by the cell's name above, and
+under ``u_group<g>`` for a partition copy's. The logic cells, the delay cell
+and the ties are dont_touch in the databases. Every output except a flop's Q
+is unconnected, and a flop's Q drives only the next element of its scan
+chain.
+
+A metal-only change uses a logic cell by disconnecting its inputs from the
+tie nets (``spare_r<R>_c<C>_high0``, ``high1``, ``low0`` and ``low1``) and
+connecting them and its output to the patch's nets. A spare flop stays on its
+chain: its SCD and SCE and the net from Q to the next chain element are kept,
+and the patch connects Q to the new logic as well. The change disconnects D
+from ``low0`` and connects the new data, disconnects RESET_B from ``high0``
+and connects a reset where the new register needs one, and disconnects the
+gate's GATE from ``scan_en`` and connects the register's enable, or a
+tie-high net for a register that loads every cycle. SCE stays on
+``scan_en``, so the flop still shifts in shift mode and every pattern loads
+and observes it. The flops are clocked from the cclk tree, behind the
+regional gate inside a partition. A path from the sclk tree into a new
+register needs hold padding in the test modes, where the sclk leaves lead by
+0.8 to 1.15 ns, and the cluster's delay cell gives about 0.5 ns. Such a
+change is made on the released routed databases, and the changed level's
+netlists and views are then delivered again.
 
 Hand-off views
 --------------
@@ -245,6 +305,12 @@ In the file names below, ``<level>`` stands for ``trk_group`` and for
      - slow
      - func
      - the slow Liberty view against the level's flat timing
+   * - ``<level>/<level>_spares.tsv``
+     - both
+     -
+     -
+     - every spare cell: instance, cell, lower-left place in um, orientation
+       and cluster
    * - ``harebell_trk/trunk_latency.rst``
      - ``harebell_trk``
      - slow, fast
@@ -283,7 +349,11 @@ constraints without their driving cells and without the case analysis on
 ``scan_en``. A view therefore carries a setup and a hold arc of ``scan_en``
 against ``cclk``, two arcs more than at release 2.0, and its other arcs are
 those of functional mode. The case analysis on ``test_mode`` stays, at 0, in
-the views of both levels. The top times ``scan_en`` into the partitions
+the block's views. The partition's views are written with ``test_mode`` free
+as well, so that they keep the arcs from ``cclk`` to ``scan_out`` through the
+AND at the end of each chain, and they carry a setup and a hold arc of
+``test_mode``, which the top holds constant in every mode. The top times
+``scan_en`` into the partitions
 through these arcs in capture mode, where ``tclk`` reaches the partitions'
 ``cclk`` pins. The setup and hold arcs hold the block's 5 % derates, while the
 clock to output arcs take the chip's. A chip that derates cell and net delays

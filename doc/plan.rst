@@ -1423,3 +1423,153 @@ more a partition (23,701), utilization is 51.8 %, and block power is
 52.51 mW (10.27 mW a partition), within the spread of two layouts of the same
 logic. The partition's outline follows its cell area and grew to
 2,137.92 x 525.42 um, inside the bound of 1,130,700 um2.
+
+Release 2.3: spare cells for metal-only changes
+-----------------------------------------------
+
+A metal-only change can only reconnect cells that already stand in the base
+layers. Release 2.2 has none to spare. Release 2.3 places clusters of spare
+cells in both levels, so that a small fix of the function can be made later in
+the metal and via layers alone, on release 2.3's routed databases. The RTL, the
+testbench, the cases and the limits are release 2.2's, and no mode's function
+changes.
+
+Cluster
+~~~~~~~
+
+Each cluster holds 19 cells, 326.6 um2 at the Liberty areas.
+
+=========================== ===== ==============================================
+cell                        count purpose
+=========================== ===== ==============================================
+``sg13g2_inv_2``            2     inversions, a small buffer pair
+``sg13g2_buf_4``            1     a stronger driver for a new net of some length
+``sg13g2_nand2_2``          2     with the NOR gates, any small function
+``sg13g2_nor2_2``           2
+``sg13g2_a21oi_1``          1     a gated term or a set and clear in one cell
+``sg13g2_o21ai_1``          1
+``sg13g2_xor2_1``           1     a parity or compare bit
+``sg13g2_mux2_1``           1     a select or a hold loop for a new register
+``sg13g2_dlygate4sd3_1``    1     about 0.5 ns of hold padding at the slow
+                                  corner, for a new path between the trees in
+                                  the test modes
+``sg13g2_sdfrbpq_1``        2     new state, on the scan chains
+``sg13g2_slgcp_1``          1     the spare flops' clock gate
+``sg13g2_tiehi``            2     constants for the tied inputs, and a 1 or a 0
+``sg13g2_tielo``            2     near every cluster for a change
+=========================== ===== ==============================================
+
+A cluster can make a small state machine or a status bit with its read-back,
+and two clusters serve a patch of about 20 gates. The inputs of the logic cells
+and the delay cell, and the flops' data and reset inputs, 28 in all, are tied
+by the cluster's four tie cells, none with more than the Liberty's maximum
+fanout of 8 (6 to 8 each). The flops' resets are tied high and their data low.
+Every output is left unconnected, except the flops' scan path. Instance names
+are ``spare_r<R>_c<C>_<cell>``, with the cluster's grid row and column and the
+cell's role (``inv0``, ``flop1``, ``gate0``, ``tielo1`` and so on).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flops are clocked through the cluster's own clock gate, which takes
+its clock from the level's cclk tree: in a partition from the ``cclk`` port,
+behind the partition's regional gate, and at the top from the root clock mux,
+whose sinks the tree stage moves to the top's tap. The gate's enable and test
+enable are both on ``scan_en``, so the gate opens in shift mode alone. In
+capture and in functional mode it is closed, the flops hold their value and
+draw no clock power, and the flops count as gated and as behind the regional
+gate. The flops are stitched into the chains, so in shift they shift, every
+pattern loads and observes them, and they leave no unknown value in the
+capture cycle.
+
+The gate's enable is on ``scan_en`` and not tied low. With the enable tied
+low, sign-off's timer read the gate's output as constant whatever its test
+enable held, in shift mode too. The spare flops were then unclocked in every
+mode, their shift paths went untimed, and the 42 scan data pins that they
+drove were unconstrained endpoints in all three modes (development run 50,
+sign-off ``constrained``). The function is the same either way, since the gate
+opens exactly when ``scan_en`` is 1.
+
+In functional mode the spare flops have no clock, so whatever their outputs
+drive has no launching clock either. The spares therefore end the chains, 23
+on each partition chain and 5 on each of the top's own chains, and every chain
+ends in an AND with ``test_mode``, which holds the scan outputs low outside
+the test modes as the RTL does. The partition's chains gain that AND in
+release 2.3, as the top's had. The partition's timing views are written with
+``test_mode`` free as well as ``scan_en``, so that they keep the chains' arcs
+to ``scan_out``, which the top times into its lockup latches in shift and
+capture. In functional mode the top holds the partitions' scan outputs at 0
+by case analysis, because the views cannot carry the AND's constant and their
+arc would otherwise reach the lockup latches. A first layout with the chain's
+spares ordered towards the partition's scan outputs built a partition tree
+that planned skew on purpose, with 0.6 ns more insertion (2.43 to 3.12 ns),
+and was not kept.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a grid derived at the first placement from the level's
+rows, less the macros with their halos, the hard blockages (the top's
+keep-out) and, at the top, the channels between vertically adjacent
+partitions, which carry only the top's repeaters and are named as excluded.
+Rows whose pieces run between the same ends join into rectangles. Each
+rectangle takes the fewest grid points for which half the diagonal of a grid
+cell is at most 145 um, the squarest such grid where several tie, and a
+cluster stands at the centre of each grid cell. The 5 um below the reach of
+150 um cover the cluster's snap to rows and sites. A cluster takes four
+adjacent rows around its point, with a site between cells, and moves in steps
+of its own size where a fixed cell is in the way. Its cells are fixed (FIRM),
+so the timed placement and the legalization place the other cells around
+them. The logic cells, the delay cell, the ties and the tie nets are
+dont_touch, so that repair and buffer removal neither resize nor strip them.
+The flops and the gate stay free for the tree builder.
+
+================ ============================= ================= ====== =============
+level            rectangle                     size (um)         grid   pitch (um)
+================ ============================= ================= ====== =============
+``trk_group``    below the SRAMs, full width   2,128.32 x 351.54 10 x 2 212.8 x 175.8
+``trk_group``    east of the SRAMs             682.08 x 158.76   3 x 1  227.4 x 158.8
+``harebell_trk`` south of the dump buffer      481.92 x 464.94   3 x 2  160.6 x 232.5
+``harebell_trk`` strip beside the dump buffer  270.24 x 805.14   2 x 4  135.1 x 201.3
+``harebell_trk`` strip beside the ring         241.92 x 945.00   1 x 6  241.9 x 157.5
+================ ============================= ================= ====== =============
+
+That gives 23 clusters in a partition (437 cells, 7,511.6 um2) and 20 at the
+top (380 cells, 6,531.8 um2). The top's three channels, each 2,139.84 um long
+between the partitions' row halos, hold 22.5 % of its rows. Measured on the
+routed databases (``make check-spares``), the farthest row site lies 138.0 um
+from a cluster's grid point in the partition and 144.0 um at the top, and no
+cell of a cluster stands farther than 16.8 um from its grid point.
+
+Checks
+~~~~~~
+
+The spares are not in the RTL, and sign-off needs no entry for them. The own
+checks that count flops (gating and the regional gates, scan shift, the
+capture simulation, the four-state reset) take them as a class of their own,
+by name and by the flow's list (``reports/spares.tsv``), and still fail on any
+other flop that a chain or the RTL lacks. The capture simulation compares
+each spare flop with the value that it was loaded with. ``make check-spares``
+judges every cluster on each routed database, its ties, loads, clock and scan
+path, and the coverage, and fails on a database with one cluster removed
+(Harebell-TRK own checks). The hand-off lists every spare cell with its
+place.
+
+Budgets
+~~~~~~~
+
+23 clusters add 437 cells and 7,511.6 um2 to a partition, 0.84 points of
+the 893,549 um2 of core less SRAMs. The first placement's floorplan check
+counts them apart from the target of 52 % that the outline was sized for
+(51.5 % without them, 52.4 % with them), and the routed partition's
+utilization is 52.8 % (release 2.2: 51.8 %), inside the band of 50.9 to
+53.1 % with the outline unchanged at 2,137.92 x 525.42 um. The top gains 380
+cells and 6,531.8 um2. Placed cells are 27,855 in a partition (27,418
+without spares; release 2.2: 27,301) and 12,918 at the top (12,538 without
+spares; 12,682), under the limits of 30,000 and 26,000. Each partition's cclk
+tree gains 23 gate sinks and the top's 20; cclk insertion is 4.385 ns at the
+slow corner, skew 0.444 ns in a partition and 0.540 ns across the block. Each
+partition chain holds 1,855 flops and each block chain 2,114 or 2,115. At the
+workload a partition draws 10.55 mW (release 2.2: 10.27 mW), 0.18 mW of the
+difference in the clock network, and the block 53.67 mW (52.51 mW) against
+the goal of 55.0 mW (runs 55 and 56, record "Release 2.3: spare cells").

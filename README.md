@@ -10,32 +10,31 @@ each block to the partitions, closes the loops and streams the results to the
 host. The block has 10 SRAMs, a cclk trunk of placed buffers and one regional
 clock gate for each partition.
 
-![Routed harebell_trk](runs/harebell_trk/harebell_trk_routed.png)
+![harebell_trk with its spare clusters](runs/harebell_trk/harebell_trk_spares.png)
 
-![Routed trk_group](runs/trk_group/trk_group_routed.png)
+![trk_group with its spare clusters](runs/trk_group/trk_group_spares.png)
 
-Release 2.2 is commit 3fe3fa6. It holds the ten SRAMs idle in the scan
-test. In release 2.1 the macros' enables, addresses and data came from
-scan-loaded flops in shift and capture, so a scan test read and wrote them at
-random, lost their contents and left their read data unknown: 352 capture
-flops had to be masked, and the logic that drives the macros' pins ended
-where no pattern observed it. In release 2.2 each SRAM wrapper takes
-`test_mode`, holds its macro's enables low on both ports while it is 1, and
-takes its read data from a bypass that XORs the wrapper's own inputs onto the
-read-data bits (Harebell-TRK interface, Scan test, SRAM bypass). The
-partition gets a `test_mode` input, and functional mode is release 2.1's,
-proved so at both levels. The capture simulation now compares every flop with
-none masked, and the macros keep their words through a scan test that is
-entered and left in the one order the interface gives. Its `make signoff`,
-run once from a clean checkout on 2026-12-21 (49 min 50 s), gave
-**SIGNOFF PASS** for `trk_group` (30 checks passed) and
-`harebell_trk` (31 checks passed, levels included) under the release
-bars in func, shift and capture with the lock compared, and every own check
-passed (runs 48 and 49 of the run table). The record of sign-off's figures
-(`runs/signoff.csv`) was written by the development runs 44 and 47 with
-`--record` on the same layouts, since sign-off refuses `--record` under
-`--release`, and the release run compared 15 and 16 figures against it.
-`signoff/pending` holds no row.
+The routed layouts without markers are `runs/harebell_trk/harebell_trk_routed.png`
+and `runs/trk_group/trk_group_routed.png`.
+
+Release 2.3 adds spare cells to the base layers of both levels, so that a
+later fix of the function can be made as a metal-only change. Each level
+carries clusters of 19 spare cells (logic gates, a delay cell, two scan flops
+behind their own clock gate and four tie cells) on a grid over its
+standard-cell rows: 23 clusters in each partition and 20 at the top, none in
+the channels between partitions, with no row site farther than 138.0 um
+(partition) or 144.0 um (top) from a cluster. The spare flops are on the scan
+chains, and the own checks take them as a class of their own. The RTL,
+testbench, cases and limits are release 2.2's. Sign-off of the development
+runs 55 and 56 with `--record` gave **SIGNOFF PASS** at both levels in func,
+shift and capture, and every own check passed on the same layouts (record
+"Release 2.3: spare cells"). `signoff/pending` holds no row.
+
+Release 2.2 (commit 3fe3fa6) holds the ten SRAMs idle in the scan test:
+each SRAM wrapper takes `test_mode`, holds its macro's enables low and takes
+its read data from a bypass of its own inputs, so the capture simulation
+compares every flop with none masked and the macros keep their words through
+a scan test entered and left in the interface's order.
 
 Release 2.1 (commit 173cf30) added the scan test's capture cycle as a timed
 mode, `capture`, at both levels, with release 2.0's RTL.
@@ -60,14 +59,57 @@ The weaknesses that remain are listed under Known limits.
 | 1.2 | f33d6f6 | the P code corrected as a functional ECO on release 1.1's routed databases; three targets missed | `make signoff` at that commit (it rebuilds release 1.1 and applies the ECO; the patches, `eco/eco.mk` and the ECO's scripts in `flow/eco/` stand there) |
 | 2.0 | 6dace8e | release 1.2's function built from RTL at both levels, every target met, modes `func` and `shift` | `make signoff` at that commit |
 | 2.1 | 173cf30 | scan capture mode `capture` timed at both levels, with release 2.0's RTL | `make signoff` at that commit |
+| 2.2 | 3fe3fa6 | SRAMs idle and bypassed in the test modes, no flop masked in the capture simulation | `make signoff` at that commit |
 
 Each builds from a clone at its commit with `build/` linked to an empty
 folder. The locked files beside the project are compared by `signoff lock`,
-and the lock holds release 2.0's RTL apart from the three SRAM wrappers and
-both levels' top files, which release 2.2 changes, with release 2.0's
-testbench and cases and release 2.1's limits. An earlier release's sign-off
+and the lock holds release 2.2's RTL whole, with the testbench, cases and
+limits, which release 2.3 does not change. An earlier release's sign-off
 compares against the lock of its own time only where that lock is put back
 beside it.
+
+## What release 2.3 changed
+
+The RTL, testbench, cases, model and limits are release 2.2's. The flow,
+constraints, own checks, hand-off and documents changed.
+
+- Spare clusters. The first placement of each level creates clusters of two
+  `sg13g2_inv_2`, one `sg13g2_buf_4`, two `sg13g2_nand2_2`, two
+  `sg13g2_nor2_2`, one `sg13g2_a21oi_1`, one `sg13g2_o21ai_1`, one
+  `sg13g2_xor2_1`, one `sg13g2_mux2_1`, one `sg13g2_dlygate4sd3_1`, two scan
+  flops `sg13g2_sdfrbpq_1` behind one `sg13g2_slgcp_1`, and two each of
+  `sg13g2_tiehi` and `sg13g2_tielo` with at most 8 loads (19 cells, 326.6
+  um2), named `spare_r<R>_c<C>_<cell>`. The grid is derived from the rows
+  less the macros with their halos, the keep-out and, at the top, the
+  channels between partitions, at a reach of 145 um a grid cell
+  (`flow/common/spares.tcl`). The clusters are fixed in place, and their
+  logic, delay and tie cells are dont_touch. Inputs are tied and outputs
+  unconnected, except the flops' scan path.
+- Clock and scan. The spare flops are clocked through their own gate from
+  the level's cclk tree, behind the regional gate in a partition. The gate's
+  enable and test enable are both on `scan_en`, not the enable tied low that
+  the plan first gave, because sign-off's timer reads a gate with a
+  constant-0 enable as closed in every mode and left the spares' shift paths
+  untimed (run 50). The spares end the chains (23 a partition chain, 5 a
+  top chain), each partition chain now ends in an AND with `test_mode` as
+  the top's do, the partition's views keep those arcs with `test_mode`
+  free, and the top's functional constraints hold the partitions' scan
+  outputs at 0.
+- Own checks. `make check-spares` judges every cluster on each routed
+  database (its cells near its grid point, ties of at most 8 loads, inputs
+  tied, outputs unloaded, flops on their gate and on a chain, coverage of
+  the rows) and `make check-bad-spares` fails it on a database with one
+  cluster removed. Gating, scan shift, the capture simulation and the
+  four-state reset check take the spare flops as a class of their own by
+  name and list and fail on any other flop that a chain or the RTL lacks
+  (`make check-bad-spare-class`); the capture simulation compares each
+  spare with its loaded value.
+- Hand-off. `make handoff` adds `<level>_spares.tsv`, every spare cell with
+  its place, orientation and cluster. `make picture-spares` draws each
+  routed level with the clusters marked.
+- Documents. The plan has a section on the spare cells, the design review
+  has rows I1 to I4, and the integration notes say where the spares stand
+  and how a metal-only change uses one.
 
 ## What release 2.2 changed
 
@@ -182,55 +224,58 @@ In layout:
 
 ## Targets and results
 
-Figures come from the release run of release 2.2 (commit 3fe3fa6, runs
-48 and 49, record "Release run", section Release 2.2), where not said
-otherwise. "checks" is the project's own `make checks` and the chain trace in
-the same run, flat across both levels with extracted parasitics where the
-target spans them, and "hand-off" is `make handoff` on the same databases.
+Figures come from the sign-off runs 55 and 56 of release 2.3 with `--record`
+and from `make checks` on the same layouts (record "Release 2.3: spare
+cells"), where not said otherwise. "checks" is the project's own `make
+checks`, flat across both levels with extracted parasitics where the target
+spans them.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
-| each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, modes func, shift and capture, lock compared | run 55 |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, modes func, shift and capture, levels and lock included | run 56 |
+| each level's netlist against its RTL | proved equal | proved (equiv, rtl) | runs 55, 56 |
 | RTL against release 2.1's with `test_mode` at 0 | equal | equal at both levels, both ways (657 and 1,141 compare points) | checks |
-| block power at the workload, typical corner | 55.0 mW (release 1.1) | 52.51 mW (53.28 at release 2.1, 53.23 at release 2.0) | release run, goals |
-| top's own flops behind a clock gate | 60 % (release 1.1) | 73.7 % (1,500 of 2,036) | checks |
-| flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.8 % (16,156 of 16,692) | checks |
-| partition flops behind their regional gate | all | all, in each of the four | checks |
-| partition clock tree buffers and inverters | 1,000 (release 1.1) | 240 buffers | checks |
-| die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,123,306 um2 (2,137.92 x 525.42 um) | release run, goals |
-| partition utilization | 52 % (own band 50.9 to 53.1 %) | 51.8 % | checks |
+| spare clusters, partition / top | about 23 / about 19 | 23 (437 cells, 7,511.6 um2) / 20 (380 cells, 6,531.8 um2), every cluster complete | checks (`check-spares`) |
+| farthest row site from a cluster | about 150 um | 138.0 um / 144.0 um; the top's three channels between partitions excluded | checks (`check-spares`) |
+| spare ties | 8 loads at most | 8 | checks (`check-spares`) |
+| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.67 mW (52.51 at release 2.2) | run 56, goals |
+| top's own flops behind a clock gate | 60 % (release 1.1) | 74.2 % (1,540 of 2,076, 40 of them spares) | checks |
+| flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.8 % (16,380 of 16,916, 224 of them spares) | checks |
+| partition flops behind their regional gate | all | all, in each of the four, 46 spares each behind their own gates | checks |
+| partition clock tree buffers and inverters | 1,000 (release 1.1) | 260 buffers | checks |
+| die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,123,306 um2 (2,137.92 x 525.42 um, unchanged) | runs 55, 56, goals |
+| partition utilization | 52 % (own band 50.9 to 53.1 %) | 52.8 % (51.8 at release 2.2; the spares 0.84 points) | checks |
 | channels between partitions | 40 um at most | 37.8 um | checks |
-| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.145 ns (trk_group), +0.236 ns (top), both in func | release run |
-| hold slack, every mode and corner | 0 ns or more | +0.087 ns (trk_group), +0.116 ns (top), both at the fast corner | release run |
-| capture mode, setup / hold, trk_group | 0 ns or more | +22.255 ns slow / +0.087 ns fast | release run |
-| capture mode, setup / hold, top | 0 ns or more | +16.270 ns slow / +0.116 ns fast | release run |
-| SRAM read and enable paths, func, slow corner | the repair stage's margins (0.1 ns partition, 0.15 ns top) | read: ring +0.662 ns (+0.894 at release 2.1), dump buffer +0.551 ns, state +1.945 ns, accumulator +1.634 ns; enables +3.606 ns or more | `make macro-paths`, record "SRAMs isolated in the test modes" |
-| ring's bypass in capture mode, setup / hold | 0 ns or more | +38.133 ns slow / +0.128 ns fast (hold -0.426 / -0.157 ns before the repair stage) | `make macro-paths` |
-| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.710 ns in shift, 0.711 ns in capture; partition 0.095 ns (slow corner) | release run |
-| flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.067 ns (func, slow), hold +0.090 ns (shift and capture, fast) | checks |
-| flat timing in capture mode | 0 ns or more | setup +16.269 / +18.375 ns, hold +0.117 / +0.090 ns (slow / fast) | checks |
-| `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +20.908 / +26.398 ns, hold +3.824 / +1.455 ns (slow / fast) | checks |
-| `scan_en` at every scan and test enable, flat, capture mode | setup and hold met | setup +18.585 / +25.735 ns, hold +0.772 / +0.145 ns (slow / fast) | checks |
-| capture cycles on each level's routed netlist against the RTL | no mismatch, no masked flop | 0 mismatches, 0 unknown, 0 masked: 3,664 flops compared in the partition and 16,692 in the block, 8 patterns each | checks |
-| SRAM contents through a scan test, in the interface's order | every word unchanged | 12,288 words in 10 macros on the RTL and on the top's routed netlist, 2,048 in 2 macros on the partition's, all unchanged; without the reset in the exit 291, 80 and 60 words change | checks, `make check-bad-contents` |
-| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.33 ns slow, 1.76 ns fast | checks |
-| cclk skew within a partition | 0.6 ns | 0.406 ns slow, 0.166 ns fast | checks |
-| cclk skew across the block | 0.8 ns | 0.554 ns slow, 0.241 ns fast | checks |
-| trunk arrivals at the four regional gates | within 150 ps, both corners | 42 ps slow, 18 ps fast | checks |
-| sclk insertion / skew | 2.7 / 0.5 ns | 1.54 / 0.25 ns slow, 0.69 / 0.11 ns fast | checks |
-| regional gate enables at the gate | setup and hold met | setup +4.61 ns, hold +1.15 ns (worst of both corners) | checks |
-| static IR drop, partition / top | 2.0 / 1.0 % | 0.034 % (0.41 mV) / 0.097 % (1.16 mV) | release run |
-| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck (its extra rules, 862 in all, in runs 44 and 47 on the same layouts, 0 markers) | release run |
+| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.284 ns (trk_group), +0.139 ns (top), both in func | runs 55, 56 |
+| hold slack, every mode and corner | 0 ns or more | +0.095 ns (trk_group), +0.117 ns (top), both in func at the fast corner | runs 55, 56 |
+| capture mode, setup / hold, trk_group | 0 ns or more | +21.279 ns slow / +0.102 ns fast | run 55 |
+| capture mode, setup / hold, top | 0 ns or more | +15.732 ns slow / +0.118 ns fast | run 56 |
+| SRAM read and enable paths, func, slow corner | the repair stage's margins (0.1 ns partition, 0.15 ns top) | read: ring +0.226 ns (+0.662 at release 2.2), dump buffer +0.770 ns, state +1.894 ns, accumulator +1.540 ns; enables +2.491 ns or more | `make macro-paths` |
+| ring's bypass in capture mode, setup / hold | 0 ns or more | +37.754 ns slow / +0.129 ns fast (hold -0.522 / -0.245 ns before the repair stage) | `make macro-paths` |
+| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.796 ns in shift, 0.805 ns in capture; partition 0.132 ns (slow corner) | runs 55, 56 |
+| flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.029 ns (func, slow, `cmd_data[4]` to `u_cmd.read_record[59]`), hold +0.074 ns (func, fast) | checks |
+| flat timing in shift and capture mode | 0 ns or more | setup +15.730 / +18.204 ns, hold +0.136 / +0.121 ns (slow / fast) | checks |
+| `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +20.360 / +26.073 ns, hold +4.670 / +1.822 ns (slow / fast) | checks |
+| `scan_en` at every scan and test enable, flat, capture mode | setup and hold met | setup +15.816 / +24.592 ns, hold +0.811 / +0.254 ns (slow / fast) | checks |
+| capture cycles on each level's routed netlist against the RTL | no mismatch, no masked flop | 0 mismatches, 0 unknown, 0 masked: 3,710 flops compared in the partition (46 spares against their loaded values) and 16,916 in the block (224 spares), 8 patterns each | checks |
+| SRAM contents through a scan test, in the interface's order | every word unchanged | 12,288 words in 10 macros on the RTL and on the top's routed netlist, 2,048 in 2 macros on the partition's, all unchanged | checks, `make check-bad-contents` |
+| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.39 ns slow, 1.76 ns fast | checks |
+| cclk skew within a partition | 0.6 ns | 0.444 ns slow, 0.177 ns fast | checks |
+| cclk skew across the block | 0.8 ns | 0.540 ns slow, 0.237 ns fast | checks |
+| trunk arrivals at the four regional gates | within 150 ps, both corners | 49 ps slow, 20 ps fast | checks |
+| sclk insertion / skew | 2.7 / 0.5 ns | 1.72 / 0.24 ns slow, 0.71 / 0.12 ns fast | checks |
+| regional gate enables at the gate | setup and hold met | setup +4.59 ns, hold +1.15 ns (worst of both corners) | checks |
+| static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.100 % (1.20 mV) | runs 55, 56 |
+| DRC and LVS | no marker | 0 markers / pass at both levels (the kit's main deck) | runs 55, 56 |
 | busy share of cclk, sustained workload | 96 % or less | 68.1 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
-| scan shift through every chain | every chain shifts | 2 partition chains of 1,832 flops, 8 block chains of 2,086 and 2,087 shifts | checks |
+| scan shift through every chain | every chain shifts | 2 partition chains of 1,855 flops (23 spares each), 8 block chains of 2,114 and 2,115 shifts (28 spares each) | checks |
 | control outputs known after a four-state reset | all | all, RTL and routed netlists of both levels | checks |
-| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) | release run |
-| coverage, lines / branches | 90 / 90 % | 98.3 / 97.6 % (trk_group), 98.7 / 98.0 % (top) | release run |
-| partition cells, synthesis / placed | about 15,000 (est.) | 23,701 / 27,301 | release run |
-| top's own cells, synthesis / placed | | 9,044 / 12,682 | release run |
+| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) by the design's bench; 93.3 / 80 % at the top with the extra bench | runs 55, 56 |
+| coverage, lines / branches | 90 / 90 % | 98.4 / 98.0 % (trk_group), 98.8 / 98.5 % (top) | runs 55, 56 |
+| partition cells, synthesis / placed | 30,000 placed | 23,701 / 27,855 (27,418 without the spares) | run 55 |
+| top's own cells, synthesis / placed | 26,000 placed | 9,065 / 12,918 (12,538 without the spares) | run 56 |
 
 Placed counts are the final report's, every cell but fill (the kit has no
 tap cells), so they include the clock tree, repair buffers, antenna diodes
@@ -240,19 +285,20 @@ and scan lockup latches. The top's count leaves out the partitions and SRAMs.
 
 The block's power at the workload, by the sign-off runs of release 1.0 (runs
 18 and 19), release 1.1 (runs 23 and 24), release 1.2 (runs 28 and 29),
-release 2.0 (runs 36 and 37), release 2.1 (runs 41 and 42) and release 2.2
-(runs 48 and 49), with each partition counted by its own run.
+release 2.0 (runs 36 and 37), release 2.1 (runs 41 and 42), release 2.2
+(runs 48 and 49) and release 2.3 (runs 55 and 56), with each partition counted
+by its own run.
 The record "Power at the workload" has the tables by cell group of releases
 1.0 and 1.1, written by `checks/power_table.py`; the groups of releases 1.2
-to 2.2 were not tabled.
+to 2.3 were not tabled.
 
-| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) | release 2.1 (mW) | release 2.2 (mW) |
-|---|---|---|---|---|---|---|
-| one partition | 11.66 | 10.36 | 10.68 | 10.43 | 10.43 | 10.27 |
-| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 | 3.17 | 3.04 |
-| of it, sequential cells | | | 4.95 | 4.96 | 4.96 | 4.94 |
-| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 | 11.55 | 11.45 |
-| block | 64.81 | 52.99 | 54.30 | 53.23 | 53.28 | 52.51 |
+| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) | release 2.1 (mW) | release 2.2 (mW) | release 2.3 (mW) |
+|---|---|---|---|---|---|---|---|
+| one partition | 11.66 | 10.36 | 10.68 | 10.43 | 10.43 | 10.27 | 10.55 |
+| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 | 3.17 | 3.04 | 3.22 |
+| of it, sequential cells | | | 4.95 | 4.96 | 4.96 | 4.94 | 4.96 |
+| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 | 11.55 | 11.45 | 11.47 |
+| block | 64.81 | 52.99 | 54.30 | 53.23 | 53.28 | 52.51 | 53.67 |
 
 Release 2.0's partition draws 0.25 mW less than release 1.2's ECO partition,
 whose copied cones and their repair it does not carry, and 0.07 mW more than
@@ -263,7 +309,10 @@ difference was not split by cell group). Release 2.2's layouts are new at
 both levels. The bypass's XOR trees were expected to add about 0.3 mW, but
 the partition's clock network came out 0.13 mW lower in its new layout (240
 tree buffers against 241) and the block 0.77 mW lower in all; the
-difference was not split further.
+difference was not split further. Release 2.3's partition draws 0.28 mW more
+than release 2.2's, 0.18 mW of it in the clock network: the 23 spare gates'
+clock pins (about 0.06 mW, typical) and 20 more tree buffers in the new
+layout. The top's own cells and SRAMs draw about the same.
 
 ## Known limits
 
@@ -299,16 +348,17 @@ difference was not split further.
   boundary equal in all 36 runs, record "Tests of the P code on release
   2.0's RTL"). Sign-off refuses a pending row for a survivor while the
   mutants check passes.
-- Flat timing across the hierarchy passes with small margins (setup +0.067
-  ns at `u_cmd.error_next_q[28]`, hold +0.090 ns at `u_cmd.loop_gains_q[31]`).
+- Flat timing across the hierarchy passes with small margins (setup +0.029
+  ns from `cmd_data[4]` to `u_cmd.read_record[59]`, +0.067 ns at release
+  2.2; hold +0.074 ns at `meas_valid`, fast corner).
   The command ports' budgets count from the mean cclk arrival, which flat
   timing takes over the partitions' flops as well and the top's sign-off over
   the top's own registers, so the two read the paths from `cmd_data` about
   0.1 ns apart; the top's repair margins (0.15 ns setup, 0.12 ns hold) come
   from that one measured difference.
 - The cell counts are above the plan's estimates: 23,701 a partition in
-  synthesis and 27,301 placed, against 15,000. The plan carries the measured
-  figures.
+  synthesis and 27,855 placed (27,418 without the spares), against 15,000.
+  The plan carries the measured figures.
 - At SAMPLES_PER_CYCLE = 3 the replay does not keep pace with the capture
   (run record "First synthesis at full size"), so P is 4, and P = 3 is not
   in the testbench.
@@ -320,9 +370,9 @@ difference was not split further.
   11,647 compare points on 20,000 random cycles instead of a proof
   (`u_ca_gen.carry_q[3]`, `u_carrier.l1_index[10]`, `u_carrier.l1_index[11]`
   and 149 more).
-- Sign-off's DRC ran the kit's main deck at both levels in the release run
+- Sign-off's DRC runs the kit's main deck at both levels in a release run
   but not its extra rules (a release of over 10,000 cells); the development
-  runs 44 and 47 ran all 862 rules with no marker on the same layouts.
+  runs 55 and 56 ran all 862 rules with no marker on the same layouts.
   Density was not checked at either level.
 - The four-state reset check samples the control outputs once in reset and
   for 40 cclk cycles after it, and leaves the data buses out.
@@ -362,14 +412,14 @@ difference was not split further.
   transition faults are not tested.
 - The capture simulation runs without delays and one capture edge a
   pattern, holds the SRAMs' outputs unknown, and catches its broken chain
-  order (two neighbouring flops swapped) by 4 mismatches, 14 at release 2.1,
-  a small margin. Its held wrapper net is caught by 3 mismatches. Timing of the capture cycle rests on sign-off
-  and flat timing.
+  order (two neighbouring flops swapped) by 7 mismatches (4 at release 2.2,
+  14 at release 2.1), a small margin. Its held wrapper net is caught by 7
+  mismatches. Timing of the capture cycle rests on sign-off and flat timing.
 - The three buffers that start the top's sclk tree past its root mux are a
   setting taken from the routed reading, since the clock tree stage reads
   tclk's route to the mux about 1 ns later than the routed extraction; a
-  new top layout needs the port registers' spread read again (release 2.2's
-  new layout read 0.71 ns against the bound of 1.2 ns).
+  new top layout needs the port registers' spread read again (release 2.3's
+  layout reads 0.805 ns against the bound of 1.2 ns, release 2.2's 0.711).
 - The partition's Liberty views carry the 5 % derates in their setup and
   hold arcs and not in their delay arcs. A chip that also derates timing
   checks counts the block's derate twice, which is pessimistic. Only the slow
@@ -378,6 +428,30 @@ difference was not split further.
   RTL, which is the working RTL, so it shows nothing until the RTL changes
   again; it compares only at each rising edge of cclk, in Verilator, at four
   samples a cycle and in functional mode.
+
+- No metal-only change has been made on release 2.3's databases. That the
+  spares can be reached and connected in the metal layers alone rests on
+  their free inputs, unloaded outputs and the room around each cluster, not
+  on a trial. The logic spares are dont_touch and untimed, and only the
+  spare flops' shift paths are timed.
+- The spare gate's enable is on `scan_en` and not tied low as the plan first
+  gave, because sign-off's timer reads a clock gate whose enable is a
+  constant 0 as closed whatever its test enable holds. The function is the
+  same, and a change that uses a spare flop moves that enable from `scan_en`
+  to its own enable (Harebell-TRK integration notes, Spare cells).
+- The spare flops end the chains, so a chain's last elements are spread
+  over the partition: each partition chain runs through its 23 spares
+  after its last functional flop. The top holds the partitions' scan
+  outputs at 0 by case analysis in functional mode, which their views, with
+  no function, cannot show; the partition's AND with `test_mode` makes it
+  so, and flat timing sees that AND itself.
+- `make check-spares` measures coverage as the straight distance from a row
+  site to the nearest complete cluster's grid point, sampled every 5 um. It
+  judges the partition's spares on the partition's own database only, and
+  knows the cluster's masters from the flow's list and its own table.
+- The spare flops are never reset (RESET_B tied high). The four-state reset
+  check shows that they reach nothing but the scan path; after a scan test
+  they hold whatever shift left in them.
 
 ## RTL freeze
 
@@ -392,7 +466,7 @@ takes release 1.2's correction of the P code into the RTL (reviewed as E1 to
 E5), and the partition widens along its long side to 2,132.64 um for the new
 netlist. Release 2.2 changes the SRAM wrappers and both levels' top files for
 the scan test (reviewed as H1 to H3), and the partition widens to
-2,137.92 um.
+2,137.92 um. Release 2.3 changes no RTL.
 
 ## Building and testing
 
@@ -425,7 +499,8 @@ physical-only cells, Liberty and SPEF at three corners, SDC of the three
 modes written resolved, the clock latencies of cclk, sclk and tclk (tclk in
 shift and capture mode), the trunk plan
 with the measured latency at each regional gate, a check of each slow
-Liberty view against flat timing and a manifest (Harebell-TRK integration
+Liberty view against flat timing, each level's list of spare cells and a
+manifest (Harebell-TRK integration
 notes, Hand-off views). `make check-capture` simulates capture cycles on
 each level's routed netlist against the RTL and `make check-bad-capture`
 shows it failing on its broken inputs. `make check-contents` writes every
@@ -435,7 +510,10 @@ routed netlists, `make check-release-equiv` proves the RTL equal to release
 `make check-test-mode-mutants` runs the extra bench of the SRAM wrappers in
 test mode on 22 broken copies of their test-mode logic, and `make
 DESIGN=LEVEL macro-paths` reads the SRAMs' read and enable paths from the
-routed database. `make check-p-code-mutants` runs the whole bench on
+routed database. `make check-spares` judges the spare clusters on both
+routed databases and `make check-bad-spares` fails it on broken copies, and
+`make DESIGN=LEVEL picture-spares` draws a routed level with its clusters
+marked. `make check-p-code-mutants` runs the whole bench on
 each broken copy of the P-code change in `tests/cases/mutants/`, and `make
 check-ports-release` runs every testbench run on release 1.2's patched RTL
 and on the working RTL in Verilator and compares the block's ports and
@@ -454,7 +532,7 @@ through `floorplan`, `scan`, `pdn`, `place`, `stitch`, `timed-place`, `cts`,
 | `model/` | the reference model in Python |
 | `tests/cases/` | generated test inputs with their generator, the own checks' bad inputs and the broken copies of the P-code change |
 | `constraints/` | SDC by level, mode and interface |
-| `flow/` | the layout scripts, one a stage, the hand-off sessions and the floorplan checks |
+| `flow/` | the layout scripts, one a stage, the spare clusters, the hand-off sessions, the floorplan and spare checks and the spare picture |
 | `checks/` | the own checks of the targets that sign-off does not measure, the power table, the tests of the P-code change and the port comparison with release 1.2 |
 | `tools/` | the make include with the tool command lines, the synthesis script |
 | `signoff/` | sign-off configurations of both levels and the locked limits |
