@@ -519,3 +519,73 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 229,846
      - ``release.rst``
+   * - 50
+     - trk_group
+     - release 2.3's spares as planned (gate enable tied low, spares among the chain's flops): repair stage met; sign-off without --record stopped after constrained failed (42 scan data pins after spare flops unconstrained in every mode)
+     - +0.111 (repair stage)
+     - 0
+     - +0.104
+     - not kept
+     - 0, not run
+     - 471,452
+     - ``spares.rst``
+   * - 51
+     - harebell_trk
+     - gate enable on scan_en, spares at the chain ends, partition chains ending in an AND with test_mode: stopped at the timed placement's constraint check (8 lockup latch inputs unconstrained)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+   * - 52
+     - harebell_trk
+     - partition chains ending in an AND with scan_en: read-back capture setup -0.000 (lockup latch borrowing from scan_en)
+     - -0.000
+     - 0
+     - +0.119
+     - not kept
+     - 0
+     - not kept
+     - ``spares.rst``
+   * - 53
+     - harebell_trk
+     - AND with test_mode, partition views with test_mode free: read-back func setup -0.000 (lockup latch borrowing from the partitions' scan outputs)
+     - -0.000
+     - 0
+     - +0.117
+     - not kept
+     - 0
+     - not kept
+     - ``spares.rst``
+   * - 54
+     - both
+     - spares ordered towards the partition's scan outputs: partition tree with skew on purpose (0.70 ns); top read-back shift hold -0.996, stopped
+     - -0.479 (top, before repair)
+     -
+     - -0.996
+     - not kept
+     - 0
+     - not kept
+     - ``spares.rst``
+   * - 55
+     - trk_group
+     - release 2.3's partition (as run 53's): own checks and whole sign-off with --record, PASS
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``spares.rst``
+   * - 56
+     - harebell_trk
+     - partitions' scan outputs held at 0 in func: own checks and whole sign-off with --record, PASS
+     - +0.139
+     - 0
+     - +0.117
+     - 693 tracks
+     - 0, 0
+     - 235,957
+     - ``spares.rst``
