@@ -589,3 +589,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 235,957
      - ``spares.rst``
+   * - 57
+     - trk_group
+     - release 2.3 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``release.rst``
+   * - 58
+     - harebell_trk
+     - release 2.3 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.139
+     - 0
+     - +0.117
+     - 693 tracks
+     - 0, 0
+     - 235,957
+     - ``release.rst``

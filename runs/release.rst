@@ -1,6 +1,101 @@
 Release run
 ===========
 
+Release 2.3
+-----------
+
+Release 2.3 is commit 94c3fbe. Main was cloned at that commit into a fresh
+folder beside the folder of the locked files, whose ``build/`` linked to an
+empty folder, and ``make signoff`` ran once as one command on 2026-12-21,
+from 21:31:03 to 22:09:30 UTC (38 min 27 s), with the flow's pinned thread
+counts and six jobs for each sign-off run, its first 12 minutes beside CI on
+another clone. It built both levels from RTL, ran ``signoff run --release``
+on each in its own folder, every own check and the trace of the top's chains,
+and ended with exit 0::
+
+    SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 31 passed; not applicable: frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+    own checks and chains: pass
+
+============================== ============= ============
+step                           trk_group     harebell_trk
+============================== ============= ============
+synthesis to views             1 min 3 s     52 s
+sign-off, release bars         12 min 28 s   15 min 37 s
+============================== ============= ============
+
+The times come from the dates of the files each step wrote. The own checks
+and the chain trace took 8 min 27 s after the second sign-off. Both sign-off
+runs timed the three modes ``func``, ``shift`` and ``capture`` at the slow,
+typical and fast corners. The lock compared the 46 locked files (``lock`` 3
+of 3 items at each level), and the record check 17 of 17 and 18 of 18 items
+against runs 55 and 56, renewed there with ``--record``. The repair stage's
+figures, the cell counts and sign-off's slacks, cell areas and power equal
+those of runs 55 and 56, and the routed DEFs are byte for byte theirs (MD5
+``23b1fd68e5ea8ab26cb7c1ac6e8cd239`` partition,
+``238927268f3a01578cde8caad08000d4`` top). The goals passed: the outlines
+and 53.67 mW against the top's goal of 55.0 mW.
+
+============================== ================== ==================
+figure                         ``trk_group``      ``harebell_trk``
+============================== ================== ==================
+setup / hold slack, every mode +0.284 / +0.095 ns +0.139 / +0.117 ns
+capture setup, slow corner     +21.279 ns         +15.732 ns
+capture hold, slow / fast      +0.319 / +0.102 ns +0.319 / +0.118 ns
+port register spread, slow     0.132 ns           0.796 (shift) /
+                                                  0.805 ns (capture)
+power at the workload          10.55 mW           53.67 mW (block)
+IR drop                        0.037 %            0.100 %
+mutants, all / control         96.7 / 90 %        90.0 / 80 %
+coverage, lines / branches     98.3 / 97.6 %      98.7 / 98.0 %
+placed cells, cell area        27,855, 472,216    12,918, 235,957
+                               um2                um2
+spare clusters, cells          23, 437            20, 380
+DRC markers, LVS               0, pass            0, pass
+============================== ================== ==================
+
+DRC ran the kit's main deck of 590 rules at both levels and not its extra
+rules (a release of over 10,000 cells); runs 55 and 56 ran all 862 rules on
+the same layouts with no marker. Density was not checked. The mutants and
+coverage above are the design's own bench's, which bind at a release; the top
+drew the same mutants as at release 2.2, and its survivor 15 is caught by the
+extra bench outside a release (93.3 % in run 56).
+
+Among the own checks::
+
+    PASS spares trk_group clusters: 23 of 23 clusters complete, 437 cells, 7511.616 um2 in the database
+    PASS spares trk_group coverage: farthest row site 138.0 um from a complete cluster's grid point, at (4.8, 183.3)
+    PASS spares harebell_trk clusters: 20 of 20 clusters complete, 380 cells, 6531.840 um2 in the database
+    PASS spares harebell_trk coverage: farthest row site 144.0 um from a complete cluster's grid point, at (2149.9, 1597.0)
+    PASS flat_timing func slow: setup WNS 0.029 ns, TNS 0.000 ns (u_cmd.read_record[59]$_DFFE_PP0P_/D), hold WNS 0.128 ns
+    PASS flat_timing capture fast: setup WNS 18.204 ns, TNS 0.000 ns (scan_lockup_3/D), hold WNS 0.121 ns
+    PASS capture trk_group: 3710 flops compared (3664 with the RTL, 46 spares with their load), masked 0, 8 patterns, 0 mismatches
+    PASS capture harebell_trk: 16916 flops compared (16692 with the RTL, 224 spares with their load), masked 0, 8 patterns, 0 mismatches
+    PASS contents top: 12288 words in 10 macros unchanged
+    PASS gating_share: 96.8 % (16380 of 16916 flops behind a clock gate, 224 of them spares), limit 95 %
+    PASS utilization: 52.8 %, limit 50.9 to 53.1 %
+    test_mode: 22 copies, 0 verdicts failed
+
+The other own checks give the figures of runs 55 and 56 (record "Release
+2.3: spare cells", before and after). ``make checks-bad``, which ``make
+signoff`` does not run, passed on the layouts of runs 55 and 56, whose DEFs
+are the release run's byte for byte: every broken input failed as it must,
+among them the cluster removed from each level (coverage 229.0 and 203.3 um),
+the spare output loaded, the tie with 9 loads and the four broken copies of
+the spare class.
+
+``make handoff`` ran on the same clone and databases after the sign-off (1
+min 21 s, exit 0) and wrote 35 files with a manifest naming commit 94c3fbe,
+release 2.2's 33 and each level's list of spare cells (437 and 380 rows). The
+written SDC read back to the same slack with either file (top capture setup
++15.727 ns, hold +0.299 ns slow; partition +21.237 / +0.318 ns), and the slow
+Liberty views agree with flat timing within 3 ps in the partition and 9 ps at
+the top with the derates. CI (``.ci/run``, empty HOME, ``make ci``) ran on
+another clean clone of 94c3fbe beside the release run and passed in 12 min
+2 s.
+
 Release 2.2
 -----------
 

@@ -17,18 +17,24 @@ clock gate for each partition.
 The routed layouts without markers are `runs/harebell_trk/harebell_trk_routed.png`
 and `runs/trk_group/trk_group_routed.png`.
 
-Release 2.3 adds spare cells to the base layers of both levels, so that a
-later fix of the function can be made as a metal-only change. Each level
-carries clusters of 19 spare cells (logic gates, a delay cell, two scan flops
-behind their own clock gate and four tie cells) on a grid over its
-standard-cell rows: 23 clusters in each partition and 20 at the top, none in
-the channels between partitions, with no row site farther than 138.0 um
-(partition) or 144.0 um (top) from a cluster. The spare flops are on the scan
-chains, and the own checks take them as a class of their own. The RTL,
-testbench, cases and limits are release 2.2's. Sign-off of the development
-runs 55 and 56 with `--record` gave **SIGNOFF PASS** at both levels in func,
-shift and capture, and every own check passed on the same layouts (record
-"Release 2.3: spare cells"). `signoff/pending` holds no row.
+Release 2.3 is commit 94c3fbe. It adds spare cells to the base layers of
+both levels, so that a later fix of the function can be made as a metal-only
+change. Each level carries clusters of 19 spare cells (logic gates, a delay
+cell, two scan flops behind their own clock gate and four tie cells) on a
+grid over its standard-cell rows: 23 clusters in each partition and 20 at the
+top, none in the channels between partitions, with no row site farther than
+138.0 um (partition) or 144.0 um (top) from a cluster. The spare flops are on
+the scan chains, and the own checks take them as a class of their own. The
+RTL, testbench, cases and limits are release 2.2's. Its `make signoff`, run
+once from a clean checkout on 2026-12-21 (38 min 27 s), gave **SIGNOFF PASS**
+for `trk_group` (30 checks passed) and `harebell_trk` (31 checks passed,
+levels included) under the release bars in func, shift and capture with the
+lock compared, and every own check passed (runs 57 and 58 of the run table,
+record "Release run", section Release 2.3). The record of sign-off's figures
+(`runs/signoff.csv`) was written by the development runs 55 and 56 with
+`--record` on the same layouts, since sign-off refuses `--record` under
+`--release`, and the release run compared 17 and 18 items against it.
+`signoff/pending` holds no row.
 
 Release 2.2 (commit 3fe3fa6) holds the ten SRAMs idle in the scan test:
 each SRAM wrapper takes `test_mode`, holds its macro's enables low and takes
@@ -224,36 +230,38 @@ In layout:
 
 ## Targets and results
 
-Figures come from the sign-off runs 55 and 56 of release 2.3 with `--record`
-and from `make checks` on the same layouts (record "Release 2.3: spare
-cells"), where not said otherwise. "checks" is the project's own `make
-checks`, flat across both levels with extracted parasitics where the target
-spans them.
+Figures come from the release run of release 2.3 (commit 94c3fbe, runs 57
+and 58, record "Release run", section Release 2.3), where not said otherwise.
+The development runs 55 and 56 gave the same figures on the same layouts,
+byte for byte, and the record "Release 2.3: spare cells" compares them with
+release 2.2. "checks" is the project's own `make checks` and the chain trace
+in the same run, flat across both levels with extracted parasitics where the
+target spans them.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, modes func, shift and capture, lock compared | run 55 |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, modes func, shift and capture, levels and lock included | run 56 |
-| each level's netlist against its RTL | proved equal | proved (equiv, rtl) | runs 55, 56 |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
+| each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
 | RTL against release 2.1's with `test_mode` at 0 | equal | equal at both levels, both ways (657 and 1,141 compare points) | checks |
 | spare clusters, partition / top | about 23 / about 19 | 23 (437 cells, 7,511.6 um2) / 20 (380 cells, 6,531.8 um2), every cluster complete | checks (`check-spares`) |
 | farthest row site from a cluster | about 150 um | 138.0 um / 144.0 um; the top's three channels between partitions excluded | checks (`check-spares`) |
 | spare ties | 8 loads at most | 8 | checks (`check-spares`) |
-| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.67 mW (52.51 at release 2.2) | run 56, goals |
+| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.67 mW (52.51 at release 2.2) | release run, goals |
 | top's own flops behind a clock gate | 60 % (release 1.1) | 74.2 % (1,540 of 2,076, 40 of them spares) | checks |
 | flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.8 % (16,380 of 16,916, 224 of them spares) | checks |
 | partition flops behind their regional gate | all | all, in each of the four, 46 spares each behind their own gates | checks |
 | partition clock tree buffers and inverters | 1,000 (release 1.1) | 260 buffers | checks |
-| die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,123,306 um2 (2,137.92 x 525.42 um, unchanged) | runs 55, 56, goals |
+| die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,123,306 um2 (2,137.92 x 525.42 um, unchanged) | release run, goals |
 | partition utilization | 52 % (own band 50.9 to 53.1 %) | 52.8 % (51.8 at release 2.2; the spares 0.84 points) | checks |
 | channels between partitions | 40 um at most | 37.8 um | checks |
-| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.284 ns (trk_group), +0.139 ns (top), both in func | runs 55, 56 |
-| hold slack, every mode and corner | 0 ns or more | +0.095 ns (trk_group), +0.117 ns (top), both in func at the fast corner | runs 55, 56 |
-| capture mode, setup / hold, trk_group | 0 ns or more | +21.279 ns slow / +0.102 ns fast | run 55 |
-| capture mode, setup / hold, top | 0 ns or more | +15.732 ns slow / +0.118 ns fast | run 56 |
+| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.284 ns (trk_group), +0.139 ns (top), both in func | release run |
+| hold slack, every mode and corner | 0 ns or more | +0.095 ns (trk_group), +0.117 ns (top), both in func at the fast corner | release run |
+| capture mode, setup / hold, trk_group | 0 ns or more | +21.279 ns slow / +0.102 ns fast | release run |
+| capture mode, setup / hold, top | 0 ns or more | +15.732 ns slow / +0.118 ns fast | release run |
 | SRAM read and enable paths, func, slow corner | the repair stage's margins (0.1 ns partition, 0.15 ns top) | read: ring +0.226 ns (+0.662 at release 2.2), dump buffer +0.770 ns, state +1.894 ns, accumulator +1.540 ns; enables +2.491 ns or more | `make macro-paths` |
 | ring's bypass in capture mode, setup / hold | 0 ns or more | +37.754 ns slow / +0.129 ns fast (hold -0.522 / -0.245 ns before the repair stage) | `make macro-paths` |
-| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.796 ns in shift, 0.805 ns in capture; partition 0.132 ns (slow corner) | runs 55, 56 |
+| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.796 ns in shift, 0.805 ns in capture; partition 0.132 ns (slow corner) | release run |
 | flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.029 ns (func, slow, `cmd_data[4]` to `u_cmd.read_record[59]`), hold +0.074 ns (func, fast) | checks |
 | flat timing in shift and capture mode | 0 ns or more | setup +15.730 / +18.204 ns, hold +0.136 / +0.121 ns (slow / fast) | checks |
 | `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +20.360 / +26.073 ns, hold +4.670 / +1.822 ns (slow / fast) | checks |
@@ -266,16 +274,16 @@ spans them.
 | trunk arrivals at the four regional gates | within 150 ps, both corners | 49 ps slow, 20 ps fast | checks |
 | sclk insertion / skew | 2.7 / 0.5 ns | 1.72 / 0.24 ns slow, 0.71 / 0.12 ns fast | checks |
 | regional gate enables at the gate | setup and hold met | setup +4.59 ns, hold +1.15 ns (worst of both corners) | checks |
-| static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.100 % (1.20 mV) | runs 55, 56 |
-| DRC and LVS | no marker | 0 markers / pass at both levels (the kit's main deck) | runs 55, 56 |
+| static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.100 % (1.20 mV) | release run |
+| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck (its extra rules, 862 in all, in runs 55 and 56 on the same layouts, 0 markers) | release run |
 | busy share of cclk, sustained workload | 96 % or less | 68.1 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
 | scan shift through every chain | every chain shifts | 2 partition chains of 1,855 flops (23 spares each), 8 block chains of 2,114 and 2,115 shifts (28 spares each) | checks |
 | control outputs known after a four-state reset | all | all, RTL and routed netlists of both levels | checks |
-| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) by the design's bench; 93.3 / 80 % at the top with the extra bench | runs 55, 56 |
-| coverage, lines / branches | 90 / 90 % | 98.4 / 98.0 % (trk_group), 98.8 / 98.5 % (top) | runs 55, 56 |
-| partition cells, synthesis / placed | 30,000 placed | 23,701 / 27,855 (27,418 without the spares) | run 55 |
-| top's own cells, synthesis / placed | 26,000 placed | 9,065 / 12,918 (12,538 without the spares) | run 56 |
+| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) by the design's bench; 93.3 / 80 % at the top with the extra bench (run 56) | release run |
+| coverage, lines / branches | 90 / 90 % | 98.3 / 97.6 % (trk_group), 98.7 / 98.0 % (top) | release run |
+| partition cells, synthesis / placed | 30,000 placed | 23,701 / 27,855 (27,418 without the spares) | release run |
+| top's own cells, synthesis / placed | 26,000 placed | 9,065 / 12,918 (12,538 without the spares) | release run |
 
 Placed counts are the final report's, every cell but fill (the kit has no
 tap cells), so they include the clock tree, repair buffers, antenna diodes
@@ -484,9 +492,8 @@ It compares the locked limits, runs the reference model's own test, the
 testbench with its coverage and mutants at both levels, the partition's flow
 through timing-driven global placement with its floorplan check, early
 sign-off and equivalence with the RTL, and the top's synthesis with its early
-sign-off. It took 15 min 14 s on a clean clone of 3fe3fa6 with an empty
-HOME, its first 8 minutes beside the hand-off of the release run and the own
-checks' bad cases.
+sign-off. It took 12 min 2 s on a clean clone of 94c3fbe with an empty
+HOME, beside the release run.
 
 `make signoff` builds both levels from RTL to their routed databases, GDS and
 views, runs the sign-off of both under the release bars (the partition first,
