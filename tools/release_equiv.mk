@@ -5,9 +5,9 @@ release_comma := ,
 release_space := $() $()
 release_list = $(subst $(release_space),$(release_comma) ,$(strip $(1)))
 
-# $(call release_reference,TOP,SAMPLES_PER_CYCLE,LIBS,BLACK BOXES,RTL FILES,OUT,LOG)
-release_reference = $(SYNTHESIS) ref --top $(1) --threads 4 -G SAMPLES_PER_CYCLE=$(2) $(foreach lib,$(3),--lib $(lib)) \
-	$(foreach box,$(4),--blackbox $(box)) --findings $(6).findings -o $(6) $(5) > $(7) 2>&1
+# $(call release_reference,TOP,LIBS,BLACK BOXES,RTL FILES,OUT,LOG)
+release_reference = $(SYNTHESIS) ref --top $(1) --threads 4 $(foreach lib,$(2),--lib $(lib)) \
+	$(foreach box,$(3),--blackbox $(box)) --findings $(5).findings -o $(5) $(4) > $(6) 2>&1
 
 # The checker takes word-level cells in its golden only, so the other side's
 # reference is lowered to Yosys's gate cells by plain techmap, without

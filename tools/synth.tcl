@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl TOP SAMPLES_PER_CYCLE OUT SDC RTL...
-lassign $argv top samples_per_cycle out sdc
-set sources [lrange $argv 4 end]
+# gatesyn tools/synth.tcl TOP OUT SDC RTL...
+lassign $argv top out sdc
+set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out
@@ -30,9 +30,9 @@ set_clock_gating -cells sg13g2_slgcp_1
 # because set_keep_registers keeps registers that are equal to others.
 if {$top eq "harebell_trk"} {
     read_liberty $out/abstract/trk_group_slow.lib
-    read_rtl -top $top -parameter SAMPLES_PER_CYCLE=$samples_per_cycle -blackbox trk_group {*}$sources
+    read_rtl -top $top -blackbox trk_group {*}$sources
 } else {
-    read_rtl -top $top -parameter SAMPLES_PER_CYCLE=$samples_per_cycle {*}$sources
+    read_rtl -top $top {*}$sources
 }
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
