@@ -1,8 +1,7 @@
 include tools/tools.mk
 
 DESIGN ?= trk_group
-SAMPLES_PER_CYCLE ?= 4
-BUILD := build/$(DESIGN)$(if $(filter-out 4,$(SAMPLES_PER_CYCLE)),/p$(SAMPLES_PER_CYCLE))
+BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 
 design_key = $(shell python3 -c 'import json, sys; print(" ".join($(1)))' designs/$(DESIGN).json)
@@ -43,10 +42,10 @@ endef
 
 # synthesis
 $(BUILD)/synth.key: FORCE
-	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(DESIGN) $(SAMPLES_PER_CYCLE) $(RTL_FILES) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(DESIGN) $(RTL_FILES) $(TOOL_VERSIONS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
-	$(call run,$(call synthesize,$(DESIGN),$(SAMPLES_PER_CYCLE),$(BUILD),$(SDC),$(RTL_FILES),$(LOGS)/synth.log),synth)
+	$(call run,$(call synthesize,$(DESIGN),$(BUILD),$(SDC),$(RTL_FILES),$(LOGS)/synth.log),synth)
 	@grep -E '^(cells|registers|area|worst slack) ' $(LOGS)/synth.log
 
 # floorplan with macros and pins
@@ -253,7 +252,7 @@ EQUIV := $(shell realpath -m $(BUILD))/equiv
 define equivalence
 @echo "$(DESIGN): equivalence of $(2)"
 @rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
-@$(call equivalence_job,$(DESIGN),$(SAMPLES_PER_CYCLE),$(EQUIV)/$(1),$(2),$(BUILD)/hints,$(RTL_FILES),$(LIBS),$(CLOCKS),$(3),$(LOGS)/equiv_$(1)_job.log) \
+@$(call equivalence_job,$(DESIGN),$(EQUIV)/$(1),$(2),$(BUILD)/hints,$(RTL_FILES),$(LIBS),$(CLOCKS),$(3),$(LOGS)/equiv_$(1)_job.log) \
 	|| { tail -n 20 $(LOGS)/equiv_$(1)_job.log; exit 1; }
 @$(call prove,$(EQUIV)/$(1),$(abspath $(LOGS))/equiv_$(1).log) || { tail -n 5 $(LOGS)/equiv_$(1).log; exit 1; }
 @grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(LOGS)/equiv_$(1).log

@@ -1,6 +1,7 @@
 {
   "top": "harebell_trk",
   "files": [
+    "rtl/trk_pkg.sv",
     "rtl/trk_sync.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_clock_mux.sv",

@@ -1,6 +1,7 @@
 {
   "top": "trk_group",
   "files": [
+    "rtl/trk_pkg.sv",
     "rtl/trk_sram_2p_256x32.sv",
     "rtl/grp_accum.sv",
     "rtl/grp_ca_gen.sv",
