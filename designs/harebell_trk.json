@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=cfg_offsets",
       "+test=write_phases",
-      "+test=reassign",
+      "+test=handshakes",
       "+test=sparse_masks",
       "+test=single_channel",
       "+test=coincident",
