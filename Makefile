@@ -306,4 +306,5 @@ include checks/p_code.mk
 include checks/test_mode.mk
 include checks/contents.mk
 include checks/release_equiv.mk
+include checks/bench.mk
 include release.mk

@@ -1,5 +1,6 @@
 # The checks that run at every landing, in this order: the lock, the model's
-# own test, the bench with its coverage and mutants at both levels, the
+# own test, the bench at P = 3 and the replay's wait under command traffic, the
+# bench with its coverage and mutants at both levels, the
 # partition's flow through timing-driven placement with its floorplan check,
 # early sign-off and equivalence, and the top's synthesis with its early sign-off.
 .PHONY: ci ci-function ci-partition ci-top
@@ -13,6 +14,7 @@ ci-function:
 	signoff lock
 	python3 -m model.selftest
 	python3 -m model.selftest --inject prn1-delay > $(CI_OUT).inject.log 2>&1; test $$? -ne 0
+	$(MAKE) check-p3 check-replay-wait
 	signoff run signoff/harebell_trk.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/harebell_trk_function
 	signoff run signoff/trk_group.toml --only lock,design,coverage,mutants -j 8 --out $(CI_OUT)/trk_group_function
 

@@ -75,11 +75,12 @@ $(CHECKS)/harebell_trk_%.v: check-inputs
 
 checks: check-insertion check-skew check-trunk check-sclk check-enables check-gating \
 	check-utilization check-clock-cells check-channels check-scan check-reset-x check-flat-timing check-capture \
-	check-release-equiv check-contents check-test-mode-mutants check-spares
+	check-release-equiv check-contents check-test-mode-mutants check-spares check-p3 check-replay-wait
 
 checks-bad: check-bad-clock check-bad-gating check-bad-utilization check-bad-clock-cells check-bad-channels \
 	check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-capture check-bad-p-code-mutants \
-	check-bad-release-equiv check-bad-contents check-bad-test-mode-mutants check-bad-spare-class check-bad-spares
+	check-bad-release-equiv check-bad-contents check-bad-test-mode-mutants check-bad-spare-class check-bad-spares \
+	check-bad-p3 check-bad-replay-wait
 
 # clock trees: insertion, skew, trunk, sclk and regional enables
 CHECKS_CLOCK_FIGURES := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/clock_$(corner).tsv)

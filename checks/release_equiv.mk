@@ -9,8 +9,9 @@ RELEASE_EQUIV := $(shell realpath -m build)/release_equiv
 RELEASE_EQUIV_BASE := 173cf30
 RELEASE_EQUIV_OLD := $(RELEASE_EQUIV)/release21
 RELEASE_EQUIV_BAD := $(RELEASE_EQUIV)/bad
-RELEASE_EQUIV_LEVELS := trk_group harebell_trk
-RELEASE_EQUIV_SAMPLES := 4
+# The top's RTL has differed from release 2.1's in function since release 2.4 (the mask
+# handshake and the grants held while a block waits), so the partition alone is compared.
+RELEASE_EQUIV_LEVELS := trk_group
 RELEASE_EQUIV_HELD := test_mode=0
 RELEASE_EQUIV_SCRIPT := python3 checks/release_equiv/release.py
 
@@ -22,12 +23,10 @@ release_equiv_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1
 	$(foreach macro,$(filter RM_%,$(call release_equiv_macros,$(1))),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Release 2.1 has no test_mode: the partition gets an input that nothing reads,
-# and at the top each partition instance gets the pin tied to 0, so that
-# release 2.2's pin is compared with a constant rather than left out. The port
+# so that the pin is compared with a constant rather than left out. The port
 # stands where release 2.2 has it, because black boxes pair only with their
 # pins in the same order.
 RELEASE_EQUIV_ALIGN_trk_group := --unused-input test_mode --before scan_en
-RELEASE_EQUIV_ALIGN_harebell_trk := --tied-pin trk_group.test_mode=0 --before scan_en
 
 # release 2.1's design files from git
 release_equiv_base = $(RELEASE_EQUIV_SCRIPT) base --commit $(RELEASE_EQUIV_BASE) --release 2.1 \
@@ -38,7 +37,7 @@ release_equiv_base = $(RELEASE_EQUIV_SCRIPT) base --commit $(RELEASE_EQUIV_BASE)
 release_equiv_step = { $(2) || { echo "FAIL release_equiv $(1): $(3) failed"; tail -n 5 $(4); exit 1; }; }
 
 # $(call release_equiv_reference,LEVEL,ROOT,REFERENCE): the RTL of one release
-release_equiv_reference = $(call release_equiv_step,$(1),$(call release_reference,$(1),$(RELEASE_EQUIV_SAMPLES),$(call release_equiv_libs,$(1)),$(call release_equiv_boxes,$(1)),$$($(RELEASE_EQUIV_SCRIPT) files --root $(2) --design designs/$(1).json),$(3),$(basename $(3)).log),reading the RTL in $(2),$(basename $(3)).log)
+release_equiv_reference = $(call release_equiv_step,$(1),$(call release_reference,$(1),$(call release_equiv_libs,$(1)),$(call release_equiv_boxes,$(1)),$$($(RELEASE_EQUIV_SCRIPT) files --root $(2) --design designs/$(1).json),$(3),$(basename $(3)).log),reading the RTL in $(2),$(basename $(3)).log)
 
 # $(call release_equiv_lower,LEVEL,REFERENCE,FOLDER): one side lowered as the candidate
 release_equiv_lower = $(call release_equiv_step,$(1),$(call release_lower,$(1),$(call release_equiv_libs,$(1)),$(2),$(3)/in/candidate.v,$(3)/lower.log),lowering $(2),$(3)/lower.log)
