@@ -40,7 +40,8 @@ reviewed the same way.
        shadow register, and a read of the written address in the same cycle
        takes the written value.
      - ``+test=cfg_offsets``, one engine word written at every cycle offset
-       across a channel's slot and the next, at P = 3 and 4
+       across a channel's slot and the next, at P = 4 and at P = 3 (``make
+       check-p3``)
    * - R2
      - After a reassignment, a loop filter write computed for the previous
        satellite arrives after the host's new rates and replaces them.
@@ -103,7 +104,7 @@ reviewed the same way.
      - The ring reader finishes the block it is replaying before it passes
        the reset to the sclk domain.
      - ``+test=capture_reset``, resets at the first, middle and last cycle
-       of slots and swaps, at P = 3 and 4
+       of slots and swaps, at P = 4 (at P = 3 its pace check fails)
    * - R9
      - With the dump buffer full, single words of a record are dropped and
        the measurement stream loses its framing.
@@ -151,11 +152,14 @@ reviewed the same way.
      - A disable followed by an enable within one block never reaches the
        partition, so the generation does not advance.
      - high
-     - After a disable, later CHAN_WRITE and CHAN_ENABLE writes are held
-       until the mask has reached the partitions, where the generation
-       advances.
-     - ``+test=reassign``, with both writes in one block, and
-       ``+test=regs`` for the pending bit
+     - After a disable, the data words of later CHAN_WRITE and CHAN_ENABLE
+       writes are held until every partition holds the new mask, where the
+       generation advances. The mask changes only between blocks and only
+       after every partition has taken the one before.
+     - ``+test=reassign``, with both writes in one block, ``+test=regs``
+       for the pending bit, and ``+test=handshakes``, with 86 pairs of
+       writes sent 0 to 85 cycles after a block's last sample while the
+       partition is still squaring windows
    * - S4
      - A configuration write one cycle after the prefetch read of the same
        word is lost, because the read is still between the SRAM and the
@@ -172,7 +176,8 @@ reviewed the same way.
      - high
      - ``grp_idle`` falls within two cycles of a mask change. The top
        ignores it for four cycles, keeps the clock on while the partition is
-       not idle, and starts a block only when all partitions report idle.
+       not idle, starts a block only when all partitions report idle, and
+       changes the mask again only then.
      - ``+test=sparse_masks``, with masks changed between blocks
 
 Release 1.1 clocking change

@@ -56,9 +56,26 @@ bits   field
 ====== ===========
 
 Four consecutive samples form a ring word, the first in bits [7:0]. Sixty-four
-words (256 samples) form a block. The ring holds eight blocks. Samples are
-counted from the end of the sclk-domain reset, so the first sample after it
-starts a block.
+words (256 samples) form a block. The ring holds eight blocks. After `rst_n`
+rises, samples are taken from the third or fourth rising edge of sclk, as the
+reset synchronizer resolves, and the first sample taken starts a block. After
+a capture reset the first sample taken from the rising edge of sclk at which
+the sclk domain acknowledges the reset starts a block, and STATUS bit 0
+returns to 0 at the third or fourth rising edge of cclk after that edge.
+
+A block is complete in the ring, and can be replayed, after the third rising
+edge of sclk that follows its last sample, so a block whose last sample is
+followed by a stop of sclk waits until sclk runs again. Its replay starts
+when the replay of the block before it has ended and every partition is
+idle. While a complete block waits for that, the block starts no
+configuration write. The first beat of its replay therefore follows its
+completion in the ring within 150 cclk cycles when no earlier block is
+waiting or in replay, whatever the command traffic.
+
+The capture discards a block when, at its first sample, the ring holds eight
+blocks that have not been replayed or taken off it (BLOCK_COUNT). A block's
+place is freed when its replay ends or it is taken off, and the capture can
+use it from the second or third rising edge of sclk after that.
 
 Command packets
 ~~~~~~~~~~~~~~~
@@ -77,8 +94,10 @@ other  (none)        1       the word is discarded and ERROR_COUNT counts it
 ====== ============= ======= ==================================================================
 
 Header bits not listed are ignored. The block may hold `cmd_ready` low between
-any two words of the stream. It does so while a disable is pending (Channel
-enable and generation) and while the configuration port is busy.
+any two words of the stream. A pending disable (Channel enable and
+generation) holds no header, but it holds the data word of a CHAN_WRITE or of
+a REG_WRITE to CHAN_ENABLE, and with it the words after it. The block also
+holds words while the configuration port is busy.
 
 Registers
 ~~~~~~~~~
@@ -90,11 +109,14 @@ read-only or unused index is ignored, and a read of an unused index returns 0.
 index name                 acc  reset      contents
 ===== ==================== ==== ========== ============================================================
 0     ID                   RO   0x48425401 identification
-1     STATUS               RO   0          [0] capture in reset, [1] sclk active, [2] a disable is pending
+1     STATUS               RO   0          [0] capture reset in progress, [1] sclk active, [2] a disable is
+                                           pending
 2     CHAN_ENABLE          RW   0          one bit per channel, channel 8g+k in bit 8g+k
 3     LOOP_ENABLE          RW   0          one bit per channel: loop filter writes back for this channel
-4     LOOP_GAINS           RW   0          shifts: [4:0] KP1, [9:5] KI1, [14:10] KC, [19:15] K2, [24:20] K3
-5     BLOCK_COUNT          RO   0          blocks replayed since reset, wrapping
+4     LOOP_GAINS           RW   0          shifts: [4:0] KP1, [9:5] KI1, [14:10] KC, [19:15] K2, [24:20] K3,
+                                           [31:25] stored and read back as written
+5     BLOCK_COUNT          RO   0          blocks replayed since reset, counted as each replay ends, and blocks
+                                           taken off the ring with no channel enabled, wrapping
 6     OVERRUN_COUNT        RO   0          blocks discarded by the capture since reset
 7     DROP_COUNT           RO   0          measurement records dropped since reset
 8     ERROR_COUNT          RO   0          discarded command words since reset
@@ -103,8 +125,11 @@ index name                 acc  reset      contents
 11    CYCLE_COUNT          RO   0          cclk cycles since reset, wrapping
 ===== ==================== ==== ========== ============================================================
 
-STATUS bit 1 is 1 when sclk has had a rising edge within the last 64 cclk
-cycles, give or take the synchronizer's delay. Counters wrap at 2^32.
+STATUS bit 0 shows a capture reset in progress (Resets) and no other reset.
+After `rst_n` it reads 0 even while the sclk domain stays in reset because
+sclk has not run, and bit 1 shows whether sclk runs. Bit 1 is 1 when sclk has
+had a rising edge within the last 64 cclk cycles, give or take the
+synchronizer's delay. Counters wrap at 2^32.
 
 Measurement records
 ~~~~~~~~~~~~~~~~~~~
@@ -328,10 +353,12 @@ Integrations
 ~~~~~~~~~~~~
 
 After the last sample of each block the integration count advances: by one in
-block mode, by the number of C/A epochs in the block in epoch mode. When it
-reaches N the integration closes: the L1 sums, RE, IM, EP, LP and the channel
-words named in the result become the channel's result, the L1 sums and RE, IM,
-EP, LP return to 0, and the count returns to 0. The open L2 window carries on.
+block mode, by the number of C/A epochs in the block in epoch mode. The
+integration closes at the block end at which the count becomes equal to N, so
+an N written below the count already reached is met only after the 16-bit
+count wraps. At the close the L1 sums, RE, IM, EP, LP and the channel words
+named in the result become the channel's result, the L1 sums and RE, IM, EP,
+LP return to 0, and the count returns to 0. The open L2 window carries on.
 
 When a channel is enabled, its L1 sums, window sums and RE, IM, EP, LP start
 from 0 and its words from what the host wrote.
@@ -382,21 +409,27 @@ the result's generation attached::
 The operands are the result's words, read as signed 32-bit values, and all
 arithmetic wraps at 32 bits (the magnitude of -2^31 is -2^31).
 
+LOOP_ENABLE is read when the result's header passes the loop filter, and each
+shift of LOOP_GAINS when the new value of its own word is computed, so a
+LOOP_GAINS write while a result passes the filter applies to its later words
+only.
+
 Channel enable and generation
 -----------------------------
 
-CHAN_ENABLE takes effect at block boundaries. A partition receives the mask
-for its eight channels only while no block is being replayed, so a change
-made during a block reaches it when that block ends, and a change made
-between blocks reaches it at once.
+CHAN_ENABLE takes effect at block boundaries. The top drives a new mask to
+the partitions only while no block is being replayed, and only once every
+partition has taken the mask before it (Partition ports). A change made
+during a block therefore reaches the partitions after that block ends, and a
+change made between blocks as soon as they have taken any earlier one.
 
 Each channel has a 4-bit generation, 0 after reset, which advances when the
 partition sees its enable bit go from 1 to 0. From the acceptance of a
 CHAN_ENABLE write that clears a bit until the partition has that mask, the
 disable is pending (STATUS bit 2). While a disable is pending, the block holds
-any further REG_WRITE to CHAN_ENABLE and any CHAN_WRITE. A channel that is
-disabled and enabled again therefore always advances its generation, and the
-host's new words are written after it has.
+the data word of any further REG_WRITE to CHAN_ENABLE and of any CHAN_WRITE.
+A channel that is disabled and enabled again therefore always advances its
+generation, and the host's new words are written after it has.
 
 A loop filter write whose generation differs from the channel's current one is
 dropped. A result carries the generation stored when its integration closed,
@@ -410,8 +443,10 @@ requests                                   outcome
 ========================================== ==========================================================================
 CHAN_WRITE or loop write to a channel that The written value is used from the first or the second slot of that
 is running, prefetched or being written    channel that starts after the data word is accepted on the command
-back                                       stream (a loop write: after its record has left), never later, and is
-                                           never lost to the write-back, whatever the cycle of the write.
+back                                       stream (a loop write: after the last word of its result has left the
+                                           partition, whether or not its record is admitted to the dump buffer),
+                                           never later, and is never lost to the write-back, whatever the cycle
+                                           of the write.
 CHAN_WRITE of P_EPOCH to a channel that    As for the other engine words: used from the first or the second slot of
 is running, prefetched or being written    that channel that starts after the data word is accepted, and never lost
 back                                       to the write-back.
@@ -420,14 +455,14 @@ one channel alone is enabled               It continues from its state at the en
 loop filter write and CHAN_WRITE to one    Both are applied, in the order that the configuration port accepts them;
 word                                       the later one stands. Which comes first is free.
 loop filter write with a stale generation  Dropped. The port still accepts it.
-disable pending and a later CHAN_WRITE or  The later packet is held, not dropped, until the mask reaches the
-CHAN_ENABLE write                          partitions.
+disable pending and a later CHAN_WRITE or  The data word of the later packet is held, not dropped, until the mask
+CHAN_ENABLE write                          reaches the partitions.
 result closes before the previous one of   The previous result is lost and the new one has its overrun bit set.
 the same channel was sent
 dump buffer write and read in one cycle    The write goes first. The read follows in a later cycle.
 record does not fit in the dump buffer     Dropped whole. DROP_COUNT advances.
-capture reaches a block that has not been  That whole block of 256 samples is discarded and OVERRUN_COUNT advances.
-replayed (ring full)                       The next block is captured normally.
+first sample of a block while eight blocks That whole block of 256 samples is discarded and OVERRUN_COUNT advances.
+await replay (ring full, Samples)          The next block is captured normally.
 CAPTURE_RESET while a block is replayed    The replay of that block ends normally, then the sclk domain is reset.
 REG_READ record and a result record        Sent in the order in which the dump buffer admits them.
 ========================================== ==========================================================================
@@ -444,10 +479,11 @@ reset.
 CAPTURE_RESET resets the sclk domain alone. From the acceptance of the packet
 until the sclk domain has acknowledged the reset, STATUS bit 0 is 1 and
 samples are discarded. The replay of a block in progress ends first. Afterwards
-the ring is empty and the first sample starts a block. With sclk stopped the
-reset stays pending and STATUS bit 0 stays 1, while the command and
-measurement streams go on working. Channel state, results and records are not
-affected.
+the ring is empty and the next sample taken starts a block (Samples). The
+blocks emptied from the ring are counted neither in OVERRUN_COUNT nor in
+BLOCK_COUNT. With sclk stopped the reset stays pending and STATUS bit 0
+stays 1, while the command and measurement streams go on working. Channel
+state, results and records are not affected.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -595,7 +631,8 @@ Partition ports
 
 All ports of `trk_group` except `test_mode` are synchronous to its `cclk`,
 which is the block's cclk through the partition's regional clock gate. P is
-SAMPLES_PER_CYCLE.
+SAMPLES_PER_CYCLE of the package trk_pkg, one value for the top and every
+partition.
 
 ================= ===== ====== ====================================================================
 port              dir   width  description
@@ -639,7 +676,11 @@ Between two slots of a block there are at most four cycles.
 `grp_idle` is 1 when every write-back is done, no configuration write is in
 progress and the shadow set holds the first enabled channel of the next block.
 It falls no later than the second cycle after `grp_enable_mask` changes, and
-the top ignores it for four cycles after each change. The top starts a block
-only when every partition reports idle, and keeps a partition's clock running
+the top ignores it for four cycles after each change. A partition reports
+idle only with the mask on `grp_enable_mask` taken, and the top changes the
+mask again only after every partition has reported idle, so each partition
+sees every change. The top starts a block only when every partition reports
+idle, starts no new configuration write while a complete block waits for
+that, and keeps a partition's clock running
 while it is not idle, while `res_valid` or `cfg_valid` is 1, for four cycles
 after each mask change, and during the partition reset and four cycles after.

@@ -160,23 +160,43 @@ Channel slot and throughput
 ---------------------------
 
 A block is 256 samples, which at 40.92 MHz last 6.256 us, or 750.7 cclk
-cycles. Once a block is complete in the ring, the sequencer runs eight
-slots, and in slot k all four partitions serve their channel k in lockstep
-while the ring reader sends the block on the sample bus at P samples a cycle.
-P is the parameter ``SAMPLES_PER_CYCLE``, planned 4. A slot takes ceil(256/P)
-beats and a swap of at most 4 cycles.
+cycles. Once a block is complete in the ring, the sequencer runs a slot k for
+each channel number k that is enabled in at least one partition, and in slot
+k all four partitions serve their channel k in lockstep while the ring reader
+sends the block on the sample bus at P samples a cycle. A block with no
+enabled channel is taken off the ring without a slot, so the replay's length
+and BUSY_CYCLES depend on the mask. P is ``SAMPLES_PER_CYCLE``, set once for
+the top and every partition in the package ``trk_pkg``, planned 4. A slot
+takes ceil(256/P) beats and a swap of at most 4 cycles. The table gives the
+case with all eight slots in use.
 
 === ============ ============== =========== ============== ================
 P   beats a slot slot and swap  eight slots share of block measured
 === ============ ============== =========== ============== ================
 4   64           68             544         72.5 %         68.1 % of beats
-3   86           90             720         95.9 %         not run
+3   86           90             720         95.9 %         90.3 % of beats
 === ============ ============== =========== ============== ================
 
 At P = 3 the design as built does not keep pace: the turnover between the
 last slot of one block and the first of the next takes about 49 cycles, 14
 more than the block leaves, so the replay falls behind the capture by about
-16 cycles a block (Harebell-TRK runs, first synthesis). P is 4.
+16 cycles a block (Harebell-TRK runs, first synthesis). In ``make check-p3``
+the pace check of ``+test=capture_reset`` fails at P = 3 for this reason,
+while ten other runs pass. P is 4.
+
+A complete block waits until the replay before it has ended and every
+partition reports ``grp_idle``. While it waits with no block in replay,
+``trk_cmd`` grants no new configuration write, so the wait is bounded by the
+work the partitions already have in hand. The longest chain of that work is
+one write already granted (at most 16 cycles of start guard and 1 of
+execution), the write-back and prefetch of the last channel (34 cycles), one
+mask change (4 settle cycles) with a second prefetch for a newly enabled
+channel (34 cycles), a rate derivation (20 cycles) and the 3 cycles from
+idle to the first beat, 112 cycles in all. With the 2 or 3 cycles of the
+block pointer's synchronizer and a margin for the window squaring to drain,
+the first beat follows a block's completion in the ring within 150 cycles,
+whatever the command traffic. ``make check-replay-wait`` holds the testbench's
+busiest runs to that bound, and their longest wait was 41 cycles.
 
 The ring delivers one word of four samples a cycle, so P cannot exceed 4, and
 at P = 2 eight slots take 1,056 cycles, more than a block. P is therefore 3
@@ -822,9 +842,11 @@ reaches it. The codes refer to Harebell-TRK design review.
        write whose generation differs.
      - R2, S2
    * - disable and enable within one block
-     - After a disable, ``trk_cmd`` holds later CHAN_WRITE and CHAN_ENABLE
-       writes until the new mask has reached the partitions, so the
-       partition sees each disable.
+     - After a disable, ``trk_cmd`` holds the data word of later CHAN_WRITE
+       and CHAN_ENABLE writes until every partition holds the new mask. The
+       sequencer changes the mask only between blocks and only after every
+       partition has taken the one before, shown by ``grp_idle`` after the
+       settle time, so the partition sees each disable.
      - S3
    * - stopped clock and prefetch
      - Clocks run for whole blocks, and ``grp_idle`` requires the first
@@ -840,6 +862,12 @@ reaches it. The codes refer to Harebell-TRK design review.
      - R4
    * - loop filter and commands on one configuration port
      - The arbiter in ``trk_cmd`` serializes them.
+     -
+   * - configuration writes back to back while a block is complete
+     - A partition is not idle while a write is in flight, so ``trk_cmd``
+       grants no new write, of the host or of the loop filter, while a
+       complete block waits with no block in replay, and the replay keeps
+       pace with the capture.
      -
    * - dump buffer read and write in one cycle, buffer full
      - The write goes first. A record is admitted or dropped whole at its
