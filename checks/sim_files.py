@@ -41,6 +41,11 @@ def models(out):
         listing.write("\n".join(lines) + "\n")
 
 
+def is_package(path):
+    with open(path) as source:
+        return re.match(r"\s*package\b", source.read()) is not None
+
+
 def design_files(name):
     with open(os.path.join("designs", f"{name}.json")) as design:
         return json.load(design)["files"]
@@ -118,7 +123,8 @@ def reset(level, models_list, partition_netlist, top_netlist, out, args):
     if level == "rtl":
         files = top_rtl
     elif level == "partition":
-        files = [path for path in top_rtl if path not in partition_rtl] + [partition_netlist]
+        # the package stays, since the top's RTL imports it as well
+        files = [path for path in top_rtl if path not in partition_rtl or is_package(path)] + [partition_netlist]
     else:
         files = [partition_netlist, top_netlist]
     if None in files:
