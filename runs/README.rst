@@ -609,3 +609,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 235,957
      - ``release.rst``
+   * - 59
+     - trk_group
+     - release 2.4's RTL, the layout of release 2.3 byte for byte: whole sign-off with --record, PASS
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``fixes.rst``
+   * - 60
+     - harebell_trk
+     - release 2.4's RTL, new layout: whole sign-off with --record, PASS
+     - +0.331
+     - 0
+     - +0.107
+     - 667 tracks
+     - 0, 0
+     - 236,086
+     - ``fixes.rst``
