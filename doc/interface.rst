@@ -67,8 +67,8 @@ A block is complete in the ring, and can be replayed, after the third rising
 edge of sclk that follows its last sample, so a block whose last sample is
 followed by a stop of sclk waits until sclk runs again. Its replay starts
 when the replay of the block before it has ended and every partition is
-idle. While a complete block waits for that, the block starts no
-configuration write. The first beat of its replay therefore follows its
+idle. While it waits for the partitions with no block in replay, the block
+starts no configuration write, so the first beat of its replay follows its
 completion in the ring within 150 cclk cycles when no earlier block is
 waiting or in replay, whatever the command traffic.
 

@@ -629,3 +629,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 236,086
      - ``fixes.rst``
+   * - 61
+     - trk_group
+     - release 2.4 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``release.rst``
+   * - 62
+     - harebell_trk
+     - release 2.4 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.331
+     - 0
+     - +0.107
+     - 667 tracks
+     - 0, 0
+     - 236,086
+     - ``release.rst``

@@ -17,7 +17,7 @@ clock gate for each partition.
 The routed layouts without markers are `runs/harebell_trk/harebell_trk_routed.png`
 and `runs/trk_group/trk_group_routed.png`.
 
-Release 2.4 mends four faults of the RTL. The sample
+Release 2.4 is commit 85ef14a. It mends four faults of the RTL. The sample
 width P is set once, in the package `trk_pkg`, for the top and every
 partition, so the partitions can no longer elaborate at a P of their own. The
 sequencer changes the partitions' mask only between blocks and only once
@@ -29,12 +29,15 @@ completion in the ring within 150 cclk cycles. `trk_group` declares every
 signal before its first use. The testbench has a test for each of the first
 three that fails on release 2.3's RTL, and `make check-p3` runs it at P = 3.
 The partition's layout is release 2.3's, byte for byte, and the top was laid
-out again. The development runs 59 and 60 gave **SIGNOFF PASS** for
-`trk_group` (29 checks passed) and `harebell_trk` (30 checks passed, levels
-included) in func, shift and capture with the lock compared, and every own
-check passed (record "Release 2.4: functional fixes"). They wrote the record
-of sign-off's figures (`runs/signoff.csv`) with `--record`, which sign-off
-refuses under `--release`.
+out again. Its `make signoff`, run once from a clean checkout on 2026-12-22
+(1 h 24 min 4 s, beside CI), gave **SIGNOFF PASS** for `trk_group` (30
+checks passed) and `harebell_trk` (31 checks passed, levels included) under
+the release bars in func, shift and capture with the lock compared, and every
+own check passed (runs 61 and 62 of the run table, record "Release run",
+section Release 2.4). The record of sign-off's figures (`runs/signoff.csv`)
+was written by the development runs 59 and 60 and their renewals with
+`--record` on the same layouts, since sign-off refuses `--record` under
+`--release`, and the release run compared 17 and 18 items against it.
 `signoff/pending` holds no row. No metal-only change was made, and the spare
 cells stay unused.
 
@@ -285,17 +288,18 @@ In layout:
 
 ## Targets and results
 
-Figures come from the development runs 59 and 60 of release 2.4, which the
-table names "release run", and from `make checks` on the same layouts, where
-not said otherwise. The record "Release 2.4: functional fixes" compares them
+Figures come from the release run of release 2.4 (commit 85ef14a, runs 61
+and 62, record "Release run", section Release 2.4), where not said otherwise.
+The development runs 59 and 60 gave the same figures on the same layouts,
+byte for byte, and the record "Release 2.4: functional fixes" compares them
 with release 2.3. "checks" is the project's own `make checks` and the chain trace
 in the same run, flat across both levels with extracted parasitics where the
 target spans them.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and the record written, modes func, shift and capture, lock compared | release run |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed and the record written, modes func, shift and capture, levels and lock included | release run |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
 | each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
 | partition's RTL against release 2.1's with `test_mode` at 0 | equal | equal both ways (657 compare points); the top's function differs by the fixes and is not compared | checks |
 | testbench at P = 3 | results equal to the model | 10 of the 12 runs pass; `capture_reset` and `p_code`, which need P = 4's pace, are left out | checks (`check-p3`) |
@@ -573,11 +577,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It compares the locked limits, runs the reference model's own test, the
-testbench with its coverage and mutants at both levels, the partition's flow
-through timing-driven global placement with its floorplan check, early
-sign-off and equivalence with the RTL, and the top's synthesis with its early
-sign-off. It took 12 min 2 s on a clean clone of 94c3fbe with an empty
-HOME, beside the release run.
+testbench at P = 3 and the replay's wait under command traffic, the testbench
+with its coverage and mutants at both levels, the partition's flow through
+timing-driven global placement with its floorplan check, early sign-off and
+equivalence with the RTL, and the top's synthesis with its early sign-off. It
+took 22 min 5 s on a clean clone of 85ef14a with an
+empty HOME, beside the release run.
 
 `make signoff` builds both levels from RTL to their routed databases, GDS and
 views, runs the sign-off of both under the release bars (the partition first,
