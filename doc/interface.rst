@@ -96,8 +96,10 @@ other  (none)        1       the word is discarded and ERROR_COUNT counts it
 Header bits not listed are ignored. The block may hold `cmd_ready` low between
 any two words of the stream. A pending disable (Channel enable and
 generation) holds no header, but it holds the data word of a CHAN_WRITE or of
-a REG_WRITE to CHAN_ENABLE, and with it the words after it. The block also
-holds words while the configuration port is busy.
+a REG_WRITE to CHAN_ENABLE, and with it the words after it. A CHAN_WRITE
+whose data word has been accepted holds the data word of a later REG_WRITE to
+CHAN_ENABLE, and the words after it, until its partition has taken the write.
+The block also holds words while the configuration port is busy.
 
 Registers
 ~~~~~~~~~
@@ -423,6 +425,13 @@ partition has taken the mask before it (Partition ports). A change made
 during a block therefore reaches the partitions after that block ends, and a
 change made between blocks as soon as they have taken any earlier one.
 
+A mask change never reaches the partitions ahead of a CHAN_WRITE whose data
+word was accepted before the CHAN_ENABLE data word: the block accepts that
+data word only once each such write has been taken by its partition (Command
+packets), whether the write waited for a complete block, a busy port or a
+loop filter write. A channel's first block after its enable therefore uses
+every word written before the enable.
+
 Each channel has a 4-bit generation, 0 after reset, which advances when the
 partition sees its enable bit go from 1 to 0. From the acceptance of a
 CHAN_ENABLE write that clears a bit until the partition has that mask, the
@@ -457,6 +466,9 @@ word                                       the later one stands. Which comes fir
 loop filter write with a stale generation  Dropped. The port still accepts it.
 disable pending and a later CHAN_WRITE or  The data word of the later packet is held, not dropped, until the mask
 CHAN_ENABLE write                          reaches the partitions.
+CHAN_WRITE and a later CHAN_ENABLE write   The CHAN_ENABLE data word is held, not dropped, until the partition has
+                                           taken the channel write. The mask reaches the partitions after the
+                                           write, and an enabled channel's first block uses the written word.
 result closes before the previous one of   The previous result is lost and the new one has its overrun bit set.
 the same channel was sent
 dump buffer write and read in one cycle    The write goes first. The read follows in a later cycle.

@@ -848,6 +848,13 @@ reaches it. The codes refer to Harebell-TRK design review.
        partition has taken the one before, shown by ``grp_idle`` after the
        settle time, so the partition sees each disable.
      - S3
+   * - channel words and an enable written at once while a block waits
+     - ``trk_cmd`` holds the data word of a CHAN_ENABLE write while a
+       CHAN_WRITE accepted before it waits for its grant or is on the
+       configuration port, so the sequencer drives the new mask only after
+       the partition has taken the write, and the block that waits for the
+       partition's prefetch starts with the written word.
+     -
    * - stopped clock and prefetch
      - Clocks run for whole blocks, and ``grp_idle`` requires the first
        enabled channel of the next block in the shadow set. ``grp_idle``
