@@ -423,7 +423,8 @@ CHAN_ENABLE takes effect at block boundaries. The top drives a new mask to
 the partitions only while no block is being replayed, and only once every
 partition has taken the mask before it (Partition ports). A change made
 during a block therefore reaches the partitions after that block ends, and a
-change made between blocks as soon as they have taken any earlier one.
+change made between blocks as soon as they have taken any earlier one, or,
+when a complete block starts as they take it, after that block ends.
 
 A mask change never reaches the partitions ahead of a CHAN_WRITE whose data
 word was accepted before the CHAN_ENABLE data word: the block accepts that
