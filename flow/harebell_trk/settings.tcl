@@ -116,8 +116,10 @@ set eco_bypass_delay_cell sg13g2_dlygate4sd3_1
 # With the technology LEF's cut resistances this stage's extraction read the
 # top's worst setup 0.05 ns below sign-off's on release 1.2's layouts (+0.264
 # against +0.314 ns), on the safe side, so the 0.35 ns that release 1.1 held
-# here for its optimistic extraction goes. Flat timing read the paths from
-# cmd_data 0.10 ns below this stage: the ports' budgets count from the mean
-# cclk arrival, which flat timing takes over the partitions' flops as well,
-# so the top repairs to a margin of 0.15 ns.
-set eco_setup_margin 0.15
+# here for its optimistic extraction goes. Flat timing reads the paths from
+# cmd_data below this stage, since the ports' budgets count from the mean
+# cclk arrival, which flat timing takes over the partitions' flops as well:
+# 0.10 ns on release 1.2's layouts, and 0.183 ns on the enable-ordering
+# layout (+0.163 ns here, -0.020 ns flat, to u_cmd.error_next_q[31]). The
+# top repairs to a margin of 0.25 ns.
+set eco_setup_margin 0.25
