@@ -196,7 +196,7 @@ idle to the first beat, 112 cycles in all. With the 2 or 3 cycles of the
 block pointer's synchronizer and a margin for the window squaring to drain,
 the first beat follows a block's completion in the ring within 150 cycles,
 whatever the command traffic. ``make check-replay-wait`` holds the testbench's
-busiest runs to that bound, and their longest wait was 41 cycles.
+busiest runs to that bound, and their longest wait was 64 cycles.
 
 The ring delivers one word of four samples a cycle, so P cannot exceed 4, and
 at P = 2 eight slots take 1,056 cycles, more than a block. P is therefore 3

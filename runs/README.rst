@@ -649,3 +649,33 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 236,086
      - ``release.rst``
+   * - 63
+     - trk_group
+     - release 2.5's RTL and testbench, the layout of release 2.4 byte for byte: whole sign-off with --record, PASS
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``enable_order.rst``
+   * - 64
+     - harebell_trk
+     - release 2.5's RTL, new layout, repair margin 0.15 ns: final report and own checks, flat timing FAIL (-0.020 ns)
+     - +0.159
+     - 0
+     - +0.121
+     - 295 tracks
+     - 0
+     - 237,336
+     - ``enable_order.rst``
+   * - 65
+     - harebell_trk
+     - repair margin 0.25 ns: whole sign-off with --record, PASS
+     - +0.272
+     - 0
+     - +0.115
+     - 295 tracks
+     - 0, 0
+     - 239,911
+     - ``enable_order.rst``

@@ -17,29 +17,32 @@ clock gate for each partition.
 The routed layouts without markers are `runs/harebell_trk/harebell_trk_routed.png`
 and `runs/trk_group/trk_group_routed.png`.
 
-Release 2.4 is commit 85ef14a. It mends four faults of the RTL. The sample
-width P is set once, in the package `trk_pkg`, for the top and every
-partition, so the partitions can no longer elaborate at a P of their own. The
-sequencer changes the partitions' mask only between blocks and only once
-every partition has taken the one before, so a disable followed at once by an
+Release 2.5 mends one fault of release 2.4's RTL: a CHAN_ENABLE written
+right after a channel's words could overtake the last CHAN_WRITE while a
+complete block waited, so the channel ran its first block with an old word.
+The command port now holds a CHAN_ENABLE data word until every channel write
+accepted before it has been taken by its partition, so no mask change reaches
+the partitions ahead of such a write. The testbench's `writes_then_enable`
+fails on release 2.4's RTL at P = 4 and at P = 3 and passes on release 2.5's.
+The partition's layout is release 2.3's and 2.4's, byte for byte, and the top
+was laid out again, with the repair stage's setup margin at 0.25 ns. The
+development runs 63 and 65 gave **SIGNOFF PASS** for `trk_group` (29 checks
+passed) and `harebell_trk` (30 checks passed, levels included) in func, shift
+and capture with the lock compared, and every own check passed (record
+"Release 2.5: channel writes ahead of an enable"). They wrote the record of
+sign-off's figures (`runs/signoff.csv`) with `--record`, which sign-off
+refuses under `--release`. `signoff/pending` holds no row. No metal-only
+change was made, and the spare cells stay unused.
+
+Release 2.4 (commit 85ef14a) mended four faults of the RTL. The sample width
+P is set once, in the package `trk_pkg`, for the top and every partition. The
+sequencer changes the partitions' mask only between blocks and only once every
+partition has taken the one before, so a disable followed at once by an
 enable always advances the channel's generation. No configuration write is
 granted while a complete block waits for the partitions, so command traffic
 can no longer hold the replay back, and a block's first beat follows its
 completion in the ring within 150 cclk cycles. `trk_group` declares every
-signal before its first use. The testbench has a test for each of the first
-three that fails on release 2.3's RTL, and `make check-p3` runs it at P = 3.
-The partition's layout is release 2.3's, byte for byte, and the top was laid
-out again. Its `make signoff`, run once from a clean checkout on 2026-12-22
-(1 h 24 min 4 s, beside CI), gave **SIGNOFF PASS** for `trk_group` (30
-checks passed) and `harebell_trk` (31 checks passed, levels included) under
-the release bars in func, shift and capture with the lock compared, and every
-own check passed (runs 61 and 62 of the run table, record "Release run",
-section Release 2.4). The record of sign-off's figures (`runs/signoff.csv`)
-was written by the development runs 59 and 60 and their renewals with
-`--record` on the same layouts, since sign-off refuses `--record` under
-`--release`, and the release run compared 17 and 18 items against it.
-`signoff/pending` holds no row. No metal-only change was made, and the spare
-cells stay unused.
+signal before its first use.
 
 Release 2.3 (commit 94c3fbe) added clusters of spare cells to the base layers
 of both levels, for later metal-only changes: 23 clusters of 19 cells in each
@@ -77,14 +80,42 @@ The weaknesses that remain are listed under Known limits.
 | 2.1 | 173cf30 | scan capture mode `capture` timed at both levels, with release 2.0's RTL | `make signoff` at that commit |
 | 2.2 | 3fe3fa6 | SRAMs idle and bypassed in the test modes, no flop masked in the capture simulation | `make signoff` at that commit |
 | 2.3 | 94c3fbe | spare cell clusters in the base layers of both levels | `make signoff` at that commit |
+| 2.4 | 85ef14a | four RTL faults mended: P in a package, the mask handshake, no grants while a block waits, declarations; the top laid out again | `make signoff` at that commit |
 
 Each builds from a clone at its commit with `build/` linked to an empty
 folder. The locked files beside the project are compared by `signoff lock`.
-For release 2.4 the lock no longer holds `harebell_trk`, `trk_cmd`,
+From release 2.4 the lock no longer holds `harebell_trk`, `trk_cmd`,
 `trk_sequencer`, `trk_group`, `grp_slot_ctrl` and the testbench, which the
 fixes could change, and still holds the other RTL, the cases and the limits. An
 earlier release's sign-off compares against the lock of its own time only
 where that lock is put back beside it.
+
+## What release 2.5 changed
+
+The limits, cases, model and the partition are release 2.4's. `trk_cmd`, the
+testbench, the top's repair margin, its layout and the documents changed
+(record "Release 2.5: channel writes ahead of an enable").
+
+- RTL. `trk_cmd` holds the data word of a REG_WRITE to CHAN_ENABLE, besides
+  for a pending disable, while a channel write accepted before it waits for
+  its grant (`chan_request_q`) or is on the configuration port
+  (`last_was_chan_q` with a `cfg_valid` bit), whether it waits behind a
+  complete block, a busy port or a loop filter write.
+- Testbench. `writes_then_enable`, part of `handshakes`, disables channel 0
+  after each result, writes its words and then its last one to three words
+  (CODE_RATE last) and the enable at once, from 50 cycles before a block is
+  complete to 13 after, over 64 rounds with two images in turn. Release
+  2.4's RTL fails it in 7 rounds at P = 4 and at P = 3.
+- Layout. The top's synthesis gives 9,044 cells. The repair stage repairs the
+  top's setup to a margin of 0.25 ns instead of 0.15 ns: on the first layout
+  (run 64) flat timing read the path from `cmd_data[28]` to
+  `u_cmd.error_next_q[31]` 0.183 ns below the repair stage, and failed at
+  -0.020 ns.
+- Documents. The interface's Command packets, Channel enable and generation
+  and Outcomes state the hold and its outcome, and the plan's Hazards table
+  has the case. Channel enable and generation also names the case where a
+  change made between blocks waits for a block that starts as the
+  partitions take an earlier mask.
 
 ## What release 2.4 changed
 
@@ -288,26 +319,25 @@ In layout:
 
 ## Targets and results
 
-Figures come from the release run of release 2.4 (commit 85ef14a, runs 61
-and 62, record "Release run", section Release 2.4), where not said otherwise.
-The development runs 59 and 60 gave the same figures on the same layouts,
-byte for byte, and the record "Release 2.4: functional fixes" compares them
-with release 2.3. "checks" is the project's own `make checks` and the chain trace
+Figures come from the development runs 63 and 65 of release 2.5, which the
+table names "release run", and from `make checks` on the same layouts, where
+not said otherwise. The record "Release 2.5: channel writes ahead of an
+enable" compares them with release 2.4. "checks" is the project's own `make checks` and the chain trace
 in the same run, flat across both levels with extracted parasitics where the
 target spans them.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and the record written, modes func, shift and capture, lock compared | release run |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed and the record written, modes func, shift and capture, levels and lock included | release run |
 | each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
 | partition's RTL against release 2.1's with `test_mode` at 0 | equal | equal both ways (657 compare points); the top's function differs by the fixes and is not compared | checks |
 | testbench at P = 3 | results equal to the model | 10 of the 12 runs pass; `capture_reset` and `p_code`, which need P = 4's pace, are left out | checks (`check-p3`) |
-| first beat of a complete block's replay, any command traffic | 150 cclk cycles after its completion in the ring (interface) | 41 cycles at most from the block waiting, in the bench's six busiest runs | checks (`check-replay-wait`) |
+| first beat of a complete block's replay, any command traffic | 150 cclk cycles after its completion in the ring (interface) | 64 cycles at most from the block waiting, in the bench's six busiest runs | checks (`check-replay-wait`) |
 | spare clusters, partition / top | about 23 / about 19 | 23 (437 cells, 7,511.6 um2) / 20 (380 cells, 6,531.8 um2), every cluster complete | checks (`check-spares`) |
 | farthest row site from a cluster | about 150 um | 138.0 um / 144.0 um; the top's three channels between partitions excluded | checks (`check-spares`) |
 | spare ties | 8 loads at most | 8 | checks (`check-spares`) |
-| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.75 mW (53.67 at release 2.3) | release run, goals |
+| block power at the workload, typical corner | 55.0 mW (release 1.1) | 53.66 mW (53.75 at release 2.4) | release run, goals |
 | top's own flops behind a clock gate | 60 % (release 1.1) | 74.1 % (1,540 of 2,077, 40 of them spares) | checks |
 | flops behind some clock gate, block | 85 %, and 95 % for release 1.1 | 96.8 % (16,380 of 16,917, 224 of them spares) | checks |
 | partition flops behind their regional gate | all | all, in each of the four, 46 spares each behind their own gates | checks |
@@ -315,35 +345,35 @@ target spans them.
 | die outline, top / partition | 5,912,000 / 1,130,700 um2 at most | 5,911,983 um2 (unchanged) / 1,123,306 um2 (2,137.92 x 525.42 um, unchanged) | release run, goals |
 | partition utilization | 52 % (own band 50.9 to 53.1 %) | 52.8 % (51.8 at release 2.2; the spares 0.84 points) | checks |
 | channels between partitions | 40 um at most | 37.8 um | checks |
-| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.284 ns (trk_group), +0.331 ns (top), both in func | release run |
-| hold slack, every mode and corner | 0 ns or more | +0.095 ns (trk_group, func), +0.107 ns (top, shift and capture), both at the fast corner | release run |
+| setup slack, slow corner, 5 % OCV, every mode | 0 ns or more | +0.284 ns (trk_group), +0.272 ns (top), both in func | release run |
+| hold slack, every mode and corner | 0 ns or more | +0.095 ns (trk_group, func), +0.115 ns (top, shift and capture), both at the fast corner | release run |
 | capture mode, setup / hold, trk_group | 0 ns or more | +21.279 ns slow / +0.102 ns fast | release run |
-| capture mode, setup / hold, top | 0 ns or more | +15.036 ns slow / +0.107 ns fast | release run |
-| SRAM read and enable paths, func, slow corner | the repair stage's margins (0.1 ns partition, 0.15 ns top) | read: ring +0.498 ns (+0.226 at release 2.3), dump buffer +0.745 ns, state +1.894 ns, accumulator +1.540 ns (the partition's layout is release 2.3's); enables +2.319 ns or more | `make macro-paths` |
-| ring's bypass in capture mode, setup / hold | 0 ns or more | +37.569 ns slow / +0.127 ns fast (hold -0.451 / -0.194 ns before the repair stage) | `make macro-paths` |
-| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.704 ns in shift, 0.746 ns in capture; partition 0.133 ns (slow corner) | release run |
-| flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.174 ns (func, slow, to `u_cmd.read_record[41]`), hold +0.096 ns (func, fast, `meas_valid`) | checks |
-| flat timing in shift and capture mode | 0 ns or more | setup +14.845 / +18.234 ns, hold +0.190 / +0.089 ns (slow / fast) | checks |
-| `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +20.747 / +26.365 ns, hold +4.643 / +1.765 ns (slow / fast) | checks |
-| `scan_en` at every scan and test enable, flat, capture mode | setup and hold met | setup +14.845 / +24.352 ns, hold +0.730 / +0.150 ns (slow / fast) | checks |
+| capture mode, setup / hold, top | 0 ns or more | +15.742 ns slow / +0.115 ns fast | release run |
+| SRAM read and enable paths, func, slow corner | the repair stage's margins (0.1 ns partition, 0.25 ns top) | read: ring +0.671 ns (+0.498 at release 2.4), dump buffer +0.764 ns, state +1.894 ns, accumulator +1.540 ns (the partition's layout is release 2.3's); enables +2.319 ns or more | `make macro-paths` |
+| ring's bypass in capture mode, setup / hold | 0 ns or more | +38.026 ns slow / +0.144 ns fast (hold -0.438 / -0.136 ns before the repair stage) | `make macro-paths` |
+| test modes, port registers within 3 % of tclk of its mean arrival | 1.2 ns | top 0.699 ns in shift, 0.756 ns in capture; partition 0.133 ns (slow corner) | release run |
+| flat timing across the hierarchy, three modes, both corners | 0 ns or more | setup +0.038 ns (func, slow, to `u_cmd.error_next_q[31]`), hold +0.089 ns (func, fast, `meas_data[30]`) | checks |
+| flat timing in shift and capture mode | 0 ns or more | setup +15.738 / +18.208 ns, hold +0.116 / +0.078 ns (slow / fast) | checks |
+| `scan_en` at the regional gates' test enables, flat, capture mode | setup and hold met | setup +21.154 / +26.397 ns, hold +4.386 / +1.703 ns (slow / fast) | checks |
+| `scan_en` at every scan and test enable, flat, capture mode | setup and hold met | setup +16.308 / +24.820 ns, hold +0.585 / +0.153 ns (slow / fast) | checks |
 | capture cycles on each level's routed netlist against the RTL | no mismatch, no masked flop | 0 mismatches, 0 unknown, 0 masked: 3,710 flops compared in the partition (46 spares against their loaded values) and 16,917 in the block (224 spares), 8 patterns each | checks |
 | SRAM contents through a scan test, in the interface's order | every word unchanged | 12,288 words in 10 macros on the RTL and on the top's routed netlist, 2,048 in 2 macros on the partition's, all unchanged | checks, `make check-bad-contents` |
-| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.33 ns slow, 1.79 ns fast | checks |
+| cclk insertion, pin to any flop or SRAM | 5.1 ns | 4.36 ns slow, 1.74 ns fast | checks |
 | cclk skew within a partition | 0.6 ns | 0.444 ns slow, 0.177 ns fast | checks |
-| cclk skew across the block | 0.8 ns | 0.500 ns slow, 0.267 ns fast | checks |
-| trunk arrivals at the four regional gates | within 150 ps, both corners | 36 ps slow, 18 ps fast | checks |
-| sclk insertion / skew | 2.7 / 0.5 ns | 1.69 / 0.27 ns slow, 0.71 / 0.12 ns fast | checks |
-| regional gate enables at the gate | setup and hold met | setup +4.51 ns, hold +1.19 ns (worst of both corners) | checks |
-| static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.088 % (1.06 mV) | release run |
-| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck (its extra rules, 862 in all, in runs 59 and 60 on the same layouts, 0 markers) | release run |
+| cclk skew across the block | 0.8 ns | 0.601 ns slow, 0.208 ns fast | checks |
+| trunk arrivals at the four regional gates | within 150 ps, both corners | 55 ps slow, 26 ps fast | checks |
+| sclk insertion / skew | 2.7 / 0.5 ns | 1.80 / 0.25 ns slow, 0.76 / 0.11 ns fast | checks |
+| regional gate enables at the gate | setup and hold met | setup +4.64 ns, hold +1.12 ns (worst of both corners) | checks |
+| static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.092 % (1.10 mV) | release run |
+| DRC and LVS | no marker | 0 markers / pass at both levels, all 862 rules of the kit's decks | release run |
 | busy share of cclk, sustained workload | 96 % or less | 67.7 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
 | scan shift through every chain | every chain shifts | 2 partition chains of 1,855 flops (23 spares each), 8 block chains of 2,114 and 2,115 shifts (28 spares each) | checks |
 | control outputs known after a four-state reset | all | all, RTL and routed netlists of both levels | checks |
-| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) by the design's bench; 93.3 / 80 % at the top with the extra bench (run 60) | release run |
+| mutants caught, all / control logic | 85 / 70 % | 96.7 / 90 % (trk_group), 90.0 / 80 % (top) by the design's bench; 93.3 / 80 % at the top with the extra bench (run 65) | release run |
 | coverage, lines / branches | 90 / 90 % | 98.3 / 97.8 % (trk_group), 98.7 / 98.2 % (top) | release run |
 | partition cells, synthesis / placed | 30,000 placed | 23,701 / 27,855 (27,418 without the spares) | release run |
-| top's own cells, synthesis / placed | 26,000 placed | 9,034 / 12,966 (12,586 without the spares) | release run |
+| top's own cells, synthesis / placed | 26,000 placed | 9,038 / 13,385 (13,005 without the spares) | release run |
 
 Placed counts are the final report's, every cell but fill (the kit has no
 tap cells), so they include the clock tree, repair buffers, antenna diodes
@@ -354,19 +384,20 @@ and scan lockup latches. The top's count leaves out the partitions and SRAMs.
 The block's power at the workload, by the sign-off runs of release 1.0 (runs
 18 and 19), release 1.1 (runs 23 and 24), release 1.2 (runs 28 and 29),
 release 2.0 (runs 36 and 37), release 2.1 (runs 41 and 42), release 2.2
-(runs 48 and 49), release 2.3 (runs 55 and 56) and release 2.4 (runs 59 and
-60), with each partition counted by its own run.
+(runs 48 and 49), release 2.3 (runs 55 and 56), release 2.4 (runs 59 and
+60) and release 2.5 (runs 63 and 65), with each partition counted by its own
+run.
 The record "Power at the workload" has the tables by cell group of releases
 1.0 and 1.1, written by `checks/power_table.py`; the groups of releases 1.2
-to 2.4 were not tabled.
+to 2.5 were not tabled.
 
-| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) | release 2.1 (mW) | release 2.2 (mW) | release 2.3 (mW) | release 2.4 (mW) |
-|---|---|---|---|---|---|---|---|---|
-| one partition | 11.66 | 10.36 | 10.68 | 10.43 | 10.43 | 10.27 | 10.55 | 10.54 |
-| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 | 3.17 | 3.04 | 3.22 | 3.21 |
-| of it, sequential cells | | | 4.95 | 4.96 | 4.96 | 4.94 | 4.96 | 4.95 |
-| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 | 11.55 | 11.45 | 11.47 | 11.61 |
-| block | 64.81 | 52.99 | 54.30 | 53.23 | 53.28 | 52.51 | 53.67 | 53.75 |
+| part | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) | release 2.0 (mW) | release 2.1 (mW) | release 2.2 (mW) | release 2.3 (mW) | release 2.4 (mW) | release 2.5 (mW) |
+|---|---|---|---|---|---|---|---|---|---|
+| one partition | 11.66 | 10.36 | 10.68 | 10.43 | 10.43 | 10.27 | 10.55 | 10.54 | 10.54 |
+| of it, clock network | 4.58 | 3.20 | 3.35 | 3.17 | 3.17 | 3.04 | 3.22 | 3.21 | 3.21 |
+| of it, sequential cells | | | 4.95 | 4.96 | 4.96 | 4.94 | 4.96 | 4.95 | 4.95 |
+| top's own cells and SRAMs | 18.15 | 11.56 | 11.57 | 11.50 | 11.55 | 11.45 | 11.47 | 11.61 | 11.52 |
+| block | 64.81 | 52.99 | 54.30 | 53.23 | 53.28 | 52.51 | 53.67 | 53.75 | 53.66 |
 
 Release 2.0's partition draws 0.25 mW less than release 1.2's ECO partition,
 whose copied cones and their repair it does not carry, and 0.07 mW more than
@@ -384,7 +415,10 @@ layout. The top's own cells and SRAMs draw about the same. Release 2.4's
 partition is release 2.3's layout; its power at the workload moves with the
 testbench's activity, which the fixes changed (busy share 67.7 % against
 68.1 %). The top's own cells and SRAMs draw 0.14 mW more in their new
-layout; the difference was not split by cell group.
+layout; the difference was not split by cell group. Release 2.5's partition
+is the same layout under the same workload run. The top's own cells and SRAMs
+draw 0.09 mW less in their new layout, with 419 more cells from the larger
+repair margin; the difference was not split by cell group.
 
 ## Known limits
 
@@ -400,7 +434,7 @@ layout; the difference was not split by cell group.
   words 9 and 12); an analysis of the result reader's timing and about
   100,000 randomized schedules found no way to cut between words 11 and 12.
 - Mutant survivors. At the top (27 of 30, 16 of 20, the same mutants as at
-  release 2.3; mutant 17, which survived release 2.4's RTL until the bench
+  releases 2.3 and 2.4, none drawn in release 2.5's new logic; mutant 17, which survived release 2.4's RTL until the bench
   gained `alone_writes`, is caught): the bypass of
   partition 0's accumulator wrapper with bit 0 stuck at 1 (mutant 15), new in
   release 2.2, since the design's bench never raises `test_mode`; the extra
@@ -422,14 +456,16 @@ layout; the difference was not split by cell group.
   boundary equal in all 36 runs, record "Tests of the P code on release
   2.0's RTL"). Sign-off refuses a pending row for a survivor while the
   mutants check passes.
-- Flat timing across the hierarchy passes with small margins (setup +0.174
-  ns to `u_cmd.read_record[41]`, +0.029 ns at release 2.3; hold +0.096 ns at
-  `meas_valid`, fast corner).
-  The command ports' budgets count from the mean cclk arrival, which flat
-  timing takes over the partitions' flops as well and the top's sign-off over
-  the top's own registers, so the two read the paths from `cmd_data` about
-  0.1 ns apart; the top's repair margins (0.15 ns setup, 0.12 ns hold) come
-  from that one measured difference.
+- Flat timing across the hierarchy passes with small margins (setup +0.038
+  ns to `u_cmd.error_next_q[31]`, +0.174 ns at release 2.4; hold +0.089 ns
+  at `meas_data[30]`, fast corner; +0.078 ns at `scan_out[1]` in shift and
+  capture). The command ports' budgets count from the mean cclk arrival,
+  which flat timing takes over the partitions' flops as well and the top's
+  sign-off over the top's own registers, so the two read the paths from
+  `cmd_data` apart: 0.10 ns on release 1.2's layouts, 0.183 ns on release
+  2.5's first layout. The top's repair margins (0.25 ns setup, 0.12 ns
+  hold) come from those measured differences; sign-off reads +0.272 ns on
+  the same path.
 - The cell counts are above the plan's estimates: 23,701 a partition in
   synthesis and 27,855 placed (27,418 without the spares), against 15,000.
   The plan carries the measured figures.
@@ -437,12 +473,21 @@ layout; the difference was not split by cell group.
   (run record "First synthesis at full size"), so P is 4. `make check-p3`
   runs ten of the twelve runs at P = 3; `capture_reset`, whose pace check
   fails there, and `p_code`, whose result overruns need P = 4's pace, are
-  left out. Release 2.4 simulates P = 3 only; it synthesizes and lays out
+  left out. P = 3 is simulated only; the release synthesizes and lays out
   P = 4.
 - The bound of 150 cclk cycles from a block's completion in the ring to its
   first beat is derived from the partition's step counts (Harebell-TRK plan,
   Channel slot and throughput) and held by `make check-replay-wait` on the
-  bench's busiest runs, whose longest wait is 41 cycles; it is not proved.
+  bench's busiest runs, whose longest wait is 64 cycles; it is not proved.
+- The hold of a CHAN_ENABLE data word has two terms: a channel write waiting
+  for its grant, and one on the configuration port. A copy of the RTL with
+  the first alone passes the bench, because a partition with a write on its
+  port does not report idle and puts a write that lands after its prefetch
+  into the prefetched set; the bench does not tell the two apart. The
+  interface gives no bound on how long the data word is held.
+- `+test=writes_then_enable` enables one channel, in partition 0, beside one
+  running channel, with no loop filter writes in flight; the other ways a
+  write can wait rest on the mend's reasoning.
 - `loop_cut` fills the ring by running cclk 64 times slower for a while,
   a clocking that the interface does not describe, since command traffic no
   longer holds the replay; its results are cut after words 9, 4 and 3 and
@@ -459,13 +504,13 @@ layout; the difference was not split by cell group.
   capture logic, the regional enable flops, registers whose enable comes from
   a partition output or a synchronizer, and small or busy groups (record
   "Clock gates of the top").
-- Sign-off's equivalence of the partition's RTL with its netlist rests 152 of
+- Sign-off's equivalence of the partition's RTL with its netlist rests 153 of
   11,647 compare points on 20,000 random cycles instead of a proof
   (`u_ca_gen.carry_q[3]`, `u_carrier.l1_index[10]`, `u_carrier.l1_index[11]`
-  and 149 more).
+  and 150 more; run 63).
 - Sign-off's DRC runs the kit's main deck at both levels in a release run
   but not its extra rules (a release of over 10,000 cells); the development
-  runs 55 and 56 ran all 862 rules with no marker on the same layouts.
+  runs 63 and 65 ran all 862 rules with no marker on the same layouts.
   Density was not checked at either level.
 - The four-state reset check samples the control outputs once in reset and
   for 40 cclk cycles after it, and leaves the data buses out.
@@ -511,18 +556,18 @@ layout; the difference was not split by cell group.
 - The three buffers that start the top's sclk tree past its root mux are a
   setting taken from the routed reading, since the clock tree stage reads
   tclk's route to the mux about 1 ns later than the routed extraction; a
-  new top layout needs the port registers' spread read again (release 2.4's
-  layout reads 0.746 ns against the bound of 1.2 ns, release 2.3's 0.805).
+  new top layout needs the port registers' spread read again (release 2.5's
+  layout reads 0.756 ns against the bound of 1.2 ns, release 2.4's 0.746).
 - The partition's Liberty views carry the 5 % derates in their setup and
   hold arcs and not in their delay arcs. A chip that also derates timing
   checks counts the block's derate twice, which is pessimistic. Only the slow
   views were compared with flat timing, on a few ports of each level.
 - `make check-ports-release` compares the ports with release 1.2's patched
-  RTL, which release 2.4's RTL no longer equals, and was not run for
-  release 2.4; it compares only at each rising edge of cclk, in Verilator,
+  RTL, which the RTL no longer equals since release 2.4, and was not run
+  for releases 2.4 and 2.5; it compares only at each rising edge of cclk, in Verilator,
   at four samples a cycle and in functional mode.
 
-- No metal-only change has been made on the databases of release 2.3 or 2.4. That the
+- No metal-only change has been made on the databases of releases 2.3 to 2.5. That the
   spares can be reached and connected in the metal layers alone rests on
   their free inputs, unloaded outputs and the room around each cluster, not
   on a trial. The logic spares are dont_touch and untimed, and only the
@@ -562,7 +607,9 @@ the scan test (reviewed as H1 to H3), and the partition widens to
 2,137.92 um. Release 2.3 changes no RTL. Release 2.4 changes `harebell_trk`,
 `trk_cmd`, `trk_sequencer` and `trk_group` and adds `trk_pkg` for four
 faults, each shown by a failing test (record "Release 2.4: functional
-fixes"); the partition's netlist is unchanged.
+fixes"); the partition's netlist is unchanged. Release 2.5 changes `trk_cmd`
+for one fault, shown by a failing test (record "Release 2.5: channel writes
+ahead of an enable").
 
 ## Building and testing
 
