@@ -679,3 +679,23 @@ sign-off ran them. Area is the standard-cell area without fill, in um2.
      - 0, 0
      - 239,911
      - ``enable_order.rst``
+   * - 66
+     - trk_group
+     - release 2.5 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.284
+     - 0
+     - +0.095
+     - 3 tracks
+     - 0, 0
+     - 472,216
+     - ``release.rst``
+   * - 67
+     - harebell_trk
+     - release 2.5 run, make signoff from a clean checkout, PASS in func, shift and capture
+     - +0.272
+     - 0
+     - +0.115
+     - 295 tracks
+     - 0, 0
+     - 239,911
+     - ``release.rst``

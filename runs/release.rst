@@ -1,6 +1,96 @@
 Release run
 ===========
 
+Release 2.5
+-----------
+
+Release 2.5 is commit 10ac346. Main was cloned at that commit into a fresh
+folder beside the folder of the locked files, whose ``build/`` linked to an
+empty folder, and ``make signoff`` ran once as one command on 2026-12-22 and
+23, from 22:52:17 to 00:13:31 UTC (1 h 21 min 14 s), with the flow's pinned
+thread counts and six jobs for each sign-off run, its first 22 minutes beside
+CI on another clone. It built both levels from RTL, ran ``signoff run
+--release`` on each in its own folder, every own check and the trace of the
+top's chains, and ended with exit 0::
+
+    SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harebell_trk: 31 passed; not applicable: frozen, rebuilt, faults
+    trk_group: PASS
+    harebell_trk: PASS
+    own checks and chains: pass
+
+============================== ============= ============
+step                           trk_group     harebell_trk
+============================== ============= ============
+synthesis to views             3 min 8 s     2 min 49 s
+sign-off, release bars         26 min 33 s   27 min 24 s
+============================== ============= ============
+
+The times come from the dates of the files each step wrote; the partition's
+sign-off ran partly beside CI. The own checks and the chain trace took 21 min
+10 s after the second sign-off. Both sign-off runs timed the three modes
+``func``, ``shift`` and ``capture`` at the slow, typical and fast corners.
+The lock compared the locked files (``lock`` 3 of 3 items at each level),
+and the record check 17 of 17 and 18 of 18 items against runs 63 and 65,
+written there with ``--record``. The repair stage's figures, the cell counts
+and sign-off's slacks, cell areas and power equal those of runs 63 and 65,
+and the routed DEFs are byte for byte theirs (MD5
+``23b1fd68e5ea8ab26cb7c1ac6e8cd239`` partition, the same as releases 2.3 and
+2.4, ``42ced57d2d024349c6462eb564f4f464`` top). The goals passed: the
+outlines and 53.66 mW against the top's goal of 55.0 mW.
+
+============================== ================== ==================
+figure                         ``trk_group``      ``harebell_trk``
+============================== ================== ==================
+setup / hold slack, every mode +0.284 / +0.095 ns +0.272 / +0.115 ns
+capture setup, slow corner     +21.279 ns         +15.742 ns
+capture hold, fast             +0.102 ns          +0.115 ns
+port register spread, slow     0.133 ns           0.699 (shift) /
+                                                  0.756 ns (capture)
+power at the workload          10.54 mW           53.66 mW (block)
+IR drop                        0.037 %            0.092 %
+mutants, all / control         96.7 / 90 %        90.0 / 80 %
+coverage, lines / branches     98.3 / 97.8 %      98.7 / 98.2 %
+placed cells, cell area        27,855, 472,216    13,385, 239,911
+                               um2                um2
+spare clusters, cells          23, 437            20, 380
+DRC markers, LVS               0, pass            0, pass
+============================== ================== ==================
+
+DRC ran the kit's main deck at both levels and not its extra rules (a release
+of over 10,000 cells); runs 63 and 65 ran all 862 rules on the same layouts
+with no marker. Density was not checked. The mutants and coverage above are
+the design's own bench's, which bind at a release; the survivors are release
+2.4's.
+
+Among the own checks::
+
+    PASS gating_share: 96.8 % (16380 of 16917 flops behind a clock gate, 224 of them spares), limit 95 %
+    PASS utilization: 52.8 % (472216 um2 of cells over 1086082 um2 of core less 192533 um2 of macros, 0 cells unplaced)
+    PASS flat_timing func slow: setup WNS 0.038 ns, TNS 0.000 ns (u_cmd.error_next_q[31]$_DFFE_PP0P_/D), hold WNS 0.108 ns
+    PASS flat_timing capture fast: setup WNS 18.208 ns, TNS 0.000 ns (scan_lockup_5/D), hold WNS 0.078 ns (scan_out[1])
+    PASS capture trk_group: 3710 flops compared (3664 with the RTL, 46 spares with their load), masked 0, 8 patterns, 0 mismatches
+    PASS capture harebell_trk: 16917 flops compared (16693 with the RTL, 224 spares with their load), masked 0, 8 patterns, 0 mismatches
+    PASS release_equiv trk_group: equal both ways with test_mode held at 0, 657 and 657 compare points
+    PASS contents top: 12288 words in 10 macros unchanged
+    PASS spares trk_group clusters: 23 of 23 clusters complete, 437 cells, 7511.616 um2 in the database
+    PASS spares harebell_trk clusters: 20 of 20 clusters complete, 380 cells, 6531.840 um2 in the database
+    PASS p3: 10 runs
+    PASS replay_wait: 6 runs, longest wait 64 cycles (bound 150)
+    test_mode: 22 copies, 0 verdicts failed
+
+The other own checks give the figures of ``make checks`` on the layouts of
+runs 63 and 65 (record "Release 2.5: channel writes ahead of an enable",
+before and after). ``make checks-bad``, which ``make signoff`` does not run,
+passed on those layouts, whose DEFs are the release run's byte for byte.
+
+``make handoff`` ran on the same clone and databases after the sign-off (2
+min 57 s, exit 0) and wrote 35 files with a manifest naming commit 10ac346,
+the same set as release 2.4's. The top's slow Liberty view agrees with flat
+timing within 8 ps with the derates. CI (``.ci/run``, empty HOME, ``make
+ci``) ran on another clean clone of 10ac346 beside the release run and passed
+in 21 min 42 s.
+
 Release 2.4
 -----------
 

@@ -17,7 +17,7 @@ clock gate for each partition.
 The routed layouts without markers are `runs/harebell_trk/harebell_trk_routed.png`
 and `runs/trk_group/trk_group_routed.png`.
 
-Release 2.5 mends one fault of release 2.4's RTL: a CHAN_ENABLE written
+Release 2.5 is commit 10ac346. It mends one fault of release 2.4's RTL: a CHAN_ENABLE written
 right after a channel's words could overtake the last CHAN_WRITE while a
 complete block waited, so the channel ran its first block with an old word.
 The command port now holds a CHAN_ENABLE data word until every channel write
@@ -25,13 +25,17 @@ accepted before it has been taken by its partition, so no mask change reaches
 the partitions ahead of such a write. The testbench's `writes_then_enable`
 fails on release 2.4's RTL at P = 4 and at P = 3 and passes on release 2.5's.
 The partition's layout is release 2.3's and 2.4's, byte for byte, and the top
-was laid out again, with the repair stage's setup margin at 0.25 ns. The
-development runs 63 and 65 gave **SIGNOFF PASS** for `trk_group` (29 checks
-passed) and `harebell_trk` (30 checks passed, levels included) in func, shift
-and capture with the lock compared, and every own check passed (record
-"Release 2.5: channel writes ahead of an enable"). They wrote the record of
-sign-off's figures (`runs/signoff.csv`) with `--record`, which sign-off
-refuses under `--release`. `signoff/pending` holds no row. No metal-only
+was laid out again, with the repair stage's setup margin at 0.25 ns. Its
+`make signoff`, run once from a clean checkout on 2026-12-22 and 23 (1 h 21
+min 14 s, beside CI), gave **SIGNOFF PASS** for `trk_group` (30 checks
+passed) and `harebell_trk` (31 checks passed, levels included) under the
+release bars in func, shift and capture with the lock compared, and every own
+check passed (runs 66 and 67 of the run table, record "Release run", section
+Release 2.5). The record of sign-off's figures (`runs/signoff.csv`) was
+written by the development runs 63 and 65 with `--record` on the same
+layouts, since sign-off refuses `--record` under `--release`, and the
+release run compared 17 and 18 items against it (record "Release 2.5:
+channel writes ahead of an enable"). `signoff/pending` holds no row. No metal-only
 change was made, and the spare cells stay unused.
 
 Release 2.4 (commit 85ef14a) mended four faults of the RTL. The sample width
@@ -319,17 +323,18 @@ In layout:
 
 ## Targets and results
 
-Figures come from the development runs 63 and 65 of release 2.5, which the
-table names "release run", and from `make checks` on the same layouts, where
-not said otherwise. The record "Release 2.5: channel writes ahead of an
+Figures come from the release run of release 2.5 (commit 10ac346, runs 66
+and 67, record "Release run", section Release 2.5), where not said otherwise.
+The development runs 63 and 65 gave the same figures on the same layouts,
+byte for byte, and the record "Release 2.5: channel writes ahead of an
 enable" compares them with release 2.4. "checks" is the project's own `make checks` and the chain trace
 in the same run, flat across both levels with extracted parasitics where the
 target spans them.
 
 | target | limit | result | source |
 |---|---|---|---|
-| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and the record written, modes func, shift and capture, lock compared | release run |
-| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed and the record written, modes func, shift and capture, levels and lock included | release run |
+| sign-off, `trk_group` | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks passed, modes func, shift and capture, lock compared | release run |
+| sign-off, `harebell_trk` | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks passed, modes func, shift and capture, levels and lock included | release run |
 | each level's netlist against its RTL | proved equal | proved (equiv, rtl) | release run |
 | partition's RTL against release 2.1's with `test_mode` at 0 | equal | equal both ways (657 compare points); the top's function differs by the fixes and is not compared | checks |
 | testbench at P = 3 | results equal to the model | 10 of the 12 runs pass; `capture_reset` and `p_code`, which need P = 4's pace, are left out | checks (`check-p3`) |
@@ -365,7 +370,7 @@ target spans them.
 | sclk insertion / skew | 2.7 / 0.5 ns | 1.80 / 0.25 ns slow, 0.76 / 0.11 ns fast | checks |
 | regional gate enables at the gate | setup and hold met | setup +4.64 ns, hold +1.12 ns (worst of both corners) | checks |
 | static IR drop, partition / top | 2.0 / 1.0 % | 0.037 % (0.45 mV) / 0.092 % (1.10 mV) | release run |
-| DRC and LVS | no marker | 0 markers / pass at both levels, all 862 rules of the kit's decks | release run |
+| DRC and LVS | no marker | 0 markers / pass at both levels; the kit's main deck (its extra rules, 862 in all, in runs 63 and 65 on the same layouts, 0 markers) | release run |
 | busy share of cclk, sustained workload | 96 % or less | 67.7 % | bench run test=workload |
 | swap gap within a block | 4 cycles or less | 4 | bench run test=workload |
 | scan shift through every chain | every chain shifts | 2 partition chains of 1,855 flops (23 spares each), 8 block chains of 2,114 and 2,115 shifts (28 spares each) | checks |
@@ -628,7 +633,7 @@ testbench at P = 3 and the replay's wait under command traffic, the testbench
 with its coverage and mutants at both levels, the partition's flow through
 timing-driven global placement with its floorplan check, early sign-off and
 equivalence with the RTL, and the top's synthesis with its early sign-off. It
-took 22 min 5 s on a clean clone of 85ef14a with an
+took 21 min 42 s on a clean clone of 10ac346 with an
 empty HOME, beside the release run.
 
 `make signoff` builds both levels from RTL to their routed databases, GDS and
